@@ -9,7 +9,8 @@
 # the supply grid: two nodes (layer, x, y in um) and the current in amperes.
 # A row on one layer is a wire segment, and its width comes from the supply
 # shape of the database that holds both nodes. A row between two layers is a
-# via array, and its current is shared among its cuts.
+# via array, and its current is shared among its cuts. A row that matches no
+# shape fails, since its width is unknown.
 
 import argparse
 import csv
@@ -107,10 +108,32 @@ def inside(point, box, margin=1e-3):
     return box[0] - margin <= point[0] <= box[2] + margin and box[1] - margin <= point[1] <= box[3] + margin
 
 
-# wires[layer][bucket] = [box], vias[(lower, upper)][bucket] = [(box, cut layer, cuts)]
+def overlaps(first, second, margin=1e-3):
+    return (first[0] <= second[2] + margin and second[0] <= first[2] + margin
+            and first[1] <= second[3] + margin and second[1] <= first[3] + margin)
+
+
+# routing shapes of an instance's pin, in um
+def pin_boxes(inst, mterm):
+    transform = inst.getTransform()
+    for pin in mterm.getMPins():
+        for shape in pin.getGeometry():
+            if shape.getTechLayer() is None or shape.getTechLayer().getType() != "ROUTING":
+                continue
+            corners = [odb.Point(shape.xMin(), shape.yMin()), odb.Point(shape.xMax(), shape.yMax())]
+            for corner in corners:
+                transform.apply(corner)
+            xs = sorted(corner.getX() / scale for corner in corners)
+            ys = sorted(corner.getY() / scale for corner in corners)
+            yield shape.getTechLayer().getName(), (xs[0], ys[0], xs[1], ys[1])
+
+
+# wires[layer][bucket] = [box], vias[(lower, upper)][bucket] = [(box, cut layer, cuts)],
+# pins[layer][bucket] = [box] for the cells' supply pins
 def read_shapes(net):
     wires = {}
     vias = {}
+    pins = {}
 
     def add(table, key, box, entry):
         grid = table.setdefault(key, {})
@@ -131,23 +154,13 @@ def read_shapes(net):
                 box = microns(shape)
                 add(wires, shape.getTechLayer().getName(), box, box)
 
-    # supply pins of the macros, which the solver models as wires
+    # Macro supply pins are modelled as wires by the solver. Cell supply
+    # pins are not grid shapes, but the solver's nodes lie on them.
     for iterm in net.getITerms():
         inst = iterm.getInst()
-        if not inst.getMaster().isBlock():
-            continue
-        transform = inst.getTransform()
-        for pin in iterm.getMTerm().getMPins():
-            for shape in pin.getGeometry():
-                if shape.getTechLayer() is None or shape.getTechLayer().getType() != "ROUTING":
-                    continue
-                corners = [odb.Point(shape.xMin(), shape.yMin()), odb.Point(shape.xMax(), shape.yMax())]
-                for corner in corners:
-                    transform.apply(corner)
-                xs = sorted(corner.getX() / scale for corner in corners)
-                ys = sorted(corner.getY() / scale for corner in corners)
-                box = (xs[0], ys[0], xs[1], ys[1])
-                add(wires, shape.getTechLayer().getName(), box, box)
+        table = wires if inst.getMaster().isBlock() else pins
+        for layer, box in pin_boxes(inst, iterm.getMTerm()):
+            add(table, layer, box, box)
 
     # block pins become plain wires in the sign-off run
     for bterm in net.getBTerms():
@@ -155,12 +168,27 @@ def read_shapes(net):
             for shape in pin.getBoxes():
                 box = microns(shape)
                 add(wires, shape.getTechLayer().getName(), box, box)
-    return wires, vias
+    return wires, vias, pins
 
 
 def candidates(table, key, point):
     cell = (math.floor(point[0] / BUCKET_UM), math.floor(point[1] / BUCKET_UM))
     return table.get(key, {}).get(cell, [])
+
+
+# The grid shapes that hold a node: those under it, or else those that a
+# cell supply pin under it touches. The solver strings the nodes of the
+# cells' pins along the followpin that the pins abut, so a row between two
+# such nodes is a piece of that rail.
+def holding_shapes(wires, pins, layer, point):
+    found = {box for box in candidates(wires, layer, point) if inside(point, box)}
+    if found:
+        return found
+    for pin in candidates(pins, layer, point):
+        if inside(point, pin):
+            for cell in bucket_keys(pin):
+                found.update(box for box in wires.get(layer, {}).get(cell, []) if overlaps(pin, box))
+    return found
 
 
 # ---------------------------------------------------------------------------
@@ -174,7 +202,7 @@ def judge(net_name):
     net = block.findNet(net_name)
     if net is None:
         fail(f"{net_name} is not a net of {args.odb}")
-    wires, vias = read_shapes(net)
+    wires, vias, pins = read_shapes(net)
 
     results = []
     unmatched = {}
@@ -200,14 +228,6 @@ def judge(net_name):
                 if layer0 not in limits:
                     fail(f"{layer0} has no DCCURRENTDENSITY in {args.lef}")
                 holders = [box for box in candidates(wires, layer0, start) if inside(start, box) and inside(end, box)]
-                # A cell's supply pin joins its rail by a stub from the rail to the pin's node,
-                # which lies off the rail: judge it at the width of the rail.
-                if not holders:
-                    holders = [box for point in (start, end) for box in candidates(wires, layer0, point)
-                               if inside(point, box)]
-                if not holders:
-                    unmatched[layer0] = unmatched.get(layer0, 0) + 1
-                    continue
                 # overlapping shapes share the current, so the widest one is taken
                 widths = []
                 for box in holders:
@@ -217,13 +237,23 @@ def judge(net_name):
                         widths.append(box[2] - box[0])
                     else:
                         widths.append(min(box[2] - box[0], box[3] - box[1]))
+                # A row with a node on a cell's pin runs along the rail, or
+                # from it into the pin: either is judged at the rail's width.
+                if not holders:
+                    holders = holding_shapes(wires, pins, layer0, start) & holding_shapes(wires, pins, layer0, end)
+                    widths = [min(box[2] - box[0], box[3] - box[1]) for box in holders]
+                if not holders:
+                    unmatched[layer0] = unmatched.get(layer0, 0) + 1
+                    continue
                 width = max(widths)
                 limit = args.share * limits[layer0][1] * 1e-3 * width
                 where = f"{layer0} {width:.2f} um wide ({x0:.2f}, {y0:.2f})-({x1:.2f}, {y1:.2f})"
                 results.append((current / limit, current, limit, where))
             else:
                 key = (layer0, layer1) if (layer0, layer1) in vias else (layer1, layer0)
-                holders = [entry for entry in candidates(vias, key, start) if inside(start, entry[0], VIA_MARGIN_UM)]
+                # the solver may put the lower node off the array, beside it
+                holders = [entry for point in (start, end) for entry in candidates(vias, key, point)
+                           if inside(point, entry[0], VIA_MARGIN_UM)]
                 if not holders:
                     unmatched[f"{layer0}-{layer1}"] = unmatched.get(f"{layer0}-{layer1}", 0) + 1
                     continue

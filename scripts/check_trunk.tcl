@@ -4,16 +4,19 @@
 #
 # usage: TRUNK_ODB=DATABASE.odb openroad -no_init -exit scripts/check_trunk.tcl
 #
-# The trunk is every net of the pix_clk tree from the port down to the nets
-# that feed the leaf drivers; a leaf net is one that reaches a register or
-# macro clock pin. Each trunk wire must be at least twice its layer's
-# minimum width, and C x V x f must stay under 50% of the LEF DC limit of
-# its narrowest wire.
+# The trunk runs from the pix_clk pin to the level above the leaf
+# drivers. A leaf driver is a buffer or clock gate that drives register
+# or macro clock pins, and the net that feeds it is the trunk's last
+# level; a net that only drives clock pins is a leaf net. Every trunk
+# net must carry the clock_trunk rule, be drawn at least twice the
+# minimum width, and keep C x V x f under 50% of the LEF DC limit.
 
 set volts       1.32
 set frequency   116.48e6
 set share       0.5
 set clock_port  pix_clk
+set rule_name   clock_trunk
+set shown       10
 
 proc fail {text} {
     puts "FAIL trunk: $text"
@@ -33,6 +36,7 @@ read_db $::env(TRUNK_ODB)
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
+set scale [$block getDbUnitsPerMicron]
 
 # DCCURRENTDENSITY AVERAGE in mA/um, read from the technology LEF
 set limits [dict create]
@@ -46,6 +50,14 @@ while {[gets $lef line] >= 0} {
 }
 close $lef
 
+# clock routing layers, for nets not routed yet
+set clock_layers [expr {[info exists ::env(CLOCK_LAYERS)] ? $::env(CLOCK_LAYERS) : "Metal2-Metal5"}]
+lassign [split $clock_layers -] lowest highest
+set clock_layers {}
+for {set level [[$tech findLayer $lowest] getRoutingLevel]} {$level <= [[$tech findLayer $highest] getRoutingLevel]} {incr level} {
+    lappend clock_layers [$tech findRoutingLayer $level]
+}
+
 # ---------------------------------------------------------------
 # Tree
 # ---------------------------------------------------------------
@@ -53,110 +65,171 @@ close $lef
 set port [$block findBTerm $clock_port]
 if {$port eq "NULL" || [$port getNet] eq "NULL"} { fail "no $clock_port port net" }
 
-# a net is a leaf when a register or macro clock pin hangs on it
-proc tree_loads {net} {
-    set cells {}
-    set leaf 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] ne "INPUT"} continue
-        set master [[$iterm getInst] getMaster]
-        set name [$master getName]
-        if {[$master isBlock] || [string match sg13g2_*df* $name] || [string match sg13g2_dl* $name]} {
-            set leaf 1
-        } elseif {[regexp {^sg13g2_(buf|inv|slgcp|dlygate)} $name]} {
-            lappend cells [$iterm getInst]
+# The net behind a load that passes the clock on: a buffer, an inverter or
+# a clock gate entered at CLK. The tree builder's dummy loads drive
+# nothing and count for nothing.
+proc passed_net {iterm} {
+    set inst [$iterm getInst]
+    set name [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv|dlygate)} $name]} {
+        set output ""
+        foreach term [$inst getITerms] {
+            if {[$term isOutputSignal]} { set output $term }
         }
+    } elseif {[string match *lgcp* $name] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set output [$inst findITerm GCLK]
+    } else {
+        return NULL
     }
-    return [list $leaf $cells]
+    if {$output eq "" || [$output getNet] eq "NULL"} { return NULL }
+    return [$output getNet]
 }
 
-proc output_net {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
-    }
-    return NULL
-}
-
-# breadth first from the port; a net whose loads are all leaf drivers
-# ends the trunk
+# breadth first from the port; gated marks the nets behind a clock gate
 set trunk {}
-set front [list [$port getNet]]
+set gated_nets {}
+set leaf_nets 0
+set mixed 0
+set seen [dict create]
+set front [list [list [$port getNet] 0]]
 while {[llength $front]} {
     set next {}
-    foreach net $front {
-        lassign [tree_loads $net] leaf cells
-        if {$leaf} continue
+    foreach entry $front {
+        lassign $entry net gated
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
         set below {}
-        foreach cell $cells {
-            set out [output_net $cell]
-            if {$out ne "NULL"} { lappend below $out }
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set output [passed_net $iterm]
+            set master [[$iterm getInst] getMaster]
+            if {$output ne "NULL"} {
+                lappend below [list $output [expr {$gated || [string match *lgcp* [$master getName]]}]]
+            } elseif {![regexp {^sg13g2_(buf|inv)} [$master getName]]} {
+                incr sinks
+            }
         }
-        set feeds_trunk 0
-        foreach out $below {
-            lassign [tree_loads $out] out_leaf out_cells
-            if {!$out_leaf} { set feeds_trunk 1 }
+        if {[llength $below]} {
+            lappend trunk $net
+            if {$gated} { dict set gated_nets [$net getName] 1 }
+            if {$sinks} { incr mixed }
+            lappend next {*}$below
+        } else {
+            incr leaf_nets
         }
-        lappend trunk $net
-        if {$feeds_trunk} { lappend next {*}$below }
     }
     set front $next
 }
 if {![llength $trunk]} { fail "no trunk net found below $clock_port" }
+puts "trunk: [llength $trunk] trunk nets below $clock_port ([dict size $gated_nets] behind clock gates,\
+    $mixed also reaching clock pins), $leaf_nets leaf nets"
 
 # ---------------------------------------------------------------
-# Widths and current
+# Rule and width
 # ---------------------------------------------------------------
 
-if {[catch {estimate_parasitics -placement} message]} { fail "no parasitics: $message" }
-set scale [$block getDbUnitsPerMicron]
-set problems 0
-set worst_use 0.0
-set unrouted 0
-set judged 0
-puts [format "trunk: %-40s %9s %8s %9s %9s %7s" net "cap (fF)" "I (mA)" "w (um)" "limit" use]
-foreach net $trunk {
-    set name [$net getName]
-    set wire [$net getWire]
-    set narrowest ""
-    if {$wire eq "NULL"} {
-        incr unrouted
-    }
-    if {$wire ne "NULL"} {
-        set iterator [odb::dbWireShapeItr]
-        $iterator begin $wire
-        set shape [odb::dbShape]
-        while {[$iterator next $shape]} {
+# Routed nets are judged by their wires, others by their rule (or the
+# default width without one). Each net yields its narrowest wire.
+proc narrowest_wire {net} {
+    set found {}
+    set paths [odb::dbWirePathItr]
+    $paths begin [$net getWire]
+    set path  [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $piece]} {
+            set shape [odb::dbWirePathShape_shape_get $piece]
             if {[$shape isVia]} continue
-            set layer [$shape getTechLayer]
-            set width [expr {min([$shape getDX], [$shape getDY]) / double($scale)}]
-            set minimum [expr {[$layer getWidth] / double($scale)}]
-            if {$width < 2 * $minimum - 1e-6} {
-                incr problems
-                puts "trunk: $name: [$layer getName] wire [format %.3f $width] um, under twice [format %.3f $minimum] um"
-            }
-            if {$narrowest eq "" || $width < [lindex $narrowest 1]} { set narrowest [list [$layer getName] $width] }
+            set width [expr {min([$shape getDX], [$shape getDY]) / double($::scale)}]
+            if {![llength $found] || $width < [lindex $found 1]} { set found [list [$shape getTechLayer] $width] }
         }
     }
+    return $found
+}
+
+proc narrowest_rule {net} {
+    set rule [$net getNonDefaultRule]
+    set found {}
+    foreach layer $::clock_layers {
+        set width [expr {[$layer getWidth] / double($::scale)}]
+        if {$rule ne "NULL" && [$rule getLayerRule $layer] ne "NULL"} {
+            set width [expr {[[$rule getLayerRule $layer] getWidth] / double($::scale)}]
+        }
+        if {![llength $found] || $width < [lindex $found 1]} { set found [list $layer $width] }
+    }
+    return $found
+}
+
+if {[catch {estimate_parasitics -placement} message]} { fail "no parasitics: $message" }
+set missing {}
+set narrow {}
+set over {}
+set uses {}
+set routed 0
+foreach net $trunk {
+    set name [$net getName]
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$rule getName] ne $rule_name} { lappend missing $name }
+
+    if {[$net getWire] ne "NULL"} {
+        incr routed
+        set source wire
+        lassign [narrowest_wire $net] layer width
+    } else {
+        set source rule
+        lassign [narrowest_rule $net] layer width
+    }
+    if {$width eq ""} { fail "$name has a wire without a routing shape" }
+    set minimum [expr {[$layer getMinWidth] / double($scale)}]
+    if {$width < 2 * $minimum - 1e-6} {
+        lappend narrow [format "%s (%s %s %.3f um, minimum %.3f um)" $name $source [$layer getName] $width $minimum]
+    }
+
     set capacitance [[sta::find_net $name] capacitance [sta::cmd_scene] max]
     set current [expr {$capacitance * $volts * $frequency}]
-    if {$narrowest eq ""} {
-        puts [format "trunk: %-40s %9.1f %8.4f %9s %9s %7s" $name [expr {$capacitance * 1e15}] [expr {$current * 1e3}] - - -]
-        continue
-    }
-    lassign $narrowest layer_name width
-    set limit [expr {$share * [dict get $limits $layer_name] * 1e-3 * $width}]
-    set use [expr {$current / $limit}]
-    incr judged
-    set worst_use [expr {max($worst_use, $use)}]
-    puts [format "trunk: %-40s %9.1f %8.4f %9.3f %9.4f %6.1f%%" $name [expr {$capacitance * 1e15}] \
-        [expr {$current * 1e3}] $width [expr {$limit * 1e3}] [expr {100 * $use}]]
-    if {$use > 1.0} {
-        incr problems
-        puts "trunk: $name: average current over [expr {round(100 * $share)}]% of the LEF limit"
+    set limit [expr {$share * [dict get $limits [$layer getName]] * 1e-3 * $width}]
+    lappend uses [list [expr {$current / $limit}] $name $capacitance $current $limit $width]
+    if {$current > $limit} { lappend over $name }
+}
+
+# ---------------------------------------------------------------
+# Report
+# ---------------------------------------------------------------
+
+set unrouted [expr {[llength $trunk] - $routed}]
+if {$routed} { puts "trunk: note: widths of $routed routed nets read from their wires" }
+if {$unrouted} { puts "trunk: note: widths of $unrouted unrouted nets read from their non-default rule" }
+
+puts [format "trunk: %-44s %9s %8s %9s %7s" "net, highest use first" "cap (fF)" "I (mA)" "w (um)" use]
+foreach entry [lrange [lsort -real -decreasing -index 0 $uses] 0 [expr {$shown - 1}]] {
+    lassign $entry use name capacitance current limit width
+    puts [format "trunk: %-44s %9.1f %8.4f %9.3f %6.1f%%" $name [expr {$capacitance * 1e15}] \
+        [expr {$current * 1e3}] $width [expr {100 * $use}]]
+}
+foreach {list text} [list $missing "without the $rule_name rule" $narrow "under twice minimum width" \
+                          $over "over [expr {round(100 * $share)}]% of the LEF limit"] {
+    foreach item [lrange $list 0 [expr {$shown - 1}]] {
+        puts "trunk: $text: $item"
     }
 }
 
-puts "trunk: [llength $trunk] trunk nets, $judged with wires, worst use [format %.1f [expr {100 * $worst_use}]]% of the limit"
-if {$unrouted} { fail "$unrouted trunk nets have no routed wire, so their width cannot be judged" }
-if {$problems} { fail "$problems trunk wires too narrow or over the current limit" }
-puts "PASS trunk: [llength $trunk] nets at twice minimum width and under the current limit"
+set failed 0
+if {[llength $missing]} {
+    set behind_gates [llength [lmap name $missing { expr {[dict exists $gated_nets $name] ? $name : [continue]} }]]
+    puts "FAIL trunk: [llength $missing] of [llength $trunk] trunk nets without the $rule_name rule,\
+        $behind_gates of them behind clock gates"
+    set failed 1
+}
+if {[llength $narrow]} {
+    puts "FAIL trunk: [llength $narrow] trunk nets drawn under twice minimum width"
+    set failed 1
+}
+if {[llength $over]} {
+    puts "FAIL trunk: [llength $over] trunk nets over [expr {round(100 * $share)}]% of the LEF current limit"
+    set failed 1
+}
+if {$failed} { exit 1 }
+set worst [lindex [lsort -real -decreasing -index 0 $uses] 0 0]
+puts [format "PASS trunk: %d nets with the %s rule, at twice minimum width, worst %.1f%% of the current limit" \
+    [llength $trunk] $rule_name [expr {100 * $worst}]]

@@ -2,23 +2,34 @@
 # own.mk: the project's own sign-off scripts
 # ---------------------------------------------------------------
 
-OWN_BUILD     := build/own
-OWN_FAULTS    := $(OWN_BUILD)/faults
-OWN_OPENROAD  := TMPDIR=/tmp openroad -no_init -no_splash -threads 4 -exit
-OWN_PYROAD    := TMPDIR=/tmp openroad -python -no_splash -exit
+OWN_BUILD      ?= build/own
+OWN_FAULTS     := $(OWN_BUILD)/faults
+OWN_OPENROAD   := TMPDIR=/tmp openroad -no_init -no_splash -threads 4 -exit
+OWN_PYROAD     := TMPDIR=/tmp openroad -python -no_splash -exit
 
 # Inputs, overridable on the command line
-XPROP_NETLIST ?=
-SCAN_NETLIST  ?= build/flow/6_final.v
-EM_IR         ?= build/signoff/hurghada_wid/ir
-EM_ODB        ?= build/flow/6_final.odb
-TRUNK_ODB     ?= build/flow/6_final.odb
-TM2_ODB       ?= build/flow/6_final.odb
+XPROP_NETLIST  ?=
+SCAN_NETLIST   ?= build/flow/6_final.v
+INSERTION_ODB  ?= build/flow/6_final.odb
+INSERTION_SPEF ?= build/flow/6_final.spef
+EM_IR          ?= build/signoff/hurghada_wid/ir
+EM_ODB         ?= build/flow/6_final.odb
+TRUNK_ODB      ?= build/flow/6_final.odb
+TM2_ODB        ?= build/flow/6_final.odb
 
-.PHONY: own xprop scan-shift em trunk tm2-spacing own-faults
-.PHONY: own-fault-xprop own-fault-scan own-fault-em own-fault-trunk own-fault-tm2
+.PHONY: own xprop scan-shift insertion em trunk tm2-spacing own-faults
+.PHONY: own-fault-xprop own-fault-scan own-fault-insertion own-fault-em own-fault-trunk own-fault-tm2
 
-own: xprop scan-shift em trunk tm2-spacing
+own: xprop scan-shift insertion em trunk tm2-spacing
+
+# $(call own_check,NAME,COMMAND) keeps the log, and a check that stops or
+# times out without its own FAIL line gets one
+OWN_TIME_LIMIT := 3600
+own_check = @mkdir -p $(OWN_BUILD); set -o pipefail; \
+	timeout $(OWN_TIME_LIMIT) env $(2) 2>&1 | tee $(OWN_BUILD)/$(1).log || { status=$$?; \
+		reason="stopped with exit $$status"; [ $$status -ne 124 ] || reason="timed out after $(OWN_TIME_LIMIT) s"; \
+		grep -q '^FAIL $(1)' $(OWN_BUILD)/$(1).log || echo "FAIL $(1): $$reason, see $(OWN_BUILD)/$(1).log"; \
+		exit $$status; }
 
 # ---------------------------------------------------------------
 # Checks
@@ -29,13 +40,17 @@ xprop:
 	$(if $(XPROP_NETLIST),tests/xprop/run_xprop.sh -n $(XPROP_NETLIST) -o $(OWN_BUILD)/xprop/netlist)
 
 scan-shift:
-	tests/scan/run_scan_shift.sh $(SCAN_NETLIST) $(OWN_BUILD)/scan/shift
+	$(call own_check,scan,tests/scan/run_scan_shift.sh $(SCAN_NETLIST) $(OWN_BUILD)/scan/shift)
+
+insertion:
+	$(call own_check,insertion,INSERTION_ODB=$(INSERTION_ODB) INSERTION_SPEF=$(INSERTION_SPEF) \
+		$(OWN_OPENROAD) scripts/check_insertion.tcl)
 
 em:
-	$(OWN_PYROAD) scripts/check_em.py --ir $(EM_IR) --odb $(EM_ODB)
+	$(call own_check,em,$(OWN_PYROAD) scripts/check_em.py --ir $(EM_IR) --odb $(EM_ODB))
 
 trunk:
-	TRUNK_ODB=$(TRUNK_ODB) $(OWN_OPENROAD) scripts/check_trunk.tcl
+	$(call own_check,trunk,TRUNK_ODB=$(TRUNK_ODB) $(OWN_OPENROAD) scripts/check_trunk.tcl)
 
 tm2-spacing:
 	$(OWN_PYROAD) scripts/check_tm2_spacing.py $(TM2_ODB)
@@ -46,11 +61,16 @@ tm2-spacing:
 
 # Each check runs on a damaged copy in the build folder and must fail
 # with its FAIL line. A check that passes its fault fails this target.
-FAULT_NETLIST := build/flow/1_synth.v
-FAULT_SCAN    := $(OWN_BUILD)/scan/pre_cts/5_1_scan.v
-FAULT_ODB     := build/flow/5_2_cts.odb
-FAULT_CSV     := $(OWN_BUILD)/probe/VDD.current.csv
-EM_HOT_FAIL   := ^FAIL em: VDD: .*worst [0-9]{3,}\.[0-9]% of it \(TopMetal2
+FAULT_NETLIST  ?= build/flow/1_synth.v
+FAULT_ODB      ?= build/flow/5_2_cts.odb
+EM_PROBE       := $(OWN_FAULTS)/em_probe
+FAULT_CSV      ?= $(EM_PROBE)/VDD.current.csv
+EM_HOT_FAIL    := ^FAIL em: VDD: .*worst [0-9]{3,}\.[0-9]% of it \(TopMetal2
+
+# The planted loads add about 1.8 ns at every clock pin, so the figure
+# must reach 4 ns, well above a database that meets the 3.0 ns limit.
+INSERTION_SLOW := ^FAIL insertion: pix_clk insertion delay ([4-9]|[1-9][0-9])\.[0-9]{3} ns over
+TRUNK_NARROW   := ^trunk: under twice minimum width: pix_clk \(wire Metal2
 
 # $(call own_fault,NAME,COMMAND,PATTERN)
 own_fault = @mkdir -p $(OWN_FAULTS); \
@@ -62,7 +82,7 @@ own_fault = @mkdir -p $(OWN_FAULTS); \
 		echo "own: fault $(1) caught:"; grep -m2 -E '$(3)' $(OWN_FAULTS)/$(1).log; \
 	fi
 
-own-faults: own-fault-xprop own-fault-scan own-fault-em own-fault-trunk own-fault-tm2
+own-faults: own-fault-xprop own-fault-scan own-fault-insertion own-fault-em own-fault-trunk own-fault-tm2
 
 own-fault-xprop:
 	@mkdir -p $(OWN_FAULTS)
@@ -70,22 +90,61 @@ own-fault-xprop:
 	$(call own_fault,xprop_open_tready,tests/xprop/run_xprop.sh -n $(OWN_FAULTS)/xprop_open_tready.v \
 		-o $(OWN_FAULTS)/xprop,^FAIL xprop)
 
+# A chain cut at one flip-flop's scan input fails the trace. A scan
+# enable held low on one flip-flop passes the trace and fails the shift.
 own-fault-scan:
 	@mkdir -p $(OWN_FAULTS)
-	@sed -E '0,/\.SCD\([^)]*\)/s//.SCD(1'"'"'b0)/' $(FAULT_SCAN) > $(OWN_FAULTS)/scan_cut_chain.v
+	@printf 'read_db %s\nwrite_verilog %s\n' $(FAULT_ODB) $(OWN_FAULTS)/scan_source.v > $(OWN_FAULTS)/scan_source.tcl
+	@$(OWN_OPENROAD) $(OWN_FAULTS)/scan_source.tcl > $(OWN_FAULTS)/scan_source.log 2>&1
+	@sed -E '0,/\.SCD\([^)]*\)/s//.SCD(1'"'"'b0)/' $(OWN_FAULTS)/scan_source.v > $(OWN_FAULTS)/scan_cut_chain.v
 	$(call own_fault,scan_cut_chain,tests/scan/run_scan_shift.sh $(OWN_FAULTS)/scan_cut_chain.v \
-		$(OWN_FAULTS)/scan,^FAIL scan)
+		$(OWN_FAULTS)/scan,^FAIL scan: chains traced)
+	@perl -0pe 's/(sg13g2_sdfrbpq_\d \S+ \(\.Q\([^;]*?\.SCD\(([^)]*)\),\s*\.D\((?!\2\))[^)]*\),\s*\.SCE\()[^)]*\)/$${1}1\x27b0)/' \
+		$(OWN_FAULTS)/scan_source.v > $(OWN_FAULTS)/scan_enable_low.v
+	$(call own_fault,scan_enable_low,tests/scan/run_scan_shift.sh $(OWN_FAULTS)/scan_enable_low.v \
+		$(OWN_FAULTS)/scan,^FAIL scan: chains broken)
 	$(call own_fault,scan_missing,tests/scan/run_scan_shift.sh $(OWN_FAULTS)/missing.v $(OWN_FAULTS)/scan_missing,^FAIL scan: missing)
 
+own-fault-insertion:
+	@mkdir -p $(OWN_FAULTS)
+	@$(OWN_PYROAD) scripts/plant_insertion_fault.py $(FAULT_ODB) $(OWN_FAULTS)/insertion_loaded.odb \
+		> $(OWN_FAULTS)/insertion_plant.log 2>&1
+	$(call own_fault,insertion_loaded,INSERTION_ODB=$(OWN_FAULTS)/insertion_loaded.odb INSERTION_SPEF= \
+		$(OWN_OPENROAD) scripts/check_insertion.tcl,$(INSERTION_SLOW))
+	$(call own_fault,insertion_missing,INSERTION_ODB=$(OWN_FAULTS)/missing.odb \
+		$(OWN_OPENROAD) scripts/check_insertion.tcl,^FAIL insertion: missing)
+
+# Unless FAULT_CSV is given, the supply currents come from the fault
+# database itself, so that every row of the clean file matches a shape.
+# The database is no prerequisite, which would let make rebuild it.
 own-fault-em:
-	@mkdir -p $(OWN_FAULTS)/em_hot $(OWN_FAULTS)/em_garbled
+	@if [ "$(FAULT_CSV)" = "$(EM_PROBE)/VDD.current.csv" ] && [ ! "$(FAULT_CSV)" -nt "$(FAULT_ODB)" ]; then \
+		mkdir -p $(EM_PROBE); \
+		printf '%s\n' 'read_liberty $$::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib' \
+			'read_db $(FAULT_ODB)' 'set_pdnsim_net_voltage -net VDD -voltage 1.2' \
+			'analyze_power_grid -net VDD -voltage_file $(EM_PROBE)/VDD.voltage.csv -enable_em -em_outfile $(FAULT_CSV)' \
+			> $(EM_PROBE)/probe.tcl; \
+		echo "own: supply currents of $(FAULT_ODB)"; \
+		$(OWN_OPENROAD) $(EM_PROBE)/probe.tcl > $(EM_PROBE)/probe.log 2>&1 \
+			|| { tail -5 $(EM_PROBE)/probe.log; rm -f $(FAULT_CSV); exit 1; }; \
+	fi
+	@mkdir -p $(OWN_FAULTS)/em_hot $(OWN_FAULTS)/em_garbled $(OWN_FAULTS)/em_stray
 	@awk -F, 'BEGIN { OFS = "," } $$1 == "TopMetal2" && $$4 == "TopMetal2" && !done { $$7 = "5.0e+00"; done = 1 } { print }' \
 		$(FAULT_CSV) > $(OWN_FAULTS)/em_hot/VDD.current.csv
 	$(call own_fault,em_hot,$(OWN_PYROAD) scripts/check_em.py --ir $(OWN_FAULTS)/em_hot --odb $(FAULT_ODB) --nets VDD,$(EM_HOT_FAIL))
 	@head -c 4000 $(FAULT_CSV) | sed '3s/.*/Metal1,5.0350,oops,Metal1/' > $(OWN_FAULTS)/em_garbled/VDD.current.csv
 	$(call own_fault,em_garbled,$(OWN_PYROAD) scripts/check_em.py --ir $(OWN_FAULTS)/em_garbled --odb $(FAULT_ODB) --nets VDD,^FAIL em: .*cannot be read)
+	@{ cat $(FAULT_CSV); echo 'Metal1,-40.0000,-40.0000,Metal1,-30.0000,-40.0000,1.0e-05'; } > $(OWN_FAULTS)/em_stray/VDD.current.csv
+	$(call own_fault,em_stray,$(OWN_PYROAD) scripts/check_em.py --ir $(OWN_FAULTS)/em_stray --odb $(FAULT_ODB) --nets VDD,^FAIL em: VDD: 1 rows with current match no supply shape)
 
 own-fault-trunk:
+	@mkdir -p $(OWN_FAULTS)
+	@for damage in rule narrow; do \
+		$(OWN_PYROAD) scripts/plant_trunk_fault.py $(FAULT_ODB) $(OWN_FAULTS)/trunk_$$damage.odb $$damage \
+			> $(OWN_FAULTS)/trunk_plant_$$damage.log 2>&1; \
+	done
+	$(call own_fault,trunk_rule,TRUNK_ODB=$(OWN_FAULTS)/trunk_rule.odb $(OWN_OPENROAD) scripts/check_trunk.tcl,^trunk: without the clock_trunk rule: pix_clk$$)
+	$(call own_fault,trunk_narrow,TRUNK_ODB=$(OWN_FAULTS)/trunk_narrow.odb $(OWN_OPENROAD) scripts/check_trunk.tcl,$(TRUNK_NARROW))
 	$(call own_fault,trunk_missing,TRUNK_ODB=$(OWN_FAULTS)/missing.odb $(OWN_OPENROAD) scripts/check_trunk.tcl,^FAIL trunk: missing)
 
 own-fault-tm2:

@@ -66,6 +66,8 @@ module tb_scan_shift;
   int                 broken  [CHAINS];
   logic [WINDOW-1:0]  window  [CHAINS];
   logic               held    [CHAINS];
+  bit                 holding [CHAINS];
+  int                 traced  [CHAINS];
   logic [15:0]        lfsr    [CHAINS];
   int                 errors;
   int                 length_bound;
@@ -127,13 +129,14 @@ module tb_scan_shift;
       on = (chain == RING_CHAIN) ? ring_on : pix_on;
       if (on) begin
         shift_chain(chain, scan_out[chain]);
-        held[chain] = 1'bx;
+        holding[chain] = 1'b0;
       end else begin
-        if (held[chain] !== 1'bx && scan_out[chain] !== held[chain]) begin
+        if (holding[chain] && scan_out[chain] !== held[chain]) begin
           errors++;
           $display("scan: chain %0d moved while its clock was stopped", chain);
         end
-        held[chain] = scan_out[chain];
+        held[chain]    = scan_out[chain];
+        holding[chain] = 1'b1;
       end
     end
     #(PERIOD / 4);
@@ -184,23 +187,40 @@ module tb_scan_shift;
   // Sequence
   // ===============================================================
   initial begin
-    int flops;
-    int longest;
-    int shortest;
-    int total;
+    int    flops;
+    int    longest;
+    int    shortest;
+    int    total;
+    int    file;
+    int    chain_read;
+    int    length_read;
+    string lengths;
 
     if (!$value$plusargs("flops=%d", flops) || flops <= 0) begin
       $display("SCAN FAIL: no +flops count");
       $finish;
     end
 
+    // chain lengths traced in the netlist
+    for (int chain = 0; chain < CHAINS; chain++) traced[chain] = -1;
+    if ($value$plusargs("lengths=%s", lengths)) file = $fopen(lengths, "r");
+    else file = 0;
+    if (file == 0) begin
+      $display("SCAN FAIL: no +lengths file");
+      $finish;
+    end
+    while ($fscanf(file, "%d %d\n", chain_read, length_read) == 2) begin
+      if (chain_read >= 0 && chain_read < CHAINS) traced[chain_read] = length_read;
+    end
+    $fclose(file);
+
     // A chain longer than this cannot be balanced with six others.
     length_bound = (flops * 12) / (10 * (CHAINS - 1)) + WINDOW;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      lfsr[chain]   = 16'hACE1 + 16'h1F3 * chain;
-      shifts[chain] = 0;
-      length[chain] = 0;
-      held[chain]   = 1'bx;
+      lfsr[chain]    = 16'hACE1 + 16'h1F3 * chain;
+      shifts[chain]  = 0;
+      length[chain]  = 0;
+      holding[chain] = 1'b0;
     end
 
     // Both clocks find the lengths. Each clock alone then passes its chains'
@@ -215,9 +235,14 @@ module tb_scan_shift;
     shortest = HISTORY;
     total    = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      $display("scan: chain %0d length %0d, %0d bits checked, %0d wrong", chain, length[chain], checked[chain],
-               broken[chain]);
+      $display("scan: chain %0d length %0d (traced %0d), %0d bits checked, %0d wrong", chain, length[chain],
+               traced[chain], checked[chain], broken[chain]);
       if (broken[chain] > 0 || length[chain] == 0) errors++;
+      if (length[chain] != traced[chain]) begin
+        errors++;
+        $display("scan: chain %0d shifts through %0d flip-flops, the netlist traces %0d", chain, length[chain],
+                 traced[chain]);
+      end
       total += length[chain];
       if (chain != RING_CHAIN) begin
         if (length[chain] > longest) longest = length[chain];
