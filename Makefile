@@ -48,7 +48,7 @@ early: place
 # ---------------------------------------------------------------------------
 
 ci-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci
 
 ci-flow:
 	$(MAKE) ci-place

@@ -10,8 +10,9 @@ Hurghada-WID design review
 ==========
 
 The plan was reviewed against the requirements and changed as listed below.
-Items 1 to 12 come from the review of the first plan and items 13 to 18 from
-the review of the changed plan. Where a later item replaced an earlier fix,
+Items 1 to 12 come from the review of the first plan, items 13 to 18 from
+the review of the changed plan, and item 20 from the review of the
+floorplan change that followed run r03. Where a later item replaced an earlier fix,
 the fix column gives the one now specified. Bench runs are named by the
 top-level testbench's ``+test=`` argument.
 
@@ -227,3 +228,17 @@ top-level testbench's ``+test=`` argument.
        workload. Holding the BIST write-data bus during read cycles would
        lower group 2's data-bus power and is not yet done.
      - IR drop with BIST activity (open)
+   * - 20
+     - A line-buffer pair has about 440 signals along its 784 um pin edges,
+       and each must run down its channel to the logic band, since the
+       macros block Metal2 and Metal4. A 100.8 um channel gives about 290
+       vertical tracks, and global routing overflowed by 19,000 to 57,000
+       (run r03). The full via arrays joining the macros' Metal4 supply pins
+       to TopMetal1 also blocked most of Metal5 over the macros.
+     - serious
+     - The word, pair and write-word registers of each line buffer stand in
+       its channel, so only 16-bit pixel pairs leave it, and every macro's
+       read register, collar and tie cells are fenced into its channel
+       (implementation plan, section 7.2.1). The macro via stacks are one
+       row of cuts (section 8.1). The port-level behaviour is unchanged.
+     - bench, all runs; global route of run r04

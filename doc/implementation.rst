@@ -446,8 +446,9 @@ Each macro blocks Metal1 to Metal4 and has its pins on one long edge. Metal5
 runs horizontally, so a signal can cross a macro only horizontally on Metal5.
 The macros therefore stand as upright strips, turned by 90 degrees, in an L
 along the top and left edges. Pairs face each other across a common channel
-of at least 50 um (50.4 um, 105 sites) that holds their read registers and
-BIST collars. The backs of two pairs stand 14.4 um apart.
+of 100.8 um (210 sites) that holds their read registers and BIST collars. A
+macro that faces no other (zone, FIFO) has a 50.4 um strip of its own in
+front of its pins. The backs of two pairs stand 14.4 um apart.
 
 The groups follow the data flow from the notch to the left edge. The table
 lists them from the top-right corner with their derived footprints.
@@ -455,27 +456,58 @@ lists them from the top-right corner with their derived footprints.
 ==============  ================================  ====================================  ==================
 Group           Macros                            Place                                 Footprint (um)
 ==============  ================================  ====================================  ==================
-line buffers    LB0 facing LB1, LB2 facing LB3    top-right corner, channels open down  880.6 x 784.5
+line buffers    LB0 facing LB1, LB2 facing LB3    top-right corner, channels open down  981.4 x 784.5
 port gap        none                              top edge, ring and scan ports         100.8 wide
 zone            ``u_zone_ram``, pins right        top edge, beside the port gap         118.8 x 596.5
-label banks     bank 0 facing 1, 2 facing 3       top edge, over the grower             880.6 x 416.6
-region table    copy 0 facing copy 1              top-left corner                       288.0 x 784.5
+label banks     bank 0 facing 1, 2 facing 3       top edge, over the grower             981.4 x 416.6
+region table    copy 0 facing copy 1              top-left corner                       338.4 x 784.5
 FIFO            ``u_fifo_ram``, pins right        left edge, below the region table     191.3 x 784.5
 ==============  ================================  ====================================  ==================
 
 The footprints are the strip widths plus channels, for example the line
-buffers 4 x 191.34 + 2 x 50.4 + 14.4 = 880.6 um. Along the top edge the
-groups, the gaps between them and the margins need 2,307 um. Down the left
-edge the region table, the FIFO and the band of 66 record ports need
-1,740 um. At the estimated size the left column would have set the height,
-with little margin. The floorplan is made from the synthesized netlist,
-before clock, repair and hold buffers. In run r02 the utilization sets the
-die, so the spare 413 um of width lies between the zone and the label banks,
-and the left column has about 200 um of height to spare.
+buffers 4 x 191.34 + 2 x 100.8 + 14.4 = 981.4 um. Down the left edge the
+region table, the FIFO and the band of 66 record ports need 1,740 um. The
+floorplan is made from the synthesized netlist, before clock, repair and
+hold buffers, and the utilization sets the die, so the spare width lies
+between the zone and the label banks.
 
-A pair's channel is 50.4 x 784.5 = 39,500 um2. Its 128 read registers take
-about 8,100 um2 and its two collars about 2,800 um2 (estimate), which leaves
-room for the pair's input registers as well.
+7.2.1 Channel contents
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every signal of a turned macro leaves its pin edge horizontally and must
+then run vertically through the channel to the logic band, because the
+macros block both vertical routing layers. A line-buffer pair has about 440
+such signals (read data, write data, BIST data and controls), while a
+100.8 um channel gives about 290 vertical tracks at the routing margin in
+use. Run r03 failed global routing for this reason (run records, run r03).
+
+The line-buffer channels therefore hold the whole word path. Each line
+buffer's read register, its 64-bit word register and a 16-bit pair register
+stand in the channel, and the pair register selects the pixel pair of the
+current beat from the word. Only the four 16-bit pairs go down to the column
+sums, and the intake's 64-bit write word for LB0 is assembled in the channel
+from the 16-bit beats. The cascade from LB1's word register to LB2 crosses
+the backs of LB1 and LB2 on Metal5. Every other macro keeps its read register,
+BIST collar and tie cells in its channel.
+
+The flow fences these cells into the channels (flow/channels.tcl). It finds
+them by connectivity from the macro pins and by register name, places each
+one beside the mean of the macro pins on its nets, and holds them during
+global placement. The fences then bind the legalizer as exclusive regions and
+are removed after it. The table gives the fenced cells from the floorplan of
+run r04 (cells, then their share of the channel area).
+
+==========================  ===========  ===========
+Channel                     Cells        Area share
+==========================  ===========  ===========
+line buffers 0 and 1        879          25.0%
+line buffers 2 and 3        766          19.0%
+label banks 0 and 1         454          17.7%
+label banks 2 and 3         459          17.8%
+region copies               853          18.0%
+FIFO                        370          19.6%
+zone                        292          19.7%
+==========================  ===========  ===========
 
 7.3 Logic, ports and routing
 ----------------------------
@@ -536,8 +568,12 @@ over the notch. Note that TopMetal2 runs vertically against the kit's
 preferred direction, because the chip's straps cross the top and bottom edges.
 
 The turned macros' supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) run
-horizontally on Metal4. They are joined from TopMetal1 by via stacks, which
-leaves most of Metal5 over the macros for signal crossings. ``VDDARRAY!``
+horizontally on Metal4, one every 3.8 um along the strip. They are joined
+from TopMetal1 by via stacks of one row: two Via4 cuts, which Metal4's
+minimum-cut rule asks for on a 2.81 um pin, and one TopVia1 cut. Each stack
+leaves a Metal5 pad 0.62 um tall. With full via arrays the pads were 2.6 um
+tall and left 44% of the Metal5 tracks over a line buffer free, against 78%
+with one row (measured on the grid database of run r04). ``VDDARRAY!``
 connects to the VDD rail.
 
 TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side

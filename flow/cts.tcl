@@ -332,24 +332,33 @@ foreach root {pix_clk ring_clk} {
 # ---------------------------------------------------------------
 
 # Every clock net above the leaf drivers, from the pin down, is drawn at
-# twice the minimum width and spacing.
+# twice the minimum width and spacing. A net is above the leaf drivers
+# when it feeds a buffer, an inverter or a clock gate, including the nets
+# behind clock gates.
 create_ndr -name clock_trunk -width *2 -spacing *2
 
 proc is_leaf_load {iterm} {
     set inst [$iterm getInst]
-    return [expr {[[$inst getMaster] isBlock] || [$inst findITerm SCD] ne "NULL"
-                  || [[$inst getMaster] getName] eq "sg13g2_slgcp_1"}]
+    return [expr {[[$inst getMaster] isBlock] || [$inst findITerm SCD] ne "NULL"}]
+}
+
+proc live_output {inst} {
+    foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"
+            && [llength [[$output getNet] getITerms]] > 1} {
+            return [$output getNet]
+        }
+    }
+    return "NULL"
 }
 
 proc clock_nets_from {net} {
     set found [list $net]
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal] || [is_leaf_load $iterm]} continue
-        set inst [$iterm getInst]
-        foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lappend found {*}[clock_nets_from [$output getNet]]
-            }
+        set output [live_output [$iterm getInst]]
+        if {$output ne "NULL"} {
+            lappend found {*}[clock_nets_from $output]
         }
     }
     return $found
@@ -358,14 +367,15 @@ proc clock_nets_from {net} {
 set wide_nets 0
 foreach root {pix_clk ring_clk} {
     foreach net [clock_nets_from [[$block findBTerm $root] getNet]] {
-        set leaf 0
+        set drives_driver 0
         foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [is_leaf_load $iterm]} {
-                set leaf 1
+            if {[$iterm isInputSignal] && ![is_leaf_load $iterm]
+                && [live_output [$iterm getInst]] ne "NULL"} {
+                set drives_driver 1
                 break
             }
         }
-        if {!$leaf} {
+        if {$drives_driver} {
             assign_ndr -ndr clock_trunk -net [$net getName]
             incr wide_nets
         }

@@ -209,9 +209,12 @@ proc snap_down {value origin pitch} {
     return [expr {$origin + floor(($value - $origin) / $pitch + 1e-6) * $pitch}]
 }
 
-# Upright strip with its pins on the left (R270) or right (R90) edge
+# Upright strip with its pins on the left (R270) or right (MYR90) edge.
+# The mirrored turn puts a pair's bits at the same height on both pin
+# edges, so a bus that joins the two (the line-buffer cascade, the
+# region copies' write data) runs straight across the channel.
 proc place_strip {inst x y faces_left} {
-    $inst setOrient [expr {$faces_left ? "R270" : "R90"}]
+    $inst setOrient [expr {$faces_left ? "R270" : "MYR90"}]
     $inst setLocation [dbu $x] [dbu $y]
     $inst setPlacementStatus FIRM
 }

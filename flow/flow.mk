@@ -145,7 +145,7 @@ $(FLOW_STAMPS)/pdn: $(FLOW_BUILD)/2_floorplan.odb FORCE
 $(FLOW_BUILD)/3_pdn.odb: $(FLOW_STAMPS)/pdn
 	$(call flow_run,3_pdn,$(OPENROAD) $(FLOW_DIR)/pdn.tcl)
 
-PLACE_INPUTS := $(FLOW_BUILD)/3_pdn.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/place.tcl $(FLOW_DIR)/report.tcl \
+PLACE_INPUTS := $(FLOW_BUILD)/3_pdn.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/place.tcl $(FLOW_DIR)/channels.tcl $(FLOW_DIR)/report.tcl \
                 $(FUNC_SDC) $(FLOW_DIR)/layout_shapes.tcl $(FLOW_DIR)/layout_image.py
 
 $(FLOW_STAMPS)/place: $(FLOW_BUILD)/3_pdn.odb FORCE

@@ -81,10 +81,12 @@ add_pdn_connect -grid upper -layers {Metal5 TopMetal2}
 # ---------------------------------------------------------------
 
 # The turned macros' Metal4 supply pins run horizontally under the
-# TopMetal1 straps, which reach them through via stacks. Metal5 over the
-# macros stays free for the signals that cross them.
+# TopMetal1 straps, which reach them through via stacks. Full via arrays
+# left Metal5 pads 2.6 um tall on almost every pin and blocked the
+# signals that cross the macros, so each stack is one row: two Via4
+# cuts, which Metal4's minimum-cut rule asks for, and one TopVia1 cut.
 define_pdn_grid -name macros -macro -cells $::env(MACROS) -halo 2.0 -grid_over_boundary
-add_pdn_connect -grid macros -layers {Metal4 TopMetal1}
+add_pdn_connect -grid macros -layers {Metal4 TopMetal1} -max_rows 1 -max_columns 2
 
 pdngen
 $tm2 setDirection $tm2_direction

@@ -15,6 +15,8 @@ set tag     [file rootname [file tail $output]]
 # Global placement
 # ---------------------------------------------------------------
 
+source $::env(FLOW_DIR)/channels.tcl
+
 # Cells take about a third of the free core, so a target density above
 # that keeps each unit together without crowding the macro channels.
 set density 0.60
@@ -47,9 +49,20 @@ if {$::env(PLACE_REPAIR_TIMING)} {
     repair_timing -setup -setup_margin 0.05
 }
 
-detailed_placement
+# A cell that lands beside a macro, outside the channels, may have to
+# move past the macro's full height to reach a free row.
+channel_fences
+detailed_placement -max_displacement {500 900}
 optimize_mirroring
 check_placement -verbose
+
+# Later stages place clock and repair buffers freely
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
 
 global_connect
 estimate_parasitics -placement

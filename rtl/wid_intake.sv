@@ -97,6 +97,7 @@ module wid_intake (
     logic [63:0] word [4];
     logic [3:0]  word_gclk;
     logic        word_load;
+    logic [15:0] pair [4];
 
     // sums stage
     logic        sum_valid;
@@ -295,8 +296,9 @@ module wid_intake (
     // -----------------------------------------------------------------------
 
     wid_sram_sp #(
-        .WORDS (512),
-        .BITS  (64)
+        .WORDS      (512),
+        .BITS       (64),
+        .INTERLEAVE (4)
     ) u_lb_ram0 (
         .clk       (clk),
         .test_mode (test_mode),
@@ -315,8 +317,9 @@ module wid_intake (
     );
 
     wid_sram_sp #(
-        .WORDS (512),
-        .BITS  (64)
+        .WORDS      (512),
+        .BITS       (64),
+        .INTERLEAVE (4)
     ) u_lb_ram1 (
         .clk       (clk),
         .test_mode (test_mode),
@@ -335,8 +338,9 @@ module wid_intake (
     );
 
     wid_sram_sp #(
-        .WORDS (512),
-        .BITS  (64)
+        .WORDS      (512),
+        .BITS       (64),
+        .INTERLEAVE (4)
     ) u_lb_ram2 (
         .clk       (clk),
         .test_mode (test_mode),
@@ -355,8 +359,9 @@ module wid_intake (
     );
 
     wid_sram_sp #(
-        .WORDS (512),
-        .BITS  (64)
+        .WORDS      (512),
+        .BITS       (64),
+        .INTERLEAVE (4)
     ) u_lb_ram3 (
         .clk       (clk),
         .test_mode (test_mode),
@@ -393,6 +398,27 @@ module wid_intake (
         end
 
         assign word[k] = held;
+
+        // The pair leaves the macro channel 16 bits wide, so the 64-bit
+        // words never cross the channel mouth. The first pair of a word
+        // comes from the read register while the word is loaded.
+        logic [15:0] next_pair;
+        logic [15:0] pair_q;
+
+        always_comb begin
+            case (access_index[1:0])
+                2'd0:    next_pair = lb_rdata[64*k +: 16];
+                2'd1:    next_pair = held[31:16];
+                2'd2:    next_pair = held[47:32];
+                default: next_pair = held[63:48];
+            endcase
+        end
+
+        always_ff @(posedge clk) begin
+            pair_q <= next_pair;
+        end
+
+        assign pair[k] = pair_q;
     end
 
     // -----------------------------------------------------------------------
@@ -423,10 +449,10 @@ module wid_intake (
         .in_last    (sum_last),
         .in_beat    (sum_index),
         .in_pixels  (sum_pixels),
-        .word0      (word[0]),
-        .word1      (word[1]),
-        .word2      (word[2]),
-        .word3      (word[3]),
+        .pair0      (pair[0]),
+        .pair1      (pair[1]),
+        .pair2      (pair[2]),
+        .pair3      (pair[3]),
         .col_valid  (col_valid),
         .col_first  (col_first),
         .col_last   (col_last),

@@ -7,16 +7,16 @@ module wid_intake_sums (
     input  logic        rst_n,
     input  logic        flush,
 
-    // beat with its line-buffer words
+    // beat with the pixel pairs of the buffered lines
     input  logic        in_valid,
     input  logic        in_first,
     input  logic        in_last,
     input  logic [10:0] in_beat,
     input  logic [15:0] in_pixels,
-    input  logic [63:0] word0,
-    input  logic [63:0] word1,
-    input  logic [63:0] word2,
-    input  logic [63:0] word3,
+    input  logic [15:0] pair0,
+    input  logic [15:0] pair1,
+    input  logic [15:0] pair2,
+    input  logic [15:0] pair3,
 
     // center-line stream
     output logic        col_valid,
@@ -27,11 +27,6 @@ module wid_intake_sums (
     output logic [19:0] col_s3,
     output logic [21:0] col_s5
 );
-
-    logic [15:0] pair0;
-    logic [15:0] pair1;
-    logic [15:0] pair2;
-    logic [15:0] pair3;
 
     logic        part_valid;
     logic        part_first;
@@ -47,15 +42,6 @@ module wid_intake_sums (
     logic [9:0]  sum3_1;
     logic [10:0] sum5_0;
     logic [10:0] sum5_1;
-
-    // -----------------------------------------------------------------------
-    // Pixel pair of each buffered line
-    // -----------------------------------------------------------------------
-
-    assign pair0 = word0[16*in_beat[1:0] +: 16];
-    assign pair1 = word1[16*in_beat[1:0] +: 16];
-    assign pair2 = word2[16*in_beat[1:0] +: 16];
-    assign pair3 = word3[16*in_beat[1:0] +: 16];
 
     // -----------------------------------------------------------------------
     // Partial sums

@@ -3,9 +3,10 @@
 // ---------------------------------------------------------------------------
 
 module wid_sram_sp #(
-    parameter int WORDS = 512,
-    parameter int BITS  = 64,
-    parameter int AW    = $clog2(WORDS)
+    parameter int WORDS      = 512,
+    parameter int BITS       = 64,
+    parameter int AW         = $clog2(WORDS),
+    parameter int INTERLEAVE = 1
 ) (
     input  logic            clk,
     input  logic            test_mode,
@@ -28,6 +29,9 @@ module wid_sram_sp #(
 );
 
     logic [BITS-1:0] dout;
+    logic [BITS-1:0] macro_din;
+    logic [BITS-1:0] macro_dout;
+    logic [BITS-1:0] macro_bist_din;
     logic            men_gated;
     logic            bist_en_gated;
     logic            bist_men_gated;
@@ -48,9 +52,9 @@ module wid_sram_sp #(
             .A_WEN       (wen),
             .A_REN       (ren),
             .A_ADDR      (addr),
-            .A_DIN       (din),
+            .A_DIN       (macro_din),
             .A_DLY       (1'b1),
-            .A_DOUT      (dout),
+            .A_DOUT      (macro_dout),
             .A_BM        ({BITS{1'b1}}),
             .A_BIST_CLK  (clk),
             .A_BIST_EN   (bist_en_gated),
@@ -58,7 +62,7 @@ module wid_sram_sp #(
             .A_BIST_WEN  (bist_wen),
             .A_BIST_REN  (bist_ren),
             .A_BIST_ADDR (bist_addr),
-            .A_BIST_DIN  (bist_din),
+            .A_BIST_DIN  (macro_bist_din),
             .A_BIST_BM   ({BITS{1'b1}})
         );
     end else if (WORDS == 256 && BITS == 64) begin : g_256x64
@@ -68,9 +72,9 @@ module wid_sram_sp #(
             .A_WEN       (wen),
             .A_REN       (ren),
             .A_ADDR      (addr),
-            .A_DIN       (din),
+            .A_DIN       (macro_din),
             .A_DLY       (1'b1),
-            .A_DOUT      (dout),
+            .A_DOUT      (macro_dout),
             .A_BM        ({BITS{1'b1}}),
             .A_BIST_CLK  (clk),
             .A_BIST_EN   (bist_en_gated),
@@ -78,7 +82,7 @@ module wid_sram_sp #(
             .A_BIST_WEN  (bist_wen),
             .A_BIST_REN  (bist_ren),
             .A_BIST_ADDR (bist_addr),
-            .A_BIST_DIN  (bist_din),
+            .A_BIST_DIN  (macro_bist_din),
             .A_BIST_BM   ({BITS{1'b1}})
         );
     end else if (WORDS == 256 && BITS == 48) begin : g_256x48
@@ -88,9 +92,9 @@ module wid_sram_sp #(
             .A_WEN       (wen),
             .A_REN       (ren),
             .A_ADDR      (addr),
-            .A_DIN       (din),
+            .A_DIN       (macro_din),
             .A_DLY       (1'b1),
-            .A_DOUT      (dout),
+            .A_DOUT      (macro_dout),
             .A_BM        ({BITS{1'b1}}),
             .A_BIST_CLK  (clk),
             .A_BIST_EN   (bist_en_gated),
@@ -98,7 +102,7 @@ module wid_sram_sp #(
             .A_BIST_WEN  (bist_wen),
             .A_BIST_REN  (bist_ren),
             .A_BIST_ADDR (bist_addr),
-            .A_BIST_DIN  (bist_din),
+            .A_BIST_DIN  (macro_bist_din),
             .A_BIST_BM   ({BITS{1'b1}})
         );
     end else begin : g_512x32
@@ -108,9 +112,9 @@ module wid_sram_sp #(
             .A_WEN       (wen),
             .A_REN       (ren),
             .A_ADDR      (addr),
-            .A_DIN       (din),
+            .A_DIN       (macro_din),
             .A_DLY       (1'b1),
-            .A_DOUT      (dout),
+            .A_DOUT      (macro_dout),
             .A_BM        ({BITS{1'b1}}),
             .A_BIST_CLK  (clk),
             .A_BIST_EN   (bist_en_gated),
@@ -118,9 +122,28 @@ module wid_sram_sp #(
             .A_BIST_WEN  (bist_wen),
             .A_BIST_REN  (bist_ren),
             .A_BIST_ADDR (bist_addr),
-            .A_BIST_DIN  (bist_din),
+            .A_BIST_DIN  (macro_bist_din),
             .A_BIST_BM   ({BITS{1'b1}})
         );
+    end
+
+    // -----------------------------------------------------------------------
+    // Column order
+    // -----------------------------------------------------------------------
+
+    // With INTERLEAVE = 4 the word's four 16-bit lanes are interleaved bit
+    // by bit along the macro edge (lane s, bit j at column 4j+s), so the
+    // four bits that a lane select chooses from sit side by side at the
+    // pins. Both ports use the same order, so BIST sees the logical word.
+    localparam int LANES = (INTERLEAVE > 1) ? INTERLEAVE : 1;
+    localparam int WIDTH = BITS / LANES;
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+        for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_bit
+            assign macro_din[LANES * bit_index + lane]      = din[WIDTH * lane + bit_index];
+            assign macro_bist_din[LANES * bit_index + lane] = bist_din[WIDTH * lane + bit_index];
+            assign dout[WIDTH * lane + bit_index]           = macro_dout[LANES * bit_index + lane];
+        end
     end
 
     // -----------------------------------------------------------------------
