@@ -264,14 +264,17 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # The kit's fanout limit of 8 binds clock nets too, so leaf clusters hold
-# eight sinks at most.
+# eight sinks at most. Gated groups spread over the die (grower work
+# flags, status snapshot) got up to eight buffer levels below their gate
+# at 100 um between buffers, and 3.41 ns of insertion; at 300 um the
+# latest register is at 2.90 ns.
 clock_tree_synthesis -clk_nets [join $tree_nets " "] \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
     -root_buf sg13g2_buf_8 \
     -sink_clustering_enable \
     -sink_clustering_size 8 \
     -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 100 \
+    -distance_between_buffers 300 \
     -apply_ndr none
 
 # ---------------------------------------------------------------
@@ -332,10 +335,12 @@ foreach root {pix_clk ring_clk} {
 # ---------------------------------------------------------------
 
 # Every clock net above the leaf drivers, from the pin down, is drawn at
-# twice the minimum width and spacing. A net is above the leaf drivers
+# twice the minimum width. Doubled spacing as well left global routing
+# congested on 1,292 such nets, and the router then dropped the rule from
+# some of them (GRT-0273), so the spacing stays the layer's own. A net is above the leaf drivers
 # when it feeds a buffer, an inverter or a clock gate, including the nets
 # behind clock gates.
-create_ndr -name clock_trunk -width *2 -spacing *2
+create_ndr -name clock_trunk -width *2
 
 proc is_leaf_load {iterm} {
     set inst [$iterm getInst]

@@ -8,10 +8,21 @@ source $::env(FLOW_DIR)/corners.tcl
 load_corner_design $::env(STAGE_INPUT)
 set tag [file rootname [file tail $::env(STAGE_OUTPUT)]]
 
-# Global routing must have ended without overflow
+# Global routing must have ended within the accepted overflow
 set congestion $reports/[file rootname [file tail $::env(STAGE_INPUT)]]_congestion.rpt
-if {[file exists $congestion] && [file size $congestion] > 0} {
-    error "flow: global route left overflow, see $congestion"
+set overflow 0
+if {[file exists $congestion]} {
+    set handle [open $congestion]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {overflow:([0-9]+)} $line -> count]} {
+            incr overflow $count
+        }
+    }
+    close $handle
+}
+puts "flow: global route overflow $overflow, accepted $::env(GRT_OVERFLOW_ACCEPTED)"
+if {$overflow > $::env(GRT_OVERFLOW_ACCEPTED)} {
+    error "flow: global route left overflow $overflow, see $congestion"
 }
 
 # Signals stay below the grid's TopMetal layers

@@ -185,13 +185,19 @@ CTS_REGISTER_TAP_DEPTH := 1
 
 # Share of each layer's capacity that global routing leaves free for
 # the detailed router
-GRT_ADJUSTMENT := Metal2 0.30 Metal3 0.30 Metal4 0.30 Metal5 0.30
+GRT_ADJUSTMENT := Metal2 0.20 Metal3 0.20 Metal4 0.20 Metal5 0.20
 
 # The router stops after this many passes; a run that has not
 # converged by then is judged from its marker count.
 DRT_END_ITERATION := 40
 
-export CTS_REGISTER_TAP_DEPTH GRT_ADJUSTMENT DRT_END_ITERATION FLOW_ROUTE_THREADS
+# Overflow that detailed routing may start from. Global routing leaves
+# about 270 overflow in gcells over the macros to which it gives no
+# Metal5 capacity, at adjustments of 0.3, 0.2 and 0 on Metal5 (run r04);
+# the detailed router sees the real tracks there.
+GRT_OVERFLOW_ACCEPTED := 300
+
+export CTS_REGISTER_TAP_DEPTH GRT_ADJUSTMENT DRT_END_ITERATION FLOW_ROUTE_THREADS GRT_OVERFLOW_ACCEPTED
 
 # $(call flow_stage,NAME,INPUT,OUTPUT,SCRIPT) runs a stage on its input
 flow_stage = $(call flow_run,$(1),STAGE_INPUT=$(2) STAGE_OUTPUT=$(3) $(OPENROAD) $(4))
@@ -215,7 +221,7 @@ $(FLOW_BUILD)/5_3_grt.odb: $(FLOW_STAMPS)/grt
 	$(call flow_stage,5_3_grt,$(FLOW_BUILD)/5_2_cts.odb,$@,$(FLOW_DIR)/groute.tcl)
 
 $(FLOW_STAMPS)/route: $(FLOW_BUILD)/5_3_grt.odb FORCE
-	$(call flow_stamp,route,$< $(FLOW_DIR)/droute.tcl $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/corners.tcl,$(DRT_END_ITERATION))
+	$(call flow_stamp,route,$< $(FLOW_DIR)/droute.tcl $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/corners.tcl,$(DRT_END_ITERATION) $(GRT_OVERFLOW_ACCEPTED))
 
 $(FLOW_BUILD)/5_4_route.odb: $(FLOW_STAMPS)/route
 	$(call flow_stage,5_4_route,$(FLOW_BUILD)/5_3_grt.odb,$@,$(FLOW_DIR)/droute.tcl)

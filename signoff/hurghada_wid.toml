@@ -70,3 +70,19 @@ scheme = "other"
 from   = ["pix_rst_n", "ring_rst_n"]
 modes  = ["shift", "capture"]
 reason = "test_mode bypasses the reset synchronizers so the tester drives the resets"
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+
+# Each rail is fed where the chip's TopMetal2 straps cross the block's top
+# and bottom edges: two straps over the full height, one above the notch.
+# The points stand 1 um inside the edges of the 2725.44 x 1950.48 um die.
+[power]
+mode = "func"
+sources.VDD = [["TopMetal2", 486.08, 1.0], ["TopMetal2", 486.08, 1949.48],
+               ["TopMetal2", 1393.28, 1.0], ["TopMetal2", 1393.28, 1949.48],
+               ["TopMetal2", 2300.48, 1949.48]]
+sources.VSS = [["TopMetal2", 470.96, 1.0], ["TopMetal2", 470.96, 1949.48],
+               ["TopMetal2", 1378.16, 1.0], ["TopMetal2", 1378.16, 1949.48],
+               ["TopMetal2", 2285.36, 1949.48]]

@@ -1,0 +1,91 @@
+.. ---------------------------------------------------------------------------
+.. record.rst: run r04, macro channels and global route
+.. ---------------------------------------------------------------------------
+
+==============================================
+Run r04: macro channels and global route
+==============================================
+
+Run r03 left global routing with 19,000 to 57,000 overflow, two thirds of it
+in the line-buffer channels. This run found why, changed the RTL, the power
+grid and the placement of the channels, and brought the overflow to zero.
+Every step below was judged by a global route of three congestion iterations
+on the placed database (layer adjustment 0.3 on Metal2 to Metal5).
+
+Diagnosis
+=========
+
+Three causes stood out in the congestion reports and the placed layouts.
+
+1. Every 64-bit word left the line-buffer channels. The read register, the
+   word register, the BIST collar's compare tree and the column sums all
+   took the full word, so about 440 signals per pair ran down a channel of
+   about 290 vertical tracks.
+2. Metal5 over the turned macros was mostly blocked. Each Metal4 supply pin
+   was joined to TopMetal1 by a full via array with a Metal5 pad 2.6 um
+   tall, on a pin every 3.8 um. The router saw zero horizontal capacity
+   over many macro gcells, so crossings took detours.
+3. The placer set the channel logic by wirelength alone. Read registers,
+   multiplexers and compare gates clustered at the channel mouths, far from
+   the pins they serve, and the resizer then buffered the macro outputs
+   from the logic band (a ``wire*`` buffer in the band on
+   ``u_grower.u_region_ram0.dout[18]``, for example).
+
+Fixes
+=====
+
+- RTL: a 16-bit pair register per line buffer selects the beat's pixel pair
+  in the channel, and only the four pairs reach the column sums. The line
+  buffers store the four 16-bit lanes interleaved bit by bit, so each pair
+  bit's four sources sit side by side at the pins. The BIST collar
+  registers its compare per eight columns. The bench passes 15 of 15 runs
+  with ``line_cycles`` 2080.
+- Grid: the macro via stacks are one row (two Via4 cuts, one TopVia1 cut),
+  with Metal5 pads 0.62 um tall. Free Metal5 tracks over a line buffer rose
+  from 44% to 78%.
+- Floorplan: macros with their pins on the right are turned MYR90, so that
+  a pair's bits face each other and the LB0-to-LB1 cascade runs straight
+  across its channel.
+- Placement (flow/channels.tcl): the read registers, collars, multiplexers,
+  word, pair and write-word registers and their tie cells (5,306 cells) are
+  placed beside the mean of the macro pins they connect to and held during
+  global placement; the pair registers stand at the channel mouth. They are
+  fenced for legalization and the fences are removed afterwards. The global
+  placer diverged (GPL-0305) when it was given the channels as regions.
+
+Results
+=======
+
+The table gives the overflow of each step and the slow-corner setup WNS
+after placement.
+
+======================================================  ========  ========
+Step                                                    Overflow  WNS (ns)
+======================================================  ========  ========
+run r03 floorplan (100.8 um channels)                   31,482    +0.021
+pair registers, one-row via stacks                      20,930    +0.012
+channel registers fenced, placed by the placer          13,806    +0.061
+registers placed at their pins                          9,391     -0.483
+every channel cell placed at its pins                   399       -1.390
+pair registers at the channel mouth                     (below)   +0.020
+======================================================  ========  ========
+
+The step with WNS -1.390 ns had the column-sum adders pulled up into the
+line-buffer channels by pair registers spread along the macro edge; with
+the pair registers at the mouth the adders returned to the logic band.
+
+Clock tree
+==========
+
+With the channel registers in place the clock tree reached 3.408 ns of
+insertion at the slow corner (``5_2_cts.txt`` of the first tree). The late
+registers were gated groups spread over the die: the grower's work flags
+(``seen_q``, ``todo_q``), the status snapshot and the line numbers, with up
+to eight buffer levels below their gate. The tree builder had a buffer every
+100 um; at 300 um the latest register is at 2.904 ns and the mean at 2.309
+ns, with setup WNS +0.111 ns and hold WNS +0.070 ns at the fast corner.
+
+The trunk rule was also widened to the nets behind clock gates (1,292 nets
+at first). With doubled spacing as well as width the global router stayed
+congested and dropped the rule from some nets (GRT-0273), so the rule keeps
+twice the width and the layer's own spacing (1,017 nets).
