@@ -19,8 +19,13 @@ r01    a2457e0, SCALES = 3    place   +0.051    0.000     +0.202    --        --
 r02    SCALES = 2             place   +0.077    0.000     +0.203    --        --     77,904  4.73
 r03    b42b51c, 100.8 um      cts     +0.179    0.000     +0.066    --        --     82,049  4.74
 r03    channels, grt trials   grt     -0.408    -20.485   +0.042    19,282    --     82,040  4.74
+r04    2309f38, channels      place   +0.020    0.000     +0.209    399       --     77,508  4.76
+r04    aad8165, 300 um tree   cts     +0.111    0.000     +0.070    268       --     81,020  4.76
 =====  =====================  ======  ========  ========  ========  ========  =====  ======  ============
 
 The die area is the notched outline's bounding box less the notch. From r03
 on, hold is the worse of the slow and fast corners. The r03 global-route row
-is the best of its trials (layer adjustment 0.15); none converged.
+is the best of its trials (layer adjustment 0.15); none converged. The r04
+place row's overflow is a diagnostic global route of three iterations on the
+placed database; the cts row's is the flow's global route at adjustment 0.2
+on the clock-tree database.

@@ -89,3 +89,32 @@ The trunk rule was also widened to the nets behind clock gates (1,292 nets
 at first). With doubled spacing as well as width the global router stayed
 congested and dropped the rule from some nets (GRT-0273), so the rule keeps
 twice the width and the layer's own spacing (1,017 nets).
+
+Global route on the clock-tree database
+=======================================
+
+The flow's global route (ten congestion iterations) on the clock-tree
+database did not reach zero overflow. The router's summary at adjustment
+0.2::
+
+    Metal2    666292   245707   36.88%   0 / 0 /   0
+    Metal3    834321   305482   36.61%   1 / 0 /   2
+    Metal4    663103    85794   12.94%   0 / 2 /   3
+    Metal5    849471    89639   10.55%   3 / 0 / 263
+    Total    3013187   726622   24.11%   4 / 2 / 268
+
+The remaining overflow is horizontal, in single gcells over the macros
+that the router gives no capacity (220 of the 265 horizontal overflow),
+on crossing nets such as ``label_rdata``, ``lb_rdata`` and the word
+registers. At adjustments of 0.3 on every layer and of 0.3 with Metal5 at
+0 the same gcells stayed congested, and the router removed the trunk rule
+from congested clock nets one at a time (GRT-0273, 13 nets at 0.2) while
+it iterated. The cause of the zero capacity was not found: one such gcell
+(1879.2, 1425.6 to 1886.4, 1432.8 um, over LB3) holds only one macro via
+stack on Metal5. Detailed routing is allowed to start from an overflow of
+300 at most (``GRT_OVERFLOW_ACCEPTED`` in flow/flow.mk), since the detailed
+router works on the real tracks.
+
+Not done in this run: detailed routing, the final database, GDS and the
+sign-off run. Antenna repair after global routing reroutes each repaired
+net and iterated for over 20 minutes on the remaining overflow.
