@@ -84,6 +84,9 @@ registers were gated groups spread over the die: the grower's work flags
 to eight buffer levels below their gate. The tree builder had a buffer every
 100 um; at 300 um the latest register is at 2.904 ns and the mean at 2.309
 ns, with setup WNS +0.111 ns and hold WNS +0.070 ns at the fast corner.
+The registers now come earlier while the macro pins stay at 0.611 to
+1.218 ns, so the latest macro pin leads the register mean by 1.091 ns,
+9 ps under the 1.1 ns of the plan (1.302 ns with the first tree).
 
 The trunk rule was also widened to the nets behind clock gates (1,292 nets
 at first). With doubled spacing as well as width the global router stayed

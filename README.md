@@ -38,7 +38,7 @@ the flow figures from run r04 (runs/r04_channels/record.rst).
 | Hold, slow and fast corners, 0.05 ns uncertainty | >= 0 | +0.070 ns (fast) after the clock tree | r04 | open: not routed |
 | Port budgets (3.0, 4.3, 22.5 ns; test modes 25% of 40 ns) | in the SDC, from the mean clock arrival | `signoff --early` passes sdc, constrained and exceptions in all three modes | CI | open until routed timing |
 | Clock insertion delay, slow corner | 3.0 ns at most | 2.904 ns after the tree (3.081 ns with the 5% late derate), placement parasitics | r04 | open until extracted |
-| Macro clock tap ahead of the registers | at least 1.1 ns | 1.302 ns on the register mean, 0.904 ns on the earliest register | r04 | open: earliest register under 1.1 ns |
+| Macro clock tap ahead of the registers | at least 1.1 ns | 1.091 ns from the latest macro pin to the register mean, 0.779 ns to the earliest register | r04 | open: 9 ps under on the mean |
 | Starting utilization | 53% | 53.0% at the floorplan | r04 | closed |
 | Placed cells | about 32,000 | 77,508 | r04 | open: 2.4 times the plan |
 | Global route | no overflow | 268 overflow over the macros (31,482 on the run r03 floorplan) | r04 | open |
