@@ -25,11 +25,10 @@ if {$overflow > $::env(GRT_OVERFLOW_ACCEPTED)} {
     error "flow: global route left overflow $overflow, see $congestion"
 }
 
-# Signals stay below the grid's TopMetal layers
+# Signals stay on Metal2 to Metal5 (set_routing_layers), below the
+# grid's TopMetal layers; cell pins are reached on Metal1
 set_thread_count $::env(FLOW_ROUTE_THREADS)
 detailed_route \
-    -bottom_routing_layer Metal1 \
-    -top_routing_layer Metal5 \
     -output_drc $reports/${tag}_drc.rpt \
     -droute_end_iter $::env(DRT_END_ITERATION) \
     -verbose 1

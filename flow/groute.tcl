@@ -37,7 +37,13 @@ global_route -congestion_iterations 10 -allow_congestion \
 # Antennas
 # ---------------------------------------------------------------
 
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+# Repair reroutes each net that it touches, and the incremental router
+# stops on any overflow (GRT-0232), so it runs only on a clean result.
+if {[file exists $reports/${tag}_congestion.rpt] && [file size $reports/${tag}_congestion.rpt] > 0} {
+    puts "flow: global route left overflow, antenna repair skipped"
+} else {
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+}
 check_antennas -report_file $reports/${tag}_antenna.rpt
 
 # ---------------------------------------------------------------
