@@ -118,6 +118,41 @@ stack on Metal5. Detailed routing is allowed to start from an overflow of
 300 at most (``GRT_OVERFLOW_ACCEPTED`` in flow/flow.mk), since the detailed
 router works on the real tracks.
 
-Not done in this run: detailed routing, the final database, GDS and the
-sign-off run. Antenna repair after global routing reroutes each repaired
-net and iterated for over 20 minutes on the remaining overflow.
+Antenna repair after global routing reroutes each repaired net, and its
+incremental router stopped on the remaining overflow (GRT-0232), so the
+flow now repairs antennas only on a global route without overflow. The
+database goes to detailed routing with 292 antenna violations
+(``check_antennas`` after global route).
+
+At global route the slow-corner setup WNS is -1.489 ns (TNS -22.9 ns) and
+the fast-corner hold WNS -0.046 ns. The worst path runs from the tracker's
+``update_valid`` register through an ``sg13g2_a21oi_1`` that drives 0.169 pF
+with a 2.19 ns slew, placed in the zone memory's channel strip. The flow
+does not repair timing at global route.
+
+Detailed routing
+================
+
+Detailed routing started on this database with eight threads and did not
+finish in the run's time. The router's violation counts after its first
+passes were:
+
+=========  ==========  ========
+Pass       Violations  Minutes
+=========  ==========  ========
+0          73,780      24.9
+1          39,940      21.6
+=========  ==========  ========
+
+Tried and not adopted
+=====================
+
+Placement blockages over the channels during global placement (removed
+before legalization) kept other logic out of them: 36 to 140 such cells
+per channel against 29 to 854, and a placed setup WNS of +0.051 ns. The
+diagnostic global route at adjustment 0.3 gave 765 overflow against 399
+without the blockages, mostly on Metal5 and Metal3, so the change was not
+kept.
+
+Not done in this run: the end of detailed routing, the final database,
+GDS, the sign-off run and the project's scripts on the final layout.

@@ -20,8 +20,10 @@ right holds the sensor interface block.
 ## Status
 
 The design is **not signed off**. It has been taken through scan stitching,
-the clock tree and global routing; there is no detailed route, final
-database, GDS or whole sign-off run yet. RTL freeze is declared at commit
+the clock tree and global routing. Detailed routing was started on the
+global-route database and had not finished (39,940 router violations after
+its second pass), so there is no final database, GDS or whole sign-off run
+yet. RTL freeze is declared at commit
 2309f38: from there on an RTL change needs a reason from a report, a review
 or a failing test, named in its commit. The figures below come from commit
 aad8165: the bench, mutant and coverage figures from the RTL of 2309f38,
@@ -34,14 +36,15 @@ the flow figures from run r04 (runs/r04_channels/record.rst).
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | `make ci` | closed |
 | Line and branch coverage | 90% each | 99.4% lines, 98.3% branches | `make ci` | closed |
 | Placed timing within 5% of the period | WNS >= -0.43 ns | +0.020 ns | r04 | closed |
-| Pixel clock, slow corner, 5% OCV, 0.26 ns setup uncertainty | WNS >= 0 on the routed layout | +0.111 ns after the clock tree | r04 | open: not routed |
-| Hold, slow and fast corners, 0.05 ns uncertainty | >= 0 | +0.070 ns (fast) after the clock tree | r04 | open: not routed |
+| Pixel clock, slow corner, 5% OCV, 0.26 ns setup uncertainty | WNS >= 0 on the routed layout | +0.111 ns after the clock tree, -1.489 ns at global route (no repair there) | r04 | open: not routed |
+| Hold, slow and fast corners, 0.05 ns uncertainty | >= 0 | +0.070 ns (fast) after the clock tree, -0.046 ns at global route | r04 | open: not routed |
 | Port budgets (3.0, 4.3, 22.5 ns; test modes 25% of 40 ns) | in the SDC, from the mean clock arrival | `signoff --early` passes sdc, constrained and exceptions in all three modes | CI | open until routed timing |
 | Clock insertion delay, slow corner | 3.0 ns at most | 2.904 ns after the tree (3.081 ns with the 5% late derate), placement parasitics | r04 | open until extracted |
 | Macro clock tap ahead of the registers | at least 1.1 ns | 1.091 ns from the latest macro pin to the register mean, 0.779 ns to the earliest register | r04 | open: 9 ps under on the mean |
 | Starting utilization | 53% | 53.0% at the floorplan | r04 | closed |
 | Placed cells | about 32,000 | 77,508 | r04 | open: 2.4 times the plan |
 | Global route | no overflow | 268 overflow over the macros (31,482 on the run r03 floorplan) | r04 | open |
+| Antennas | none | 292 net violations after global route; repair skipped on the overflow | r04 | open |
 | Scan chains | 0-6 on pix_clk within 10%, 7 on ring_clk | 1,425-1,426 and 356; shift simulation passes on the clock-tree netlist of run r03 | `make scan-shift` | open on the final netlist |
 | Static IR drop at peak power | 1.6% | not run | | open |
 | Electromigration, supply segments and vias | 70% of the LEF DC limit derated to 50% | not run on a sign-off current file | | open |
