@@ -486,7 +486,12 @@ buffer's read register, its 64-bit word register and a 16-bit pair register
 stand in the channel, and the pair register selects the pixel pair of the
 current beat from the word. Only the four 16-bit pairs go down to the column
 sums, and the intake's 64-bit write word for LB0 is assembled in the channel
-from the 16-bit beats. The cascade from LB1's word register to LB2 crosses
+from the 16-bit beats. The line buffers store the four lanes of a word
+interleaved bit by bit along the macro edge (lane s, bit j in column
+4j + s), so the four sources of a pair bit sit side by side. The BIST port
+uses the same order, so BIST writes and compares the logical word, and its
+data background across a line buffer's physical columns alternates in
+groups of four columns rather than column by column. The cascade from LB1's word register to LB2 crosses
 the backs of LB1 and LB2 on Metal5. Every other macro keeps its read register,
 BIST collar and tie cells in its channel.
 
