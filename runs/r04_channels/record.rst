@@ -142,7 +142,19 @@ Pass       Violations  Minutes
 =========  ==========  ========
 0          73,780      24.9
 1          39,940      21.6
+2          37,454      19.7
 =========  ==========  ========
+
+After pass 2 nearly all markers are on Metal2, where every cell pin is
+reached (signals use Metal2 to Metal5, and the router laid no Metal1)::
+
+    Viol/Layer      Metal2 Metal3 Metal4 Metal5
+    Metal Spacing    13883    308     47      6
+    Short            20990   2054    138     22
+
+Global routing had left Metal2 36.9% used and Metal4 and Metal5 only 12.9%
+and 10.6%, so its uniform adjustment of 0.2 let it crowd the layer that pin
+access needs.
 
 Tried and not adopted
 =====================
