@@ -154,7 +154,18 @@ reached (signals use Metal2 to Metal5, and the router laid no Metal1)::
 
 Global routing had left Metal2 36.9% used and Metal4 and Metal5 only 12.9%
 and 10.6%, so its uniform adjustment of 0.2 let it crowd the layer that pin
-access needs.
+access needs. A diagnostic global route on the same clock-tree database
+with adjustments of 0.65, 0.5, 0.15 and 0.15 on Metal2 to Metal5 (three
+iterations) halved the Metal2 demand and moved it up::
+
+    Metal2    270962   132218   48.80%   0 / 1 /    6
+    Metal3    530910   230659   43.45%   3 / 0 /  187
+    Metal4    695169   187910   27.03%   1 / 3 /  344
+    Metal5    893785   170405   19.07%   5 / 1 /  480
+    Total    2390826   721192   30.16%   9 / 5 / 1017
+
+Next: global routing with those adjustments and ten iterations, repair at
+global route, and then detailed routing.
 
 Tried and not adopted
 =====================
