@@ -25,12 +25,14 @@ if {$overflow > $::env(GRT_OVERFLOW_ACCEPTED)} {
     error "flow: global route left overflow $overflow, see $congestion"
 }
 
-# Signals stay on Metal2 to Metal5 (set_routing_layers), below the
-# grid's TopMetal layers; cell pins are reached on Metal1
-set_thread_count $::env(FLOW_ROUTE_THREADS)
-detailed_route \
-    -output_drc $reports/${tag}_drc.rpt \
-    -droute_end_iter $::env(DRT_END_ITERATION) \
-    -verbose 1
+source $::env(FLOW_DIR)/routing.tcl
+
+# Global routing relaxes the trunk's non-default rule on nets that stay
+# congested (GRT-0273) only in its own model: the nets keep the rule in
+# the database (1,018 nets before and after in run r04), and the
+# detailed router draws them at twice the width.
+
+route_all $tag
+repair_routed_antennas $tag
 
 write_db $::env(STAGE_OUTPUT)

@@ -168,12 +168,13 @@ $(FLOW_BUILD)/4_place_ci.odb: $(FLOW_STAMPS)/place_ci
 # Stages after placement
 # ---------------------------------------------------------------
 
-.PHONY: scan cts grt route final
+.PHONY: scan cts grt route eco final
 
 scan: $(FLOW_BUILD)/5_1_scan.odb
 cts: $(FLOW_BUILD)/5_2_cts.odb
 grt: $(FLOW_BUILD)/5_3_grt.odb
 route: $(FLOW_BUILD)/5_4_route.odb
+eco: $(FLOW_BUILD)/5_5_eco.odb
 final: $(FLOW_BUILD)/6_final.gds $(FLOW_REPORTS)/6_final.png
 
 POST_PLACE_INPUTS := $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/report.tcl $(FUNC_SDC)
@@ -184,8 +185,11 @@ POST_PLACE_INPUTS := $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/r
 CTS_REGISTER_TAP_DEPTH := 1
 
 # Share of each layer's capacity that global routing leaves free for
-# the detailed router
-GRT_ADJUSTMENT := Metal2 0.20 Metal3 0.20 Metal4 0.20 Metal5 0.20
+# the detailed router. Metal2 holds back most, where the cell pins
+# crowd: at a flat 0.20 global route left Metal2 37% used against 11 to
+# 13% on Metal4 and Metal5, and the detailed router's markers were
+# nearly all Metal2 shorts and spacing (run r04).
+GRT_ADJUSTMENT := Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15
 
 # The router stops after this many passes; a run that has not
 # converged by then is judged from its marker count.
@@ -221,16 +225,23 @@ $(FLOW_BUILD)/5_3_grt.odb: $(FLOW_STAMPS)/grt
 	$(call flow_stage,5_3_grt,$(FLOW_BUILD)/5_2_cts.odb,$@,$(FLOW_DIR)/groute.tcl)
 
 $(FLOW_STAMPS)/route: $(FLOW_BUILD)/5_3_grt.odb FORCE
-	$(call flow_stamp,route,$< $(FLOW_DIR)/droute.tcl $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/corners.tcl,$(DRT_END_ITERATION) $(GRT_OVERFLOW_ACCEPTED))
+	$(call flow_stamp,route,$< $(FLOW_DIR)/droute.tcl $(FLOW_DIR)/routing.tcl $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/corners.tcl,$(DRT_END_ITERATION) $(GRT_OVERFLOW_ACCEPTED) $(FLOW_ROUTE_THREADS))
 
 $(FLOW_BUILD)/5_4_route.odb: $(FLOW_STAMPS)/route
 	$(call flow_stage,5_4_route,$(FLOW_BUILD)/5_3_grt.odb,$@,$(FLOW_DIR)/droute.tcl)
 
-$(FLOW_STAMPS)/final: $(FLOW_BUILD)/5_4_route.odb FORCE
+# Timing repair on the routed database, with extracted parasitics
+$(FLOW_STAMPS)/eco: $(FLOW_BUILD)/5_4_route.odb FORCE
+	$(call flow_stamp,eco,$< $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/routing.tcl $(POST_PLACE_INPUTS),$(DRT_END_ITERATION) $(FLOW_ROUTE_THREADS))
+
+$(FLOW_BUILD)/5_5_eco.odb: $(FLOW_STAMPS)/eco
+	$(call flow_stage,5_5_eco,$(FLOW_BUILD)/5_4_route.odb,$@,$(FLOW_DIR)/eco.tcl)
+
+$(FLOW_STAMPS)/final: $(FLOW_BUILD)/5_5_eco.odb FORCE
 	$(call flow_stamp,final,$< $(FLOW_DIR)/final.tcl $(POST_PLACE_INPUTS),)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_STAMPS)/final
-	$(call flow_stage,6_final,$(FLOW_BUILD)/5_4_route.odb,$@,$(FLOW_DIR)/final.tcl)
+	$(call flow_stage,6_final,$(FLOW_BUILD)/5_5_eco.odb,$@,$(FLOW_DIR)/final.tcl)
 
 # GDS from the final DEF, the cells' and the SRAMs' layouts
 STREAM_LEFS := $(TECH_LEF) $(STD_LEF) $(MACRO_LEFS)

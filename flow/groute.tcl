@@ -26,24 +26,46 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENT) {
 }
 
 # A congested result is kept, with its report, so that it can be judged;
-# detailed routing refuses to start from it.
-file delete $reports/${tag}_congestion.rpt
+# detailed routing refuses to start from more than the accepted overflow.
+file delete $reports/${tag}_congestion.rpt $reports/${tag}_congestion_first.rpt
 pin_access
 global_route -congestion_iterations 10 -allow_congestion \
-    -congestion_report_file $reports/${tag}_congestion.rpt \
+    -congestion_report_file $reports/${tag}_congestion_first.rpt \
     -verbose
+
+# ---------------------------------------------------------------
+# Repair with global-route parasitics
+# ---------------------------------------------------------------
+
+# Setup reads worse at global route than after the tree, where the
+# placer's estimate ignored detours; slew and load first, then setup
+# and hold, each followed by legalization and an incremental route of
+# the nets that moved. Congestion is allowed in the incremental routes
+# as in the first one; the overflow is judged from the last report.
+proc incremental_legalize {report} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -allow_congestion \
+        -congestion_report_file $report
+}
+
+estimate_parasitics -global_routing
+write_corner_report ${tag}_before_repair
+repair_design -match_cell_footprint
+incremental_legalize $reports/${tag}_congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
+incremental_legalize $reports/${tag}_congestion.rpt
 
 # ---------------------------------------------------------------
 # Antennas
 # ---------------------------------------------------------------
 
-# Repair reroutes each net that it touches, and the incremental router
-# stops on any overflow (GRT-0232), so it runs only on a clean result.
-if {[file exists $reports/${tag}_congestion.rpt] && [file size $reports/${tag}_congestion.rpt] > 0} {
-    puts "flow: global route left overflow, antenna repair skipped"
-} else {
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-}
+# Repair reroutes each net that it touches; with overflow left over
+# the macros the incremental router needs -allow_congestion.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10 -allow_congestion
 check_antennas -report_file $reports/${tag}_antenna.rpt
 
 # ---------------------------------------------------------------

@@ -1,0 +1,113 @@
+# ---------------------------------------------------------------
+# eco.tcl: timing repair on the routed database
+# ---------------------------------------------------------------
+#
+# Slack is judged with parasitics extracted from the routed wires at
+# both corners. Where setup or hold is missed, the resizer repairs it;
+# cells that it did not touch stay where they are, the nets whose pins
+# changed or moved lose their wires and are routed again, and the
+# antenna rounds of the route stage follow. Without a miss the routed
+# database passes through unchanged.
+
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/routing.tcl
+
+load_corner_design $::env(STAGE_INPUT)
+set_cell_limits
+set ::clock_tree_built 1
+load_constraints
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set tag [file rootname [file tail $::env(STAGE_OUTPUT)]]
+
+# Nets that the resizer changes are estimated from placement; all
+# others keep their extracted parasitics.
+estimate_parasitics -placement
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/${tag}_input.spef
+read_spef -corner slow $build/${tag}_input.spef
+read_spef -corner fast $build/${tag}_input.spef
+write_corner_report ${tag}_input
+
+proc worst_slacks {} {
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    return [list $setup $hold]
+}
+lassign [worst_slacks] setup hold
+puts [format "flow: routed slack setup %.3f ns, hold %.3f ns" $setup $hold]
+
+if {$setup >= 0.0 && $hold >= 0.0} {
+    puts "flow: no timing miss on the routed database, no ECO"
+    write_db $::env(STAGE_OUTPUT)
+    exit
+}
+
+# ---------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------
+
+# Placement before the repair: location, orientation and cell of each
+# instance
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] \
+        [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.02 -repair_tns 100
+repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
+
+# Cells that the resizer left alone are locked while the new and the
+# resized ones are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    if {[[$inst getMaster] getName] ne [lindex [dict get $before $name] 3]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Every net on a new, resized or moved cell is routed again
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set touched [$net getName] $net
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "flow: ECO changed $changed cells, routes [dict size $touched] nets again"
+
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $reports/${tag}_congestion.rpt
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+
+route_all $tag
+repair_routed_antennas $tag
+
+write_db $::env(STAGE_OUTPUT)
