@@ -71,6 +71,31 @@ from   = ["pix_rst_n", "ring_rst_n"]
 modes  = ["shift", "capture"]
 reason = "test_mode bypasses the reset synchronizers so the tester drives the resets"
 
+# The two handshakes between the ring and pixel clocks (Interface, section
+# 6.3 Crossings): each request and acknowledge is a level held until
+# answered, taken into two-stage synchronizers.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.cfg_ack", "u_ring.cfg_req", "u_ring.stat_ack", "u_ring.stat_req"]
+reason = "four-phase request and acknowledge levels of the configuration and status transfers, each into a two-stage synchronizer"
+
+# The configuration shadow (ring clock) stays stable while the request is
+# high; the pixel side loads it through the clock gate of its working
+# configuration, enabled from the synchronized request.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.shadow"]
+reason = "configuration shadow held stable while the request is high, loaded on the synchronized request (u_cfg_req_sync)"
+
+# The status snapshot (pixel clock) stays stable while the status request
+# is high; the ring side copies it through a clock gate enabled from the
+# synchronized request.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.snapshot"]
+to     = ["u_ring.u_port.status_copy"]
+reason = "status snapshot held stable while the status request is high, copied on the synchronized request (u_stat_req_sync)"
+
 # ---------------------------------------------------------------------------
 # Power
 # ---------------------------------------------------------------------------
