@@ -25,6 +25,22 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENT) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Global routing relaxes a non-default rule, in its own model, on a net
+# that stays congested (GRT-0273), and then routes everything again: at
+# these adjustments it did so on 20 trunk nets in turn, about a minute
+# each, without ending (run r05). The rules come off for global routing
+# and go back on before the database is written; the detailed router
+# draws the trunk at twice the width inside the same guides.
+set ruled_nets {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+        lappend ruled_nets [$net getName] [$rule getName]
+        $net setNonDefaultRule NULL
+    }
+}
+puts "flow: non-default rules off [expr {[llength $ruled_nets] / 2}] nets for global routing"
+
 # A congested result is kept, with its report, so that it can be judged;
 # detailed routing refuses to start from more than the accepted overflow.
 file delete $reports/${tag}_congestion.rpt $reports/${tag}_congestion_first.rpt
@@ -67,6 +83,22 @@ incremental_legalize $reports/${tag}_congestion.rpt
 # the macros the incremental router needs -allow_congestion.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10 -allow_congestion
 check_antennas -report_file $reports/${tag}_antenna.rpt
+
+# ---------------------------------------------------------------
+# Non-default rules back on
+# ---------------------------------------------------------------
+
+set restored 0
+foreach {name rule_name} $ruled_nets {
+    set net  [$block findNet $name]
+    set rule [$block findNonDefaultRule $rule_name]
+    if {$net eq "NULL" || $rule eq "NULL"} {
+        error "flow: cannot restore rule $rule_name on net $name"
+    }
+    $net setNonDefaultRule $rule
+    incr restored
+}
+puts "flow: non-default rules restored on $restored nets"
 
 # ---------------------------------------------------------------
 # Fill
