@@ -28,32 +28,36 @@ proc over_macro {x y boxes} {
     }
     return 0
 }
-set congestion $reports/[file rootname [file tail $::env(STAGE_INPUT)]]_congestion.rpt
+# The full global route writes the report; the incremental routes of
+# the repairs after it write none (they log GRT-0115 where congestion
+# is left). A missing report is an error, not zero overflow.
+set congestion $reports/[file rootname [file tail $::env(STAGE_INPUT)]]_congestion_first.rpt
 set overflow_logic 0
 set overflow_macro 0
-if {[file exists $congestion]} {
-    set handle [open $congestion]
-    set count ""
-    foreach line [split [read $handle] "\n"] {
-        if {[regexp {overflow:([0-9]+)} $line -> count]} continue
-        if {[string match "*overflow:*" $line]} {
-            error "flow: unread congestion line: $line"
-        }
-        if {$count ne "" && [regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-            if {[over_macro [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $macro_boxes]} {
-                incr overflow_macro $count
-            } else {
-                incr overflow_logic $count
-            }
-            set count ""
-        } elseif {$count ne "" && [string match "*bbox*" $line]} {
-            error "flow: unread congestion line: $line"
-        }
+if {![file exists $congestion]} {
+    error "flow: no global-route congestion report $congestion"
+}
+set handle [open $congestion]
+set count ""
+foreach line [split [read $handle] "\n"] {
+    if {[regexp {overflow:([0-9]+)} $line -> count]} continue
+    if {[string match "*overflow:*" $line]} {
+        error "flow: unread congestion line: $line"
     }
-    close $handle
-    if {$count ne ""} {
-        error "flow: congestion entry without a box in $congestion"
+    if {$count ne "" && [regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+        if {[over_macro [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $macro_boxes]} {
+            incr overflow_macro $count
+        } else {
+            incr overflow_logic $count
+        }
+        set count ""
+    } elseif {$count ne "" && [string match "*bbox*" $line]} {
+        error "flow: unread congestion line: $line"
     }
+}
+close $handle
+if {$count ne ""} {
+    error "flow: congestion entry without a box in $congestion"
 }
 puts "flow: global route overflow $overflow_logic outside the macros (accepted $::env(GRT_OVERFLOW_ACCEPTED)),\
  $overflow_macro over them (accepted $::env(GRT_MACRO_OVERFLOW_ACCEPTED))"
@@ -63,10 +67,9 @@ if {$overflow_logic > $::env(GRT_OVERFLOW_ACCEPTED) || $overflow_macro > $::env(
 
 source $::env(FLOW_DIR)/routing.tcl
 
-# Global routing relaxes the trunk's non-default rule on nets that stay
-# congested (GRT-0273) only in its own model: the nets keep the rule in
-# the database (1,018 nets before and after in run r04), and the
-# detailed router draws them at twice the width.
+# The trunk nets carry their non-default rule again (the global-route
+# stage takes it off for global routing only), and the detailed router
+# draws them at twice the width.
 
 route_all $tag
 repair_routed_antennas $tag

@@ -197,9 +197,9 @@ DRT_END_ITERATION := 40
 
 # Overflow that detailed routing may start from, outside the macros and
 # over them. Over the macros global routing gives Metal5 no capacity in
-# single gcells beside the grid's via stacks (234 gcells at zero, 96 at
-# one to three tracks), where the detailed router sees the free tracks:
-# 594 of the 602 overflow of run r05 lie there, 8 outside.
+# single gcells beside the grid's via stacks, where the detailed router
+# sees the free tracks: the report of run r05 lists 606 overflow, 599
+# of it over the macros (236 gcells at zero capacity in all) and 7 outside.
 GRT_OVERFLOW_ACCEPTED := 50
 GRT_MACRO_OVERFLOW_ACCEPTED := 1000
 
