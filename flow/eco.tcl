@@ -22,9 +22,9 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set tag [file rootname [file tail $::env(STAGE_OUTPUT)]]
 
-# Nets that the resizer changes are estimated from placement; all
-# others keep their extracted parasitics.
-estimate_parasitics -placement
+# On a routed database the resizer takes the extracted parasitics for
+# the nets as they stand and the global route's estimate for the nets
+# that it changes (an estimate from placement first stops it, EST-0104).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/${tag}_input.spef
@@ -60,6 +60,7 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+repair_design -match_cell_footprint
 repair_timing -setup -setup_margin 0.02 -repair_tns 100
 repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
 
