@@ -23,13 +23,11 @@ set block [ord::get_db_block]
 set tag [file rootname [file tail $::env(STAGE_OUTPUT)]]
 
 # On a routed database the resizer takes the extracted parasitics for
-# the nets as they stand and the global route's estimate for the nets
-# that it changes (an estimate from placement first stops it, EST-0104).
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/${tag}_input.spef
-read_spef -corner slow $build/${tag}_input.spef
-read_spef -corner fast $build/${tag}_input.spef
+# the nets as they stand (flow/extract.tcl, in a session of its own) and
+# the global route's estimate for the nets that it changes (an estimate
+# from placement first stops it, EST-0104).
+read_spef -corner slow $::env(SPEF_INPUT)
+read_spef -corner fast $::env(SPEF_INPUT)
 write_corner_report ${tag}_input
 
 proc worst_slacks {} {

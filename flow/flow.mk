@@ -234,10 +234,11 @@ $(FLOW_BUILD)/5_4_route.odb: $(FLOW_STAMPS)/route
 
 # Timing repair on the routed database, with extracted parasitics
 $(FLOW_STAMPS)/eco: $(FLOW_BUILD)/5_4_route.odb FORCE
-	$(call flow_stamp,eco,$< $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/routing.tcl $(POST_PLACE_INPUTS),$(DRT_END_ITERATION) $(FLOW_ROUTE_THREADS))
+	$(call flow_stamp,eco,$< $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/routing.tcl $(POST_PLACE_INPUTS),$(DRT_END_ITERATION) $(FLOW_ROUTE_THREADS))
 
 $(FLOW_BUILD)/5_5_eco.odb: $(FLOW_STAMPS)/eco
-	$(call flow_stage,5_5_eco,$(FLOW_BUILD)/5_4_route.odb,$@,$(FLOW_DIR)/eco.tcl)
+	$(call flow_run,5_5_eco_extract,STAGE_INPUT=$(FLOW_BUILD)/5_4_route.odb SPEF_OUTPUT=$(FLOW_BUILD)/5_4_route.spef $(OPENROAD) $(FLOW_DIR)/extract.tcl)
+	$(call flow_run,5_5_eco,STAGE_INPUT=$(FLOW_BUILD)/5_4_route.odb SPEF_INPUT=$(FLOW_BUILD)/5_4_route.spef STAGE_OUTPUT=$@ $(OPENROAD) $(FLOW_DIR)/eco.tcl)
 
 $(FLOW_STAMPS)/final: $(FLOW_BUILD)/5_5_eco.odb FORCE
 	$(call flow_stamp,final,$< $(FLOW_DIR)/final.tcl $(POST_PLACE_INPUTS),)
