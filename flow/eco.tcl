@@ -3,11 +3,11 @@
 # ---------------------------------------------------------------
 #
 # Slack is judged with parasitics extracted from the routed wires at
-# both corners. Where setup or hold is missed, the resizer repairs it;
-# cells that it did not touch stay where they are, the nets whose pins
-# changed or moved lose their wires and are routed again, and the
-# antenna rounds of the route stage follow. Without a miss the routed
-# database passes through unchanged.
+# both corners. The resizer repairs slew, load, setup and hold; cells
+# that it did not touch stay where they are, the nets whose pins changed
+# or moved lose their wires and are routed again, and the antenna rounds
+# of the route stage follow. Where it changes nothing the routed database
+# passes through.
 
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/corners.tcl
@@ -23,11 +23,11 @@ set block [ord::get_db_block]
 set tag [file rootname [file tail $::env(STAGE_OUTPUT)]]
 
 # On a routed database the resizer takes the extracted parasitics for
-# the nets as they stand (flow/extract.tcl, in a session of its own) and
-# the global route's estimate for the nets that it changes (an estimate
-# from placement first stops it, EST-0104).
-read_spef -corner slow $::env(SPEF_INPUT)
-read_spef -corner fast $::env(SPEF_INPUT)
+# the nets as they stand (flow/extract.tcl, in a session of its own, at
+# each corner's RC) and the global route's estimate for the nets that it
+# changes (an estimate from placement first stops it, EST-0104).
+source $::env(FLOW_DIR)/rcx.tcl
+read_corner_spefs $::env(SPEF_BASE)
 write_corner_report ${tag}_input
 
 proc worst_slacks {} {
@@ -37,12 +37,6 @@ proc worst_slacks {} {
 }
 lassign [worst_slacks] setup hold
 puts [format "flow: routed slack setup %.3f ns, hold %.3f ns" $setup $hold]
-
-if {$setup >= 0.0 && $hold >= 0.0} {
-    puts "flow: no timing miss on the routed database, no ECO"
-    write_db $::env(STAGE_OUTPUT)
-    exit
-}
 
 # ---------------------------------------------------------------
 # Repair
@@ -99,6 +93,13 @@ dict for {name net} $touched {
     }
 }
 puts "flow: ECO changed $changed cells, routes [dict size $touched] nets again"
+if {$changed == 0} {
+    global_route -end_incremental -allow_congestion
+    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    write_db $::env(STAGE_OUTPUT)
+    exit
+}
 
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $reports/${tag}_congestion.rpt

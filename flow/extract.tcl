@@ -4,12 +4,11 @@
 #
 # Extraction edits the loaded database's wires (it drops the router's
 # patches, and an ECO's detailed route then stopped on non-orthogonal
-# wires, DRT-1010), so it runs apart and writes only the SPEF.
+# wires, DRT-1010), so it runs apart and writes only the SPEF files:
+# SPEF_BASE.spef, SPEF_BASE_slow.spef and SPEF_BASE_fast.spef.
 
 source $::env(FLOW_DIR)/setup.tcl
-source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/rcx.tcl
 
-load_corner_design $::env(STAGE_INPUT)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(SPEF_OUTPUT)
+read_db $::env(STAGE_INPUT)
+write_corner_spefs $::env(SPEF_BASE)

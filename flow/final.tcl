@@ -35,17 +35,14 @@ write_sdc $build/6_final.sdc
 # Extracted timing at both corners
 # ---------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/6_final.spef
-read_spef -corner slow $build/6_final.spef
-read_spef -corner fast $build/6_final.spef
+source $::env(FLOW_DIR)/rcx.tcl
+write_corner_spefs $build/6_final
+read_corner_spefs $build/6_final
 
-set wire_length 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    set wire_length [expr {$wire_length + [[$net getWire] getLength]}]
-}
-write_corner_report 6_final [list [format "%-26s %.0f um" "signal wire length" [um $wire_length]]]
+# Delays for gate-level simulation of the final netlist: without them
+# its flip-flops race their own clock buffers
+write_sdf -corner slow $build/6_final.sdf
+
+write_corner_report 6_final
 report_clock_skew -setup > $reports/6_final_skew.rpt
 report_clock_skew -hold >> $reports/6_final_skew.rpt
