@@ -335,12 +335,14 @@ foreach root {pix_clk ring_clk} {
 # ---------------------------------------------------------------
 
 # Every clock net above the leaf drivers, from the pin down, is drawn at
-# twice the minimum width. Doubled spacing as well left global routing
-# congested on 1,292 such nets, and the router then dropped the rule from
-# some of them (GRT-0273), so the spacing stays the layer's own. A net is above the leaf drivers
-# when it feeds a buffer, an inverter or a clock gate, including the nets
-# behind clock gates.
-create_ndr -name clock_trunk -width *2
+# twice the minimum width and spacing. With the width alone the detailed
+# router kept the layer's minimum spacing beside the wide wires, which
+# the technology LEF's width-dependent spacing forbids: 1,697 spacing
+# and minimum-area markers at sign-off, all on these nets (run r05).
+# Global routing runs without the rule (flow/groute.tcl). A net is above
+# the leaf drivers when it feeds a buffer, an inverter or a clock gate,
+# including the nets behind clock gates.
+create_ndr -name clock_trunk -width *2 -spacing *2
 
 proc is_leaf_load {iterm} {
     set inst [$iterm getInst]
