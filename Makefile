@@ -64,7 +64,7 @@ ci: ci-function ci-flow
 signoff: final
 	$(SIGNOFF) run $(CONFIG) -j 8 ; status=$$? ; \
 	$(MAKE) own XPROP_NETLIST=build/flow/6_final.v || status=1 ; \
-	tests/bist/run_bist_fault.sh -n build/flow/6_final.v || status=1 ; \
+	tests/bist/run_bist_fault.sh -n build/flow/6_final.v -s build/flow/6_final.sdf || status=1 ; \
 	exit $$status
 
 clean:

@@ -55,6 +55,16 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by placement after global placement"
 
+# Scan ports in functional mode, where they idle: a quarter of their
+# clock's period outside, as in the test modes (constraints, func.sdc)
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["func"]
+input_pct  = [0, 25]
+output_pct = [0, 25]
+driver     = "sg13g2_buf_4"
+load_ff    = 10
+
 # ---------------------------------------------------------------------------
 # Crossings
 # ---------------------------------------------------------------------------
