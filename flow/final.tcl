@@ -41,7 +41,7 @@ read_corner_spefs $build/6_final
 
 # Delays for gate-level simulation of the final netlist: without them
 # its flip-flops race their own clock buffers
-write_sdf -corner slow $build/6_final.sdf
+write_sdf -corner slow -include_typ $build/6_final.sdf
 
 write_corner_report 6_final
 report_clock_skew -setup > $reports/6_final_skew.rpt

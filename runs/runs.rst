@@ -21,6 +21,8 @@ r03    b42b51c, 100.8 um      cts     +0.179    0.000     +0.066    --        --
 r03    channels, grt trials   grt     -0.408    -20.485   +0.042    19,282    --     82,040  4.74
 r04    2309f38, channels      place   +0.020    0.000     +0.209    399       --     77,508  4.76
 r04    aad8165, 300 um tree   cts     +0.111    0.000     +0.070    268       --     81,020  4.76
+r05    c9b448e, repair at grt grt     +0.039    0.000     +0.025    602       --     81,576  4.76
+r05    fa59beb, ECO round 1   final   -1.604    -42.876   +0.001    --        1,697  81,711  4.76
 =====  =====================  ======  ========  ========  ========  ========  =====  ======  ============
 
 The die area is the notched outline's bounding box less the notch. From r03
@@ -29,3 +31,10 @@ is the best of its trials (layer adjustment 0.15); none converged. The r04
 place row's overflow is a diagnostic global route of three iterations on the
 placed database; the cts row's is the flow's global route at adjustment 0.2
 on the clock-tree database.
+
+The r05 grt row's overflow is the first global route's total (its report
+lists 606, 599 of it over the macros). Its final row is the flow's report
+with nominal parasitics; the whole sign-off run on the same database, at the
+sign-off corners' RC, reads -2.283 ns. The router ended with no violation;
+the DRC column of that row is the sign-off routing check's markers, all on
+trunk nets (runs/r05_route/record.rst).

@@ -68,8 +68,11 @@ if [ -n "$netlist" ]; then
     timing=()
     if [ -n "$sdf" ]; then
         [ -f "$sdf" ] || { echo "FAIL: missing $sdf"; exit 1; }
-        timing=(-gspecify)
-        plusargs+=(+sdf="$sdf")
+        timing=(-gspecify -ginterconnect)
+        # OpenSTA writes the header's voltage and temperature without a
+        # typical value, which Icarus refuses; the copy repeats the first
+        sed -E '1,20s/\(([A-Z]+) ([0-9.]+)::([0-9.]+)\)/(\1 \2:\2:\3)/' "$sdf" > netlist.sdf
+        plusargs+=(+sdf="$PWD/netlist.sdf")
     fi
     iverilog -g2012 "${timing[@]}" -s tb_bist_fault -o tb_bist_fault.vvp \
         "${models[@]}" "${design[@]}" "$here/tb_bist_fault.sv" > build.log 2>&1 \

@@ -9,49 +9,60 @@ record for each region that holds a seed. It is one flat block, `hurghada_wid`,
 in IHP SG13G2 with twelve single-port SRAM macros, full scan, clock gating and
 memory BIST, configured over a daisy-chained register ring.
 
-![Placed layout, run r04](runs/r04_channels/4_place.png)
+![Routed layout, run r05](runs/r05_route/6_final.png)
 
-The picture is the placed database of run r04: the macros stand as upright
-strips in an L along the top and left edges, each channel between facing
-macros holds their read registers, collars and word registers at the pins,
-the logic fills the band inside the L, and the hatched notch at the lower
-right holds the sensor interface block.
+The picture is the final GDS of run r05: the macros stand as upright strips
+in an L along the top and left edges, each channel between facing macros
+holds their read registers, collars and word registers at the pins, the
+logic fills the band inside the L, and the empty notch at the lower right
+is kept for the sensor interface block.
 
 ## Status
 
-The design is **not signed off**. It has been taken through scan stitching,
-the clock tree and global routing. Detailed routing was started on the
-global-route database and had not finished (39,940 router violations after
-its second pass), so there is no final database, GDS or whole sign-off run
-yet. RTL freeze is declared at commit
-2309f38: from there on an RTL change needs a reason from a report, a review
-or a failing test, named in its commit. The figures below come from commit
-aad8165: the bench, mutant and coverage figures from the RTL of 2309f38,
-the flow figures from run r04 (runs/r04_channels/record.rst).
+The design is **not signed off**. Run r05 took the clock-tree database to a
+routed, streamed layout (global route, detailed route with zero router
+violations, antenna repair, one ECO round, final views and GDS), and the
+whole `signoff` run and the project's own scripts ran on it. The sign-off
+run found the trunk's width-only routing rule broken at detailed routing:
+27 clock nets open and 1,697 spacing and minimum-area markers, all on those
+nets, and setup misses by 2.283 ns at the slow corner. The rule is now twice
+the width and twice the spacing (commit e6db345) and extraction follows the
+sign-off corners' RC (commit 55bb5d0); the route with them had not finished
+at the time of this README. RTL freeze is declared at commit 2309f38: from
+there on an RTL change needs a reason from a report, a review or a failing
+test, named in its commit. The figures below come from the flow of commit fa59beb, which made the
+final database and GDS of run r05 (its final stage ran with the SDF line of
+commit 55bb5d0 and the platform's extraction), and from
+runs/r05_route/record.rst; the bench, mutant and coverage figures are for
+the RTL of 2309f38, measured by that sign-off run.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Function against the reference model | every run passes | 11 of 11 runs (15 items) pass | `make bench` | closed |
+| Function against the reference model | every run passes | 15 of 15 items | r05 sign-off | closed |
 | Throughput, workload | 2,080 cycles a line at most | 2,080 (`FIGURE line_cycles`) | `make bench` | closed |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | `make ci` | closed |
-| Line and branch coverage | 90% each | 99.4% lines, 98.3% branches | `make ci` | closed |
-| Placed timing within 5% of the period | WNS >= -0.43 ns | +0.020 ns | r04 | closed |
-| Pixel clock, slow corner, 5% OCV, 0.26 ns setup uncertainty | WNS >= 0 on the routed layout | +0.111 ns after the clock tree, -1.489 ns at global route (no repair there) | r04 | open: not routed |
-| Hold, slow and fast corners, 0.05 ns uncertainty | >= 0 | +0.070 ns (fast) after the clock tree, -0.046 ns at global route | r04 | open: not routed |
-| Port budgets (3.0, 4.3, 22.5 ns; test modes 25% of 40 ns) | in the SDC, from the mean clock arrival | `signoff --early` passes sdc, constrained and exceptions in all three modes | CI | open until routed timing |
-| Clock insertion delay, slow corner | 3.0 ns at most | 2.904 ns after the tree (3.081 ns with the 5% late derate), placement parasitics | r04 | open until extracted |
-| Macro clock tap ahead of the registers | at least 1.1 ns | 1.091 ns from the latest macro pin to the register mean, 0.779 ns to the earliest register | r04 | open: 9 ps under on the mean |
+| Mutants caught | 26 of 30, 14 of 20 in control | passes (2 of 2 items) | r05 sign-off | closed |
+| Line and branch coverage | 90% each | passes (3 of 3 items) | r05 sign-off | closed |
+| Final netlist against the synthesized one | equivalent | passes (equiv) | r05 sign-off | closed |
+| Final netlist against the RTL | equivalent | 372 registers and 9 macro inputs differ | r05 sign-off | open: cause not found |
+| Pixel clock, slow corner, 5% OCV, 0.26 ns setup uncertainty | WNS >= 0 | -2.283 ns, 93 endpoints (+0.039 ns at global route) | r05 | open |
+| Hold, every corner and mode | >= 0 | passes; removal -0.029 ns from pix_rst_n in shift and capture | r05 | open |
+| Port budgets (3.0, 4.3, 22.5 ns; test modes 25% of 40 ns) | in the SDC, from the mean clock arrival | sdc passes 30 of 30 with the scan ports' functional budgets added (commit c5de41c) | `signoff --only sdc` | closed |
+| Clock insertion delay, slow corner | 3.0 ns at most | 2.589 ns on the extracted final layout (2.719 ns with the 5% late derate) | r05, `make insertion` | closed |
+| Clock-pin slew at typical | 150 ps | 162 ps on one register | r05 sign-off | open |
+| Macro clock tap ahead of the registers | at least 1.1 ns | 1.091 ns from the latest macro pin to the register mean, 0.779 ns to the earliest register | r04 tree | open: 9 ps under on the mean |
 | Starting utilization | 53% | 53.0% at the floorplan | r04 | closed |
-| Placed cells | about 32,000 | 77,508 | r04 | open: 2.4 times the plan |
-| Global route | no overflow | 268 overflow over the macros (31,482 on the run r03 floorplan) | r04 | open |
-| Antennas | none | 292 net violations after global route; repair skipped on the overflow | r04 | open |
-| Scan chains | 0-6 on pix_clk within 10%, 7 on ring_clk | 1,425-1,426 and 356; shift simulation passes on the clock-tree netlist of run r03 | `make scan-shift` | open on the final netlist |
-| Static IR drop at peak power | 1.6% | not run | | open |
-| Electromigration, supply segments and vias | 70% of the LEF DC limit derated to 50% | not run on a sign-off current file | | open |
-| Clock trunk width and current | 2x minimum, under the derated limit | 1,017 trunk nets carry the 2x rule; the global router dropped it from 13 | r04 | open |
-| TopMetal2 spacing (5 um, straps over 5 um wide side by side over 50 um) | 5 um | 7.92 um minimum on the clock-tree database | `make tm2-spacing` | open until the final GDS |
-| Four-state reset simulation | no unknown control output | none on the RTL and the synthesized netlist | `make xprop` | open on the final netlist |
-| BIST with a planted fault | fault found alone, groups in order | passes on the RTL | `tests/bist/run_bist_fault.sh` | open on the final netlist |
+| Placed cells | about 32,000 (limit 64,000) | 81,711 | r05 | open: 2.6 times the plan |
+| Routing | no marker, no open | router 0 violations; sign-off 27 opens, 1,697 markers on trunk nets | r05 | open: rerouting with the new rule |
+| Antennas | none | passes | r05 sign-off | closed |
+| Crossings, structure, placement, macros, grid, power, corners | pass | pass | r05 sign-off | closed |
+| Scan chains | 0-6 on pix_clk within 10%, 7 on ring_clk | 1,444-1,445 and 356; shift simulation passes on the final netlist | r05, `make scan-shift` | closed |
+| Static IR drop at peak power | 1.6% | 2.20% VSS, 2.14% VDD | r05 sign-off | open |
+| Electromigration, supply segments and vias | 70% of the LEF DC limit derated to 50% | Metal1 rail segments up to 169.6% | r05, `make em` | open |
+| Clock trunk width and current | 2x minimum, under the derated limit | 35 of 980 routed trunk nets have minimum-width segments; current at most 12.7% | r05, `make trunk` | open |
+| TopMetal2 spacing (5 um, straps over 5 um wide side by side over 50 um) | 5 um | 7.92 um minimum | r05, `make tm2-spacing` | closed |
+| Four-state reset simulation | no unknown control output | RTL passes; final netlist: scan_out unknown in functional mode | r05, `make xprop` | open |
+| BIST with a planted fault | fault found alone, groups in order | passes on the RTL; the final-netlist run stopped on SDF errors | `tests/bist/run_bist_fault.sh` | open |
+| DRC of the GDS | no violation | see runs/r05_route/record.rst | r05 sign-off | open |
 
 Every open item stands in `signoff/pending` with its figure or reason. The
 insertion-delay script judges the slow corner's own delays and prints the
@@ -70,8 +81,8 @@ model), and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make bench` | the self-checking testbench through `signoff` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan, power grid and timing-driven placement into `build/flow/` |
-| `make cts`, `make grt`, `make final` | scan stitching and clock tree, global route, detailed route and the final views |
-| `make signoff` | every stage to GDS, the whole `signoff` run, then the project's own scripts |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final` | scan stitching and clock tree; global route with repair and antenna diodes; detailed route with antenna rounds; two ECO rounds on the routed database with extracted parasitics; the final views, SPEF at each corner, SDF, GDS and its picture |
+| `make signoff` | every stage to GDS, the whole `signoff` run, then the project's own scripts and BIST on the final netlist |
 | `make own-faults` | shows each of the project's own sign-off scripts failing on a planted bad input |
 | `make -f flow/flow.mk flow-faults` | plants a fault for each of the flow's own checks and shows that each one fails |
 | `tests/bist/run_bist_fault.sh` | BIST on the full design with one macro model carrying a stuck bit |
