@@ -166,6 +166,12 @@ streamed to GDS (0 stream errors; 6_final.png here) and judged by the whole
 - sdc: the scan ports' functional budgets had no [[timing.port]] entry. The
   entry is now in the configuration, and ``--only sdc`` on the same
   database passes 30 of 30 items.
+- drc (deck reports read while the check was still running, 75 minutes
+  in): the back-end deck lists 1,981 markers, M2.b 976, M2.e 341, M4.b 225,
+  M3.b 160, M4.e 128, M3.e 102, M5.b 25, M5.e 24, and a further deck 42
+  minimum-area markers (M2.d to M5.d); the front-end and well decks list
+  none. These are the same spacing and minimum-area faults as in the
+  routing check.
 - rtl: 372 of 10,701 registers' next states and 9 macro BIST-enable inputs
   differ from the RTL, while equiv (final against synthesized netlist)
   passes. The cause is not found.

@@ -62,7 +62,7 @@ the RTL of 2309f38, measured by that sign-off run.
 | TopMetal2 spacing (5 um, straps over 5 um wide side by side over 50 um) | 5 um | 7.92 um minimum | r05, `make tm2-spacing` | closed |
 | Four-state reset simulation | no unknown control output | RTL passes; final netlist: scan_out unknown in functional mode | r05, `make xprop` | open |
 | BIST with a planted fault | fault found alone, groups in order | passes on the RTL; the final-netlist run stopped on SDF errors | `tests/bist/run_bist_fault.sh` | open |
-| DRC of the GDS | no violation | see runs/r05_route/record.rst | r05 sign-off | open |
+| DRC of the GDS | no violation | 1,981 metal spacing and 42 minimum-area markers, from the trunk rule; front-end and well decks clean | r05 sign-off (decks read before the check ended) | open |
 
 Every open item stands in `signoff/pending` with its figure or reason. The
 insertion-delay script judges the slow corner's own delays and prints the
