@@ -22,19 +22,23 @@ is kept for the sensor interface block.
 The design is **not signed off**. Run r05 took the clock-tree database to a
 routed, streamed layout (global route, detailed route with zero router
 violations, antenna repair, one ECO round, final views and GDS), and the
-whole `signoff` run and the project's own scripts ran on it. The sign-off
-run found the trunk's width-only routing rule broken at detailed routing:
-27 clock nets open and 1,697 spacing and minimum-area markers, all on those
-nets, and setup misses by 2.283 ns at the slow corner. The rule is now twice
-the width and twice the spacing (commit e6db345) and extraction follows the
-sign-off corners' RC (commit 55bb5d0); the route with them had not finished
-at the time of this README. RTL freeze is declared at commit 2309f38: from
-there on an RTL change needs a reason from a report, a review or a failing
-test, named in its commit. The figures below come from the flow of commit fa59beb, which made the
-final database and GDS of run r05 (its final stage ran with the SDF line of
-commit 55bb5d0 and the platform's extraction), and from
-runs/r05_route/record.rst; the bench, mutant and coverage figures are for
-the RTL of 2309f38, measured by that sign-off run.
+whole `signoff` run and the project's own scripts ran on it. Every check of
+the sign-off run reported except drc, which was still running when these
+figures were taken; its decks' reports are quoted from the files it had
+written. The run found the trunk's width-only routing rule broken at
+detailed routing: 27 clock nets open and 1,697 spacing and minimum-area
+markers, all on those nets, and setup missed by 2.283 ns at the slow
+corner. The rule is now twice the width and twice the spacing (commit
+e6db345) and extraction follows the sign-off corners' RC (commit 55bb5d0);
+the route with them had not finished when this README was written.
+
+RTL freeze is declared at commit 2309f38: from there on an RTL change needs
+a reason from a report, a review or a failing test, named in its commit.
+The figures below come from the flow of commit fa59beb, which made the final
+database and GDS of run r05 (its final stage ran with the SDF line of commit
+55bb5d0 and the platform's extraction), and from runs/r05_route/record.rst;
+the bench, mutant and coverage figures are for the RTL of 2309f38, measured
+by that sign-off run.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
