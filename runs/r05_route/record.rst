@@ -211,3 +211,24 @@ trunk               FAIL: 35 of 980 routed trunk nets have segments at the
 BIST, final netlist stopped: Icarus annotates no interconnect delay to the
                     flat escaped names (SDF ERROR on each); not completed
 ==================  ======================================================
+
+Route again with the doubled trunk spacing
+==========================================
+
+With the trunk rule at twice the width and twice the spacing (commit
+e6db345) the clock tree came out as before (insertion 2.904 ns at the slow
+corner, 1,017 trunk nets, setup +0.111 ns) and global route gave the same
+figures (+0.039 ns, 602 overflow, 7 outside the macros). The detailed
+router's violations after each pass were 29,182, 6,761, 5,901, 267, 6, 1, 1
+and 0; 42 nets then broke the antenna rule, 2 after the first round of
+diodes and none after the second. The stage took 4,341 s; signal wire
+length 5,454,809 um, 652,578 vias.
+
+The sign-off routing check alone on this routed database (``signoff run
+--only routing`` with files.odb set to 5_4_route.odb):
+
+    PASS  routing      6 of 6 items passed, 396 s
+
+No open and no marker: the trunk rule's spacing was the cause of both. This
+database has not yet been through the ECO rounds, the final stage or the
+whole sign-off run.

@@ -29,8 +29,10 @@ written. The run found the trunk's width-only routing rule broken at
 detailed routing: 27 clock nets open and 1,697 spacing and minimum-area
 markers, all on those nets, and setup missed by 2.283 ns at the slow
 corner. The rule is now twice the width and twice the spacing (commit
-e6db345) and extraction follows the sign-off corners' RC (commit 55bb5d0);
-the route with them had not finished when this README was written.
+e6db345) and extraction follows the sign-off corners' RC (commit 55bb5d0).
+Routed again with that rule (zero router violations, no antenna left), the
+layout passes the sign-off routing check alone (6 of 6 items, no open, no
+marker); its ECO rounds, final views and whole sign-off run are next.
 
 RTL freeze is declared at commit 2309f38: from there on an RTL change needs
 a reason from a report, a review or a failing test, named in its commit.
@@ -56,7 +58,7 @@ by that sign-off run.
 | Macro clock tap ahead of the registers | at least 1.1 ns | 1.091 ns from the latest macro pin to the register mean, 0.779 ns to the earliest register | r04 tree | open: 9 ps under on the mean |
 | Starting utilization | 53% | 53.0% at the floorplan | r04 | closed |
 | Placed cells | about 32,000 (limit 64,000) | 81,711 | r05 | open: 2.6 times the plan |
-| Routing | no marker, no open | router 0 violations; sign-off 27 opens, 1,697 markers on trunk nets | r05 | open: rerouting with the new rule |
+| Routing | no marker, no open | r05 final: 27 opens, 1,697 markers on trunk nets; rerouted with the doubled trunk spacing: routing check passes 6 of 6 | r05, `signoff --only routing` | open until the final views |
 | Antennas | none | passes | r05 sign-off | closed |
 | Crossings, structure, placement, macros, grid, power, corners | pass | pass | r05 sign-off | closed |
 | Scan chains | 0-6 on pix_clk within 10%, 7 on ring_clk | 1,444-1,445 and 356; shift simulation passes on the final netlist | r05, `make scan-shift` | closed |
