@@ -133,17 +133,11 @@ module tb_bist_fault;
         logic [127:0] config_word;
         logic [127:0] status;
         string        fault_macro;
-        string        sdf_file;
         int           fault_index;
         int           polls;
         realtime      start_time;
         realtime      cycle;
 
-        if ($value$plusargs("sdf=%s", sdf_file)) begin
-            $sdf_annotate(sdf_file, dut, , , "MAXIMUM");
-        end
-
-        clear();
         fault_index = -1;
         if ($value$plusargs("fault_macro=%s", fault_macro)) begin
             for (int k = 0; k < MACROS; k++) begin
@@ -164,6 +158,11 @@ module tb_bist_fault;
         pix_rst_n  = 1'b1;
         ring_rst_n = 1'b1;
         repeat (8) @(posedge ring_clk);
+
+        // Counting starts after reset, because flip-flops without a reset
+        // and the models' own registers may start at any value.
+        clear();
+        mixed_groups = 0;
 
         // clock period as simulated, after rounding to the time precision
         @(posedge pix_clk);
