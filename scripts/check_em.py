@@ -21,8 +21,9 @@ import sys
 
 import odb
 
-BUCKET_UM     = 50.0
-VIA_MARGIN_UM = 0.5
+BUCKET_UM       = 50.0
+VIA_MARGIN_UM   = 0.5
+UNMATCHED_SHOWN = 5
 
 # ---------------------------------------------------------------------------
 # Arguments
@@ -113,6 +114,32 @@ def overlaps(first, second, margin=1e-3):
             and first[1] <= second[3] + margin and second[1] <= first[3] + margin)
 
 
+# whether the segment from start to end meets the box grown by margin
+def crosses(start, end, box, margin):
+    low, high = 0.0, 1.0
+    for axis in (0, 1):
+        step = end[axis] - start[axis]
+        near, far = box[axis] - margin, box[axis + 2] + margin
+        if abs(step) < 1e-9:
+            if not near <= start[axis] <= far:
+                return False
+            continue
+        first, second = sorted(((near - start[axis]) / step, (far - start[axis]) / step))
+        low, high = max(low, first), min(high, second)
+        if low > high:
+            return False
+    return True
+
+
+# width of a box across a row from start to end
+def width_across(box, start, end):
+    if abs(end[1] - start[1]) < 1e-6 and abs(end[0] - start[0]) > 1e-6:
+        return box[3] - box[1]
+    if abs(end[0] - start[0]) < 1e-6 and abs(end[1] - start[1]) > 1e-6:
+        return box[2] - box[0]
+    return min(box[2] - box[0], box[3] - box[1])
+
+
 # routing shapes of an instance's pin, in um
 def pin_boxes(inst, mterm):
     transform = inst.getTransform()
@@ -176,6 +203,13 @@ def candidates(table, key, point):
     return table.get(key, {}).get(cell, [])
 
 
+def candidates_along(table, key, start, end, margin):
+    span = (min(start[0], end[0]) - margin, min(start[1], end[1]) - margin,
+            max(start[0], end[0]) + margin, max(start[1], end[1]) + margin)
+    grid = table.get(key, {})
+    return list(dict.fromkeys(entry for cell in bucket_keys(span) for entry in grid.get(cell, [])))
+
+
 # The grid shapes that hold a node: those under it, or else those that a
 # cell supply pin under it touches. The solver strings the nodes of the
 # cells' pins along the followpin that the pins abut, so a row between two
@@ -206,6 +240,8 @@ def judge(net_name):
 
     results = []
     unmatched = {}
+    unmatched_rows = []
+    shared = {}
     rows = 0
     with open(path) as stream:
         reader = csv.reader(stream)
@@ -229,21 +265,21 @@ def judge(net_name):
                     fail(f"{layer0} has no DCCURRENTDENSITY in {args.lef}")
                 holders = [box for box in candidates(wires, layer0, start) if inside(start, box) and inside(end, box)]
                 # overlapping shapes share the current, so the widest one is taken
-                widths = []
-                for box in holders:
-                    if abs(y1 - y0) < 1e-6 and abs(x1 - x0) > 1e-6:
-                        widths.append(box[3] - box[1])
-                    elif abs(x1 - x0) < 1e-6 and abs(y1 - y0) > 1e-6:
-                        widths.append(box[2] - box[0])
-                    else:
-                        widths.append(min(box[2] - box[0], box[3] - box[1]))
-                # A row with a node on a cell's pin runs along the rail, or
-                # from it into the pin: either is judged at the rail's width.
+                widths = [width_across(box, start, end) for box in holders]
+                # A row off the grid that lies on one rectangle of a cell's
+                # supply pin (a stub, or the arm of sg13g2_a21o_1's VSS hook)
+                # is judged at that rectangle's width
+                if not holders:
+                    holders = [box for box in candidates(pins, layer0, start) if inside(start, box) and inside(end, box)]
+                    widths = [width_across(box, start, end) for box in holders]
+                # A row from a pin's node to the rail that the pin abuts is
+                # judged at the rail's width
                 if not holders:
                     holders = holding_shapes(wires, pins, layer0, start) & holding_shapes(wires, pins, layer0, end)
                     widths = [min(box[2] - box[0], box[3] - box[1]) for box in holders]
                 if not holders:
                     unmatched[layer0] = unmatched.get(layer0, 0) + 1
+                    unmatched_rows.append(",".join(row[:7]))
                     continue
                 width = max(widths)
                 limit = args.share * limits[layer0][1] * 1e-3 * width
@@ -251,13 +287,20 @@ def judge(net_name):
                 results.append((current / limit, current, limit, where))
             else:
                 key = (layer0, layer1) if (layer0, layer1) in vias else (layer1, layer0)
-                # the solver may put the lower node off the array, beside it
-                holders = [entry for point in (start, end) for entry in candidates(vias, key, point)
-                           if inside(point, entry[0], VIA_MARGIN_UM)]
+                # The solver merges a via's two nodes into nearby nodes of
+                # the wires above and below, so neither node need lie on the
+                # array. The segment between them still crosses it.
+                holders = [entry for entry in candidates_along(vias, key, start, end, VIA_MARGIN_UM)
+                           if crosses(start, end, entry[0], VIA_MARGIN_UM)]
                 if not holders:
                     unmatched[f"{layer0}-{layer1}"] = unmatched.get(f"{layer0}-{layer1}", 0) + 1
+                    unmatched_rows.append(",".join(row[:7]))
                     continue
-                _, cut_layer, cuts = max(holders, key=lambda entry: entry[2])
+                # arrays whose nodes were merged share the row, so the one
+                # with the fewest cuts is taken
+                if len(holders) > 1:
+                    shared[f"{layer0}-{layer1}"] = shared.get(f"{layer0}-{layer1}", 0) + 1
+                _, cut_layer, cuts = min(holders, key=lambda entry: entry[2])
                 if cut_layer not in limits:
                     fail(f"{cut_layer} has no DCCURRENTDENSITY in {args.lef}")
                 limit = args.share * limits[cut_layer][1] * 1e-3
@@ -269,7 +312,7 @@ def judge(net_name):
         fail(f"{path} holds no segment")
     if not results:
         fail(f"{path}: no segment carries current")
-    return rows, unmatched, results
+    return rows, unmatched, unmatched_rows, shared, results
 
 
 # ---------------------------------------------------------------------------
@@ -279,12 +322,15 @@ def judge(net_name):
 print(f"em: limit {100 * args.share:.0f}% of the LEF DCCURRENTDENSITY, database {args.odb}, currents {args.ir}")
 failed = False
 for net_name in args.nets:
-    rows, unmatched, results = judge(net_name)
+    rows, unmatched, unmatched_rows, shared, results = judge(net_name)
     results.sort(reverse=True)
     over = [entry for entry in results if entry[0] > 1.0]
     lost = sum(unmatched.values())
     print(f"em: {net_name}: {rows} rows, {len(results)} with current, {len(over)} over the limit, "
           f"{lost} not matched to a supply shape")
+    if shared:
+        pairs = ", ".join(f"{pair} {count}" for pair, count in sorted(shared.items()))
+        print(f"em: {net_name}: via rows across more than one array, judged at the fewest cuts: {pairs}")
     print(f"em: {net_name}: {'use':>7}  {'current':>11}  {'limit':>11}  where")
     for use, current, limit, where in results[:args.worst]:
         print(f"em: {net_name}: {100 * use:6.1f}%  {1e3 * current:8.4f} mA  {1e3 * limit:8.4f} mA  {where}")
@@ -295,6 +341,8 @@ for net_name in args.nets:
     if lost:
         layers = ", ".join(f"{layer} {count}" for layer, count in sorted(unmatched.items()))
         print(f"FAIL em: {net_name}: {lost} rows with current match no supply shape, so their width is unknown ({layers})")
+        for line in unmatched_rows[:UNMATCHED_SHOWN]:
+            print(f"em: {net_name}: not matched: {line}")
         failed = True
 
 if failed:
