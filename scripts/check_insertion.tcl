@@ -1,8 +1,9 @@
 # ---------------------------------------------------------------
-# check_insertion.tcl: pix_clk insertion delay at the slow corner
+# check_insertion.tcl: pix_clk insertion and macro lead, slow corner
 # ---------------------------------------------------------------
 #
 # usage: INSERTION_ODB=DATABASE.odb [INSERTION_SPEF=FILE.spef] [INSERTION_LIMIT=3.0]
+#        [INSERTION_LEAD=1.1]
 #        openroad -no_init -exit scripts/check_insertion.tcl
 #
 # STD_LIB_SLOW and MACRO_LIBS_SLOW name the slow Liberty, as the flow
@@ -23,7 +24,8 @@ proc setting {name {default ""}} {
     return $default
 }
 
-set limit [setting INSERTION_LIMIT 3.0]
+set limit      [setting INSERTION_LIMIT 3.0]
+set lead_limit [setting INSERTION_LEAD 1.1]
 set odb   [setting INSERTION_ODB]
 set spef  [setting INSERTION_SPEF]
 set sdc   constraints/func.sdc
@@ -120,11 +122,33 @@ foreach entry [lrange [lsort -real -decreasing -index 0 $arrivals] 0 [expr {$wor
 # clock paths as well, so the derated figure is shown beside it.
 unset_timing_derate
 sta::worst_slack_cmd max
-set plain [tcl::mathfunc::max {*}[lmap entry $pins {insertion [lindex $entry 0]}]]
+set plain_arrivals [lmap entry $pins {list [insertion [lindex $entry 0]] [lindex $entry 1]}]
+set plain [tcl::mathfunc::max {*}[lmap entry $plain_arrivals {lindex $entry 0}]]
 puts [format "insertion: %-6s %7.3f ns without the SDC's timing derates" max $plain]
 puts [format "insertion: note: %.3f ns at most with the 5%% late derate" $max]
 
-if {$plain > $limit} {
-    fail [format "%s insertion delay %.3f ns over %.3f ns" $clock_name $plain $limit]
+# Macro clock lead: the latest macro clock pin against the registers'
+# mean arrival, on the same plain delays
+set register_times [lmap entry $plain_arrivals {expr {[lindex $entry 1] eq "register" ? [lindex $entry 0] : [continue]}}]
+set macro_times    [lmap entry $plain_arrivals {expr {[lindex $entry 1] eq "macro" ? [lindex $entry 0] : [continue]}}]
+if {![llength $register_times] || ![llength $macro_times]} {
+    fail "no register or no macro clock pin to judge the macro clock lead"
 }
-puts [format "PASS insertion: %s insertion delay %.3f ns at most, limit %.3f ns" $clock_name $plain $limit]
+set register_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
+set macro_latest  [tcl::mathfunc::max {*}$macro_times]
+set lead [expr {$register_mean - $macro_latest}]
+puts [format "insertion: macro lead %.3f ns (register mean %.3f ns, latest macro pin %.3f ns), at least %.3f ns" \
+    $lead $register_mean $macro_latest $lead_limit]
+
+set failed 0
+if {$plain > $limit} {
+    puts [format "FAIL insertion: %s insertion delay %.3f ns over %.3f ns" $clock_name $plain $limit]
+    set failed 1
+}
+if {$lead < $lead_limit} {
+    puts [format "FAIL insertion: macro clock lead %.3f ns under %.3f ns" $lead $lead_limit]
+    set failed 1
+}
+if {$failed} { exit 1 }
+puts [format "PASS insertion: %s insertion delay %.3f ns at most, limit %.3f ns; macro lead %.3f ns, at least %.3f ns" \
+    $clock_name $plain $limit $lead $lead_limit]

@@ -11,7 +11,7 @@ OWN_PYROAD     := TMPDIR=/tmp openroad -python -no_splash -exit
 XPROP_NETLIST  ?=
 SCAN_NETLIST   ?= build/flow/6_final.v
 INSERTION_ODB  ?= build/flow/6_final.odb
-INSERTION_SPEF ?= build/flow/6_final.spef
+INSERTION_SPEF ?= build/flow/6_final_slow.spef
 EM_IR          ?= build/signoff/hurghada_wid/ir
 EM_ODB         ?= build/flow/6_final.odb
 TRUNK_ODB      ?= build/flow/6_final.odb
@@ -111,6 +111,10 @@ own-fault-insertion:
 		> $(OWN_FAULTS)/insertion_plant.log 2>&1
 	$(call own_fault,insertion_loaded,INSERTION_ODB=$(OWN_FAULTS)/insertion_loaded.odb INSERTION_SPEF= \
 		$(OWN_OPENROAD) scripts/check_insertion.tcl,$(INSERTION_SLOW))
+	@$(OWN_PYROAD) scripts/plant_insertion_fault.py $(FAULT_ODB) $(OWN_FAULTS)/insertion_macro.odb 300 macro \
+		> $(OWN_FAULTS)/insertion_macro_plant.log 2>&1
+	$(call own_fault,insertion_macro,INSERTION_ODB=$(OWN_FAULTS)/insertion_macro.odb INSERTION_SPEF= \
+		$(OWN_OPENROAD) scripts/check_insertion.tcl,^FAIL insertion: macro clock lead)
 	$(call own_fault,insertion_missing,INSERTION_ODB=$(OWN_FAULTS)/missing.odb \
 		$(OWN_OPENROAD) scripts/check_insertion.tcl,^FAIL insertion: missing)
 
