@@ -13,6 +13,14 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------
+# TopMetal2 fingers
+# ---------------------------------------------------------------
+
+source $::env(FLOW_DIR)/top_grid.tcl
+set fingers [top_grid::add_top_fingers]
+puts "flow: TopMetal2 fingers $fingers"
+
+# ---------------------------------------------------------------
 # Checks on the routed database
 # ---------------------------------------------------------------
 
