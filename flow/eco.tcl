@@ -22,10 +22,17 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set tag [file rootname [file tail $::env(STAGE_OUTPUT)]]
 
-# On a routed database the resizer takes the extracted parasitics for
-# the nets as they stand (flow/extract.tcl, in a session of its own, at
-# each corner's RC) and the global route's estimate for the nets that it
-# changes (an estimate from placement first stops it, EST-0104).
+# The resizer takes the extracted parasitics (flow/extract.tcl, in a
+# session of its own, at each corner's RC) for the nets as they stand,
+# and a placement estimate for the nets that it changes. Without the
+# estimate it judged those at no wire load (EST-0027): run r06's first
+# round reported +0.021 ns and its extraction -1.525 ns, behind a buf_1
+# that it had put before 0.267 pF. The estimate must follow the start of
+# incremental global routing (before it, repair stops on EST-0104). On
+# 812 sampled nets it came within 15% of the slow corner's extraction.
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -placement
 source $::env(FLOW_DIR)/rcx.tcl
 read_corner_spefs $::env(SPEF_BASE)
 write_corner_report ${tag}_input
@@ -50,10 +57,9 @@ foreach inst [$block getInsts] {
         [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 
-remove_fillers
-global_route -start_incremental
+# The setup margin covers the estimate's spread on the changed nets
 repair_design -match_cell_footprint
-repair_timing -setup -setup_margin 0.02 -repair_tns 100
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
 
 # Cells that the resizer left alone are locked while the new and the
