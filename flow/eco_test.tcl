@@ -1,9 +1,8 @@
 # ---------------------------------------------------------------
-# eco_test.tcl: scan-out gating and reset release delay
+# eco_test.tcl: test ports and far clock sinks
 # ---------------------------------------------------------------
 #
-# Two edits on the routed database for the test ports, each from a
-# finding of run r05:
+# Three edits on the routed database, each from a finding of a run:
 #
 # - Each chain ended on its last flip-flop's output, so scan_out followed
 #   registers that have no reset and was unknown after reset in
@@ -14,6 +13,10 @@
 #   the pin, and the reset synchronizer's two stages sit next to its
 #   input buffer. Their removal check failed by 29 ps at the fast
 #   corner. A delay cell now drives their reset pins.
+# - A register placed far from its leaf buffer sees the leaf's whole wire
+#   (run r05: 162 ps at the typical corner, against 150 ps, on a register
+#   380 um from its buffer). Each clock pin whose slew passes 0.18 ns at
+#   the slow corner gets a buffer of its own halfway along.
 #
 # The new cells are legalized with every other cell locked, and their
 # nets are routed again, as in eco.tcl.
@@ -33,7 +36,9 @@ set tag [file rootname [file tail $::env(STAGE_OUTPUT)]]
 
 set scan_gate_cell   sg13g2_and2_1
 set reset_delay_cell sg13g2_dlygate4sd3_1
+set sink_buffer_cell sg13g2_buf_8
 set chains           8
+set sink_slew_ns     0.18
 
 proc master {name} {
     set found [[ord::get_db] findMaster $name]
@@ -68,6 +73,18 @@ set touched [dict create]
 proc touch {net} {
     dict set ::touched [$net getName] $net
 }
+
+# Clock pin slews from the extracted parasitics, before any edit
+source $::env(FLOW_DIR)/rcx.tcl
+read_corner_spefs $::env(SPEF_BASE)
+set far_sinks {}
+foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $sink_slew_ns} {
+        lappend far_sinks [list [get_full_name $pin] $slew]
+    }
+}
+puts "flow: [llength $far_sinks] clock pins over $sink_slew_ns ns at the slow corner"
 
 remove_fillers
 global_route -start_incremental
@@ -131,6 +148,36 @@ touch $reset_net
 touch $delayed
 
 # ---------------------------------------------------------------
+# Far clock sinks
+# ---------------------------------------------------------------
+
+set sink 0
+foreach entry $far_sinks {
+    lassign $entry name slew
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} { error "flow: no pin $name" }
+    set leaf [$iterm getNet]
+    set driver [driver_of $leaf]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    lassign [$iterm getAvgXY] found sink_x sink_y
+
+    set buffer [odb::dbInst_create $block [master $sink_buffer_cell] clock_sink_buf_$sink]
+    $buffer setLocation [expr {($driver_x + $sink_x) / 2}] [expr {($driver_y + $sink_y) / 2}]
+    $buffer setPlacementStatus PLACED
+    incr added
+    set branch [odb::dbNet_create $block clock_sink_net_$sink]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $leaf
+    $iterm disconnect
+    $iterm connect $branch
+    [$buffer findITerm X] connect $branch
+    touch $leaf
+    touch $branch
+    puts [format "flow: %s %.3f ns, buffered from %s" $name $slew [[$driver getInst] getName]]
+    incr sink
+}
+
+# ---------------------------------------------------------------
 # Legal placement and routing
 # ---------------------------------------------------------------
 
@@ -153,7 +200,7 @@ dict for {name net} $touched {
         odb::dbWire_destroy $wire
     }
 }
-puts "flow: test-port ECO adds $added cells, routes [dict size $touched] nets again"
+puts "flow: ECO adds $added cells, routes [dict size $touched] nets again"
 
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $reports/${tag}_congestion.rpt

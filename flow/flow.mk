@@ -251,12 +251,14 @@ $(FLOW_BUILD)/5_6_eco.odb: $(FLOW_STAMPS)/eco2
 	$(call flow_run,5_6_eco_extract,STAGE_INPUT=$(FLOW_BUILD)/5_5_eco.odb SPEF_BASE=$(FLOW_BUILD)/5_5_eco $(OPENROAD) $(FLOW_DIR)/extract.tcl)
 	$(call flow_run,5_6_eco,STAGE_INPUT=$(FLOW_BUILD)/5_5_eco.odb SPEF_BASE=$(FLOW_BUILD)/5_5_eco STAGE_OUTPUT=$@ $(OPENROAD) $(FLOW_DIR)/eco.tcl)
 
-# Scan-out gating and the reset release delay (flow/eco_test.tcl)
+# Scan-out gating, the reset release delay and far clock sinks
+# (flow/eco_test.tcl), judged on the second round's extraction
 $(FLOW_STAMPS)/eco_test: $(FLOW_BUILD)/5_6_eco.odb FORCE
-	$(call flow_stamp,eco_test,$< $(FLOW_DIR)/eco_test.tcl $(FLOW_DIR)/routing.tcl $(POST_PLACE_INPUTS),$(DRT_END_ITERATION) $(FLOW_ROUTE_THREADS))
+	$(call flow_stamp,eco_test,$< $(FLOW_DIR)/eco_test.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/rcx.tcl $(FLOW_DIR)/routing.tcl $(POST_PLACE_INPUTS),$(DRT_END_ITERATION) $(FLOW_ROUTE_THREADS))
 
 $(FLOW_BUILD)/5_7_eco_test.odb: $(FLOW_STAMPS)/eco_test
-	$(call flow_stage,5_7_eco_test,$(FLOW_BUILD)/5_6_eco.odb,$@,$(FLOW_DIR)/eco_test.tcl)
+	$(call flow_run,5_7_eco_test_extract,STAGE_INPUT=$(FLOW_BUILD)/5_6_eco.odb SPEF_BASE=$(FLOW_BUILD)/5_6_eco $(OPENROAD) $(FLOW_DIR)/extract.tcl)
+	$(call flow_run,5_7_eco_test,STAGE_INPUT=$(FLOW_BUILD)/5_6_eco.odb SPEF_BASE=$(FLOW_BUILD)/5_6_eco STAGE_OUTPUT=$@ $(OPENROAD) $(FLOW_DIR)/eco_test.tcl)
 
 $(FLOW_STAMPS)/final: $(FLOW_BUILD)/5_7_eco_test.odb FORCE
 	$(call flow_stamp,final,$< $(FLOW_DIR)/final.tcl $(FLOW_DIR)/top_grid.tcl $(FLOW_DIR)/rcx.tcl $(POST_PLACE_INPUTS),)
