@@ -1,13 +1,15 @@
 # ---------------------------------------------------------------
-# eco.tcl: timing repair on the routed database
+# eco.tcl: timing repair and edits on the routed database
 # ---------------------------------------------------------------
 #
 # Slack is judged with parasitics extracted from the routed wires at
-# both corners. The resizer repairs slew, load, setup and hold; cells
-# that it did not touch stay where they are, the nets whose pins changed
-# or moved lose their wires and are routed again, and the antenna rounds
-# of the route stage follow. Where it changes nothing the routed database
-# passes through.
+# both corners. The edits of eco_edits.tcl go in first, then the resizer
+# repairs slew, load, setup and hold; cells that were not touched stay
+# where they are, the nets whose pins changed or moved lose their wires
+# and are routed again, and the antenna rounds of the route stage follow.
+# It is one session with one detailed route: a second ECO session on an
+# ECO's output broke 210 clock nets in the router's fourth pass and
+# crashed (run r06; run r05 stopped the same way, DRT-0206).
 
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/corners.tcl
@@ -28,11 +30,9 @@ set tag [file rootname [file tail $::env(STAGE_OUTPUT)]]
 # estimate it judged those at no wire load (EST-0027): run r06's first
 # round reported +0.021 ns and its extraction -1.525 ns, behind a buf_1
 # that it had put before 0.267 pF. The estimate must follow the start of
-# incremental global routing (before it, repair stops on EST-0104). On
-# 812 sampled nets it came within 15% of the slow corner's extraction.
-remove_fillers
-global_route -start_incremental
-estimate_parasitics -placement
+# incremental global routing (before it, repair stops on EST-0104), and
+# the extracted parasitics are read again over it. On 812 sampled nets
+# it came within 15% of the slow corner's extraction.
 source $::env(FLOW_DIR)/rcx.tcl
 read_corner_spefs $::env(SPEF_BASE)
 write_corner_report ${tag}_input
@@ -49,13 +49,26 @@ puts [format "flow: routed slack setup %.3f ns, hold %.3f ns" $setup $hold]
 # Repair
 # ---------------------------------------------------------------
 
-# Placement before the repair: location, orientation and cell of each
+# Placement before the edits: location, orientation and cell of each
 # instance
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] \
         [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
+
+# The edits go in ahead of the estimate: made after it, they stop the
+# repair (EST-0104).
+source $::env(FLOW_DIR)/eco_edits.tcl
+set far_sinks [eco_edits::far_clock_sinks 0.18]
+remove_fillers
+global_route -start_incremental
+eco_edits::gate_scan_out
+eco_edits::delay_reset_release
+eco_edits::buffer_far_sinks $far_sinks
+puts "flow: edits add $eco_edits::added cells"
+estimate_parasitics -placement
+read_corner_spefs $::env(SPEF_BASE)
 
 # The setup margin covers the estimate's spread on the changed nets
 repair_design -match_cell_footprint
