@@ -564,6 +564,9 @@ TopMetal1      vertical      straps over the whole core, joined to the
                              followpins and to the macros' Metal4 supply pins
 TopMetal2      vertical      two straps per rail over the full height left of
                              the notch, one per rail above the notch
+TopMetal2      horizontal    fingers from each strap to 5 um short of the
+                             next strap of the other rail, joined to every
+                             TopMetal1 strap of their rail that they cross
 =============  ============  ===================================================
 
 Each rail is fed at five taps, where the chip's TopMetal2 straps cross the
@@ -580,6 +583,16 @@ leaves a Metal5 pad 0.62 um tall. With full via arrays the pads were 2.6 um
 tall and left 44% of the Metal5 tracks over a line buffer free, against 78%
 with one row (measured on the grid database of run r04). ``VDDARRAY!``
 connects to the VDD rail.
+
+The fingers are 6 um tall and each rail has one every 60.48 um, the two
+rails' fingers alternating, so 24.24 um separates neighbours. A finger joins
+each TopMetal1 strap that it crosses by three TopVia2 cuts. Without them the
+TopMetal1 straps met TopMetal2 only through Metal5 crossings, and Metal5 stops
+at the macros, so the straps in the channels between the line-buffer macros
+were fed along 800 um of their own length. The fingers are drawn on the
+routed database in the final stage (flow/top_grid.tcl), since neither
+TopMetal layer carries signals. On the layout of run r05 they took the static
+drop from 2.14% (VDD) and 2.20% (VSS) to 0.38% and 0.53%.
 
 TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side
 for more than 50 um (the kit's TM2.bR), in straps and rings alike. The
