@@ -16,6 +16,8 @@ RING_CHAIN = 7
 BALANCE    = 0.10
 PASSING    = re.compile(r"^sg13g2_(buf|inv|dlygate)")
 INVERTING  = re.compile(r"^sg13g2_inv")
+SCAN_GATE  = re.compile(r"^sg13g2_and2_")
+TEST_PORT  = "test_mode"
 CLOCK_GATE = {"sg13g2_slgcp_1": ("CLK", "GCLK")}
 
 problems = []
@@ -182,6 +184,21 @@ for root in counts:
 # Chains, from scan_out back to scan_in
 # ---------------------------------------------------------------------------
 
+# whether a net comes from a port through buffers alone
+def from_port(net, port):
+    for _ in range(64):
+        source = drivers.get(net)
+        if source is None:
+            return False
+        if source[0] == "port":
+            return source[1] == port
+        cell, pins = instances[source[0]]
+        if not PASSING.match(cell) or INVERTING.match(cell):
+            return False
+        net = net_of(pins, "A")
+    return False
+
+
 chains = []
 owner = {}
 for chain in range(CHAINS):
@@ -199,6 +216,9 @@ for chain in range(CHAINS):
             cell, pins = instances[source[0]]
             if PASSING.match(cell):
                 inversions += 1 if INVERTING.match(cell) else 0
+                net = net_of(pins, "A")
+            elif SCAN_GATE.match(cell) and from_port(net_of(pins, "B"), TEST_PORT):
+                # the scan-out gate passes the chain while test_mode is high
                 net = net_of(pins, "A")
             elif cell in flops and "SCD" in pins:
                 if source[0] in owner:
