@@ -57,6 +57,36 @@ foreach inst [$block getInsts] {
         [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 
+# The trunk's non-default rules come off for the whole session and go
+# back on before the database is written. With them on, the router
+# ripped up trunk nets that it had not been asked to touch, around their
+# minimum-width pin stubs, and left 414 of them open with 829 minimum-area
+# markers (run r06). The trunk keeps the wide wires of the route stage.
+set ruled_nets {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+        lappend ruled_nets [$net getName] [$rule getName]
+        $net setNonDefaultRule NULL
+    }
+}
+puts "flow: non-default rules off [expr {[llength $ruled_nets] / 2}] nets"
+
+proc restore_rules {} {
+    set block [ord::get_db_block]
+    set restored 0
+    foreach {name rule_name} $::ruled_nets {
+        set net  [$block findNet $name]
+        set rule [$block findNonDefaultRule $rule_name]
+        if {$net eq "NULL" || $rule eq "NULL"} {
+            error "flow: cannot restore rule $rule_name on net $name"
+        }
+        $net setNonDefaultRule $rule
+        incr restored
+    }
+    puts "flow: non-default rules restored on $restored nets"
+}
+
 # The edits go in ahead of the estimate: made after it, they stop the
 # repair (EST-0104).
 source $::env(FLOW_DIR)/eco_edits.tcl
@@ -116,6 +146,7 @@ if {$changed == 0} {
     global_route -end_incremental -allow_congestion
     filler_placement {sg13g2_fill_2 sg13g2_fill_1}
     global_connect
+    restore_rules
     write_db $::env(STAGE_OUTPUT)
     exit
 }
@@ -129,4 +160,5 @@ global_connect
 route_all $tag
 repair_routed_antennas $tag
 
+restore_rules
 write_db $::env(STAGE_OUTPUT)
