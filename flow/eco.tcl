@@ -100,8 +100,13 @@ puts "flow: edits add $eco_edits::added cells"
 estimate_parasitics -placement
 read_corner_spefs $::env(SPEF_BASE)
 
-# The setup margin covers the estimate's spread on the changed nets
-repair_design -match_cell_footprint
+# Slew and load are repaired with a 10% margin, which keeps the SRAM
+# inputs inside the typical view's tighter limit (0.476 ns against 0.595
+# at the slow corner). Gates may change footprint: held to their own,
+# the repair left small gates in the channels between the macros driving
+# up to 3.6 ns of slew (run r06), where no buffer would fit.
+# The setup margin covers the estimate's spread on the changed nets.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
 
