@@ -95,7 +95,7 @@ remove_fillers
 global_route -start_incremental
 eco_edits::gate_scan_out
 eco_edits::delay_reset_release
-eco_edits::buffer_far_sinks $far_sinks $tag
+eco_edits::buffer_far_sinks $far_sinks
 puts "flow: edits add $eco_edits::added cells"
 estimate_parasitics -placement
 read_corner_spefs $::env(SPEF_BASE)

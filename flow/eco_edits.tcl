@@ -19,8 +19,6 @@
 #   (run r05: 162 ps at the typical corner, against 150 ps, on a register
 #   380 um from its buffer). Each register clock pin whose slew passes
 #   0.18 ns at the slow corner gets a buffer of its own halfway along.
-#
-# A later ECO round finds the first two edits in place and leaves them.
 
 namespace eval eco_edits {
     variable scan_gate_cell   sg13g2_and2_1
@@ -74,7 +72,7 @@ proc eco_edits::far_clock_sinks {limit_ns} {
     return $sinks
 }
 
-proc eco_edits::buffer_far_sinks {sinks round} {
+proc eco_edits::buffer_far_sinks {sinks} {
     variable sink_buffer_cell
     set block [ord::get_db_block]
     set index 0
@@ -87,9 +85,9 @@ proc eco_edits::buffer_far_sinks {sinks round} {
         lassign [$driver getAvgXY] found driver_x driver_y
         lassign [$iterm getAvgXY] found sink_x sink_y
 
-        set buffer [add_cell clock_sink_buf_${round}_$index $sink_buffer_cell \
+        set buffer [add_cell clock_sink_buf_$index $sink_buffer_cell \
             [expr {($driver_x + $sink_x) / 2}] [expr {($driver_y + $sink_y) / 2}]]
-        set branch [odb::dbNet_create $block clock_sink_net_${round}_$index]
+        set branch [odb::dbNet_create $block clock_sink_net_$index]
         $branch setSigType CLOCK
         [$buffer findITerm A] connect $leaf
         $iterm disconnect
@@ -108,10 +106,6 @@ proc eco_edits::gate_scan_out {} {
     variable scan_gate_cell
     variable chains
     set block [ord::get_db_block]
-    if {[$block findInst scan_out_gate_0] ne "NULL"} {
-        puts "flow: scan_out gates in place"
-        return
-    }
     set test_mode [[$block findBTerm test_mode] getNet]
     for {set chain 0} {$chain < $chains} {incr chain} {
         set port [$block findBTerm "scan_out\[$chain\]"]
@@ -142,10 +136,6 @@ proc eco_edits::gate_scan_out {} {
 proc eco_edits::delay_reset_release {} {
     variable reset_delay_cell
     set block [ord::get_db_block]
-    if {[$block findInst pix_rst_n_release_delay] ne "NULL"} {
-        puts "flow: reset release delay in place"
-        return
-    }
     set reset_pin [[$block findBTerm pix_rst_n] getNet]
     set reset_loads [lmap iterm [$reset_pin getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
     if {[llength $reset_loads] != 1} {

@@ -174,7 +174,7 @@ scan: $(FLOW_BUILD)/5_1_scan.odb
 cts: $(FLOW_BUILD)/5_2_cts.odb
 grt: $(FLOW_BUILD)/5_3_grt.odb
 route: $(FLOW_BUILD)/5_4_route.odb
-eco: $(FLOW_BUILD)/5_6_eco.odb
+eco: $(FLOW_BUILD)/5_5_eco.odb
 final: $(FLOW_BUILD)/6_final.gds $(FLOW_REPORTS)/6_final.png
 
 POST_PLACE_INPUTS := $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/report.tcl $(FUNC_SDC)
@@ -240,21 +240,11 @@ $(FLOW_BUILD)/5_5_eco.odb: $(FLOW_STAMPS)/eco
 	$(call flow_run,5_5_eco_extract,STAGE_INPUT=$(FLOW_BUILD)/5_4_route.odb SPEF_BASE=$(FLOW_BUILD)/5_4_route $(OPENROAD) $(FLOW_DIR)/extract.tcl)
 	$(call flow_run,5_5_eco,STAGE_INPUT=$(FLOW_BUILD)/5_4_route.odb SPEF_BASE=$(FLOW_BUILD)/5_4_route STAGE_OUTPUT=$@ $(OPENROAD) $(FLOW_DIR)/eco.tcl)
 
-# A second round on the first one's routed result: the first round's
-# changed nets were judged by placement estimates (run r06: +0.103 ns
-# estimated, -0.483 ns extracted)
-$(FLOW_STAMPS)/eco2: $(FLOW_BUILD)/5_5_eco.odb FORCE
-	$(call flow_stamp,eco2,$< $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_edits.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/rcx.tcl $(FLOW_DIR)/routing.tcl $(POST_PLACE_INPUTS),$(DRT_END_ITERATION) $(FLOW_ROUTE_THREADS))
-
-$(FLOW_BUILD)/5_6_eco.odb: $(FLOW_STAMPS)/eco2
-	$(call flow_run,5_6_eco_extract,STAGE_INPUT=$(FLOW_BUILD)/5_5_eco.odb SPEF_BASE=$(FLOW_BUILD)/5_5_eco $(OPENROAD) $(FLOW_DIR)/extract.tcl)
-	$(call flow_run,5_6_eco,STAGE_INPUT=$(FLOW_BUILD)/5_5_eco.odb SPEF_BASE=$(FLOW_BUILD)/5_5_eco STAGE_OUTPUT=$@ $(OPENROAD) $(FLOW_DIR)/eco.tcl)
-
-$(FLOW_STAMPS)/final: $(FLOW_BUILD)/5_6_eco.odb FORCE
+$(FLOW_STAMPS)/final: $(FLOW_BUILD)/5_5_eco.odb FORCE
 	$(call flow_stamp,final,$< $(FLOW_DIR)/final.tcl $(FLOW_DIR)/top_grid.tcl $(FLOW_DIR)/rcx.tcl $(POST_PLACE_INPUTS),)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_STAMPS)/final
-	$(call flow_stage,6_final,$(FLOW_BUILD)/5_6_eco.odb,$@,$(FLOW_DIR)/final.tcl)
+	$(call flow_stage,6_final,$(FLOW_BUILD)/5_5_eco.odb,$@,$(FLOW_DIR)/final.tcl)
 
 # GDS from the final DEF, the cells' and the SRAMs' layouts
 STREAM_LEFS := $(TECH_LEF) $(STD_LEF) $(MACRO_LEFS)
