@@ -105,7 +105,7 @@ function automatic longint default_watchdog_us(input string name);
   case (name)
     "workload":       return 2000;
     "pinholes":       return 1000;
-    "texture":        return 1000;
+    "texture":        return 2000;
     "framing":        return 1200;
     "backpressure":   return 2500;
     "ring":           return 800;
@@ -125,7 +125,7 @@ task automatic run_test(input string name);
   case (name)
     "workload":       test_workload();
     "pinholes":       test_cases("pinholes", HOST_RANDOM, 70);
-    "texture":        test_cases("textures,labels", HOST_RANDOM, 60);
+    "texture":        test_cases("textures,labels,last_label", HOST_RANDOM, 60);
     "framing":        test_cases("framing", HOST_READY, 100);
     "backpressure":   test_backpressure();
     "ring":           test_ring();

@@ -75,6 +75,16 @@ def user_inside_line(row, at, gap=GAP):
     return entries + [0] * gap
 
 
+# idle cycles after each of the first beats of a line
+def paused_line(row, beats, idle, gap=GAP):
+    entries = []
+    for beat, entry in enumerate(good_line(row, gap=0)):
+        entries.append(entry)
+        if beat < beats:
+            entries += [0] * idle
+    return entries + [0] * gap
+
+
 def stream(image, gap=GAP):
     entries = []
     for row in pixels(image):
@@ -388,10 +398,37 @@ def case_labels():
 
 
 # ---------------------------------------------------------------------------
+# last_label: a run left unlabelled that ends below a region, with pauses
+# ---------------------------------------------------------------------------
+# 255 dark bars hold every label. On center line 13 a dash that starts where
+# nothing lies above gets no label, and it ends at column 24 below the end of
+# the first bar. The source pauses after each of the first beats of the lines
+# around it, so the grower idles right after that beat with no dark region
+# open on the line.
+def case_last_label():
+    lines = 20
+    image = web(lines, 31)
+    for index in range(1, 256):
+        last = 12 if index <= 2 else (15 if index == 255 else 17)
+        add_box(image, 5, 16 * index + 8, last - 4, 2, -80)
+    add_box(image, 14, 2, 1, 22, -100)
+
+    entries = []
+    for row_index, row in enumerate(pixels(image)):
+        entries += paused_line(row, 24, 1) if 14 <= row_index <= 16 else good_line(row)
+
+    config = model.Config(**WEB_CONFIG)
+    result = write_case("last_label", config, entries)
+    assert result.counters()["label_overflows"] > 0, result.counters()
+    assert any(record["first"] > 16 * 254 for record in decoded(result)), "no record of the last bar"
+    return result, entries
+
+
+# ---------------------------------------------------------------------------
 # Cases
 # ---------------------------------------------------------------------------
 CASES = [case_workload, case_pinholes, case_textures, case_framing, case_saturate, case_marker, case_fifo,
-         case_marker_gap, case_labels]
+         case_marker_gap, case_labels, case_last_label]
 
 
 def main():
