@@ -23,6 +23,8 @@ r04    2309f38, channels      place   +0.020    0.000     +0.209    399       --
 r04    aad8165, 300 um tree   cts     +0.111    0.000     +0.070    268       --     81,020  4.76
 r05    c9b448e, repair at grt grt     +0.039    0.000     +0.025    602       --     81,576  4.76
 r05    fa59beb, ECO round 1   final   -1.604    -42.876   +0.001    --        1,697  81,711  4.76
+r06    e6db345, trunk rule    route   -1.917    -37.995   +0.042    --        0      81,639  4.76
+r06    b7efaac, one ECO       final   -0.483    -5.132    -0.042    --        67     81,744  4.76
 =====  =====================  ======  ========  ========  ========  ========  =====  ======  ============
 
 The die area is the notched outline's bounding box less the notch. From r03
@@ -38,3 +40,10 @@ with nominal parasitics; the whole sign-off run on the same database, at the
 sign-off corners' RC, reads -2.283 ns. The router ended with no violation;
 the DRC column of that row is the sign-off routing check's markers, all on
 trunk nets (runs/r05_route/record.rst).
+
+The r06 rows are extracted at the sign-off corners' RC. Its route row is
+the routed database that the ECO starts from (5_5_eco_input.txt), whose
+DRC column is the sign-off routing check alone (6 of 6 items). The final
+row's DRC column is the routing check's 30 opens and 37 minimum-area
+markers; the kit's main DRC decks found no marker on its GDS
+(runs/r06_eco/record.rst).
