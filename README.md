@@ -36,7 +36,8 @@ the extracted layout, and the scan shift through the gated scan outputs.
 Open: setup (-0.483 ns) and hold (-0.042 ns), 30 clock nets that the ECO's
 detailed route left open (routing, LVS and parasitics), slew on gates whose
 routes detour around the macros and on some SRAM inputs, the RTL comparison
-(a synthesis-script change, not yet run through layout), the trunk width,
+(its fix is a synthesis-script change that needs a new layout), the trunk
+width,
 the cell count and the BIST-activity drop.
 
 RTL freeze is declared at commit 2309f38: from there on an RTL change needs
@@ -45,8 +46,8 @@ The figures below come from the flow of commit b7efaac, which made the final
 database and GDS of run r06, and from runs/r06_eco/record.rst; the bench,
 mutant and coverage figures are for the RTL of 2309f38, measured by that
 sign-off run. A second ECO round on the result (run r07) stopped on the
-router's connectivity check, so the flow stays at one round and rebuilds
-r06's final database.
+router's connectivity check, so the flow stays at one round: the flow
+scripts at the head are those of b7efaac.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
