@@ -200,7 +200,11 @@ Diagnosis of what stays open:
   these views), stopped in the router's fourth pass on "checkConnectivity
   break" for 16 clock nets (DRT-0206) after changing 60 cells, so the flow
   keeps one round. Its input read -0.478 ns and -0.042 ns, as the final
-  views do.
+  views do. The same ECO session without its antenna rounds, at four
+  router threads (a scratch trial), gave the same 30 opens and 37 markers
+  (``signoff run --only routing`` on its database), so the breakage comes
+  from the session's main detailed route or the steps before it, not from
+  the diodes.
 - Hold: the ECO's input held +0.042 ns at the fast corner and its repair
   found no miss; its result misses by 0.042 ns on six scan paths between
   two gated branches of the tree (Q to SCD). What moved the arrivals is not
