@@ -170,8 +170,12 @@ top-level testbench's ``+test=`` argument.
        records are dropped and counted, and is queued ahead of the records of
        its completion line (interface specification, section 3).
      - ``+test=backpressure`` (marker case, line counter loaded 12 lines
-       before a wrap). A marker's wait at a full FIFO or through BIST is
-       in none of the bench's runs.
+       before a wrap, and fifo case, in which the line count wraps while
+       ``rec_tready`` is held low at a full FIFO and rises while the stream
+       goes on, so that the marker leaves after the first 514 records and
+       ahead of the later ones), ``+test=bist`` (BIST started while the
+       fifo case's marker waits at the full FIFO, then another case queued
+       behind it)
    * - 15
      - A ring reset during a transfer cleared the shadow registers while the
        pixel domain was loading them, or let them change under the open

@@ -17,6 +17,7 @@ module hurghada_wid_tb;
   localparam int          READY_SLACK = 6;
   localparam int          FIFO_KEEP   = 514;
   localparam int          ERROR_LIMIT = 12;
+  localparam int          STORE_LINES = 32;
   localparam logic [63:0] EXPECT_END  = 64'hFFFF_FFFF_FFFF_FFFF;
 
   typedef struct packed {
@@ -206,6 +207,14 @@ module hurghada_wid_tb;
   longint      measure_last;
   longint      measure_lines;
 
+  // accepted lines and reported area for the activity figure
+  bit          line_store_on;
+  int          stored_lines;
+  logic [15:0] line_store [STORE_LINES][LINE_BEATS];
+  longint      stored_start_edge [STORE_LINES];
+  int          store_current;
+  longint      received_area;
+
   // ring
   real         ring_assert_time;
   bit          ring_busy;
@@ -252,6 +261,10 @@ module hurghada_wid_tb;
     measure_first   = -1;
     measure_last    = -1;
     measure_lines   = 0;
+    line_store_on   = 1'b0;
+    stored_lines    = 0;
+    store_current   = -1;
+    received_area   = 0;
     ring_assert_time = 0.0;
     ring_busy       = 1'b0;
     refused_expect  = 0;
@@ -277,6 +290,7 @@ module hurghada_wid_tb;
     bit          line_end;
     bit          line_error;
     bit          probe;
+    int          store_line;
 
     edge_index++;
 
@@ -292,6 +306,7 @@ module hurghada_wid_tb;
     end
     if (!pix_rst_n) begin
       in_line       = 1'b0;
+      store_current = -1;
       line_end_edge = -1000;
       hold_last     = 1'b0;
     end
@@ -400,6 +415,7 @@ module hurghada_wid_tb;
         // timed by the block, not by this edge
         if (pix_tuser && pix_tlast) loose_until = edge_index + 2 * WINDOW + 8;
       end
+      store_line = -1;
       if (!in_line) begin
         if (pix_tuser) begin
           in_line         = 1'b1;
@@ -407,6 +423,14 @@ module hurghada_wid_tb;
           line_start_edge = edge_index;
           lines_started++;
           if (measure_on && measure_first < 0) measure_first = edge_index;
+          if (line_store_on && stored_lines < STORE_LINES) begin
+            stored_start_edge[stored_lines] = edge_index;
+            stored_lines++;
+            store_current = stored_lines - 1;
+          end else begin
+            store_current = -1;
+          end
+          store_line = store_current;
           if (pix_tlast) begin
             line_end   = 1'b1;
             line_error = 1'b1;
@@ -417,6 +441,7 @@ module hurghada_wid_tb;
         line_error = 1'b1;
       end else begin
         line_beats++;
+        store_line = store_current;
         if (pix_tlast) begin
           line_end   = 1'b1;
           line_error = (line_beats != LINE_BEATS);
@@ -425,8 +450,10 @@ module hurghada_wid_tb;
           line_error = 1'b1;
         end
       end
+      if (store_line >= 0) line_store[store_line][line_beats - 1] = pix_tdata;
       if (line_end) begin
         in_line       = 1'b0;
+        store_current = -1;
         line_end_edge = edge_index;
         lines_ended++;
         if (line_error) framing_seen++;
@@ -458,6 +485,7 @@ module hurghada_wid_tb;
     if (transfer) begin
       records_seen++;
       if ($isunknown(data_now)) fail($sformatf("record %0d has unknown bits: %h", expect_pos, data_now));
+      else received_area += data_now[23:9];
       if (expect_unordered) begin
         if (received_count < EXPECT_MAX) received_mem[received_count] = data_now;
         received_count++;
@@ -484,6 +512,7 @@ module hurghada_wid_tb;
   // ===============================================================
   `include "wid_tb_ring.svh"
   `include "wid_tb_pixel.svh"
+  `include "wid_tb_activity.svh"
   `include "wid_tb_tests.svh"
 
   // ===============================================================

@@ -196,6 +196,18 @@ function automatic bit is_marker(input logic [63:0] record);
   return record[23:9] == 15'd0;
 endfunction
 
+// line number of the case's first line, from its own configuration
+function automatic longint case_own_base();
+  return case_config.line_load ? longint'(case_config.line_base) : 0;
+endfunction
+
+// completion line of a record, counted from the case's first line
+function automatic int line_offset(input logic [63:0] record);
+  logic [15:0] offset;
+  offset = record[63:48] - 16'(case_own_base());
+  return int'(offset);
+endfunction
+
 function automatic longint saturate16(input longint value);
   return (value > 65535) ? 65535 : value;
 endfunction
@@ -242,14 +254,17 @@ task automatic pix_fresh();
 endtask
 
 // configure, stream and drain one case. Without fresh the counters and
-// line numbers continue, so the case's configuration gets line_load.
-task automatic case_start(input host_e host, input int ready_pct, input bit fresh);
+// line numbers continue, so the case's configuration gets line_load with
+// base; the records' line fields then still match when base agrees with
+// the case's own in bits 15:0.
+task automatic case_start(input host_e host, input int ready_pct, input bit fresh,
+                          input logic [31:0] base = '0);
   config_t word;
   if (fresh) pix_fresh();
   word = case_config;
   if (!fresh) begin
     word.line_load = 1'b1;
-    word.line_base = '0;
+    word.line_base = base;
   end
   expect_none();
   apply_config(word);
@@ -285,7 +300,8 @@ task automatic check_case_counters(input counters_t prior, input longint dropped
   string     where;
   read_counters(after, status);
   where = {"case ", case_name};
-  expect_equal({where, ": line_count"}, after.line_count, case_cnt[0]);
+  expect_equal({where, ": line_count"}, after.line_count,
+               (longint'(case_cnt[0]) - case_own_base() + case_line_base) & 64'hFFFF_FFFF);
   expect_equal({where, ": framing_errors"}, after.framing_errors,
                saturate16(prior.framing_errors + case_cnt[1]));
   expect_equal({where, ": label_overflows"}, after.label_overflows,

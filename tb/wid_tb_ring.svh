@@ -94,11 +94,16 @@ endtask
 // LOW_BITS covers bist_done to line_count, enough for polling
 localparam int LOW_BITS = 58;
 
+// rising ring_clk edges of the last status capture and the last update
+real status_time;
+real update_time;
+
 task automatic ring_read_status(output status_t status, input int bits = 128);
   logic [127:0] word;
   logic         bit_out;
   ring_claim();
   ring_step(1'b0, 1'b0, 1'b1, 1'b0, bit_out);
+  status_time = $realtime + ring_period / 2.0;
   word = '0;
   for (int j = 0; j < bits; j++) begin
     ring_step(1'b1, 1'b0, 1'b0, 1'b0, bit_out);
@@ -118,6 +123,7 @@ task automatic ring_write(input logic [127:0] word);
   ring_claim();
   ring_exchange(word, old);
   ring_step(1'b0, 1'b0, 1'b0, 1'b1, bit_out);
+  update_time = $realtime + ring_period / 2.0;
   ring_quiet();
   ring_release();
 endtask

@@ -31,11 +31,11 @@ function automatic logic [127:0] random_word();
 endfunction
 
 task automatic wait_bist_done(input logic [3:0] tag, input int polls, output status_t status,
-                              output longint cycles);
+                              output longint cycles, input int bits = LOW_BITS);
   longint start;
   start = edge_index;
   for (int i = 0; i < polls; i++) begin
-    ring_read_status(status, LOW_BITS);
+    ring_read_status(status, bits);
     if (status.bist_done && status.bist_tag == tag) begin
       cycles = edge_index - start;
       return;
@@ -107,7 +107,7 @@ function automatic longint default_watchdog_us(input string name);
     "pinholes":       return 1000;
     "texture":        return 2000;
     "framing":        return 1200;
-    "backpressure":   return 2500;
+    "backpressure":   return 3000;
     "ring":           return 800;
     "config":         return 4000;
     "bist":           return 8000 + 3000 * plus_int("bist_traffic", 0);
@@ -173,9 +173,13 @@ task automatic test_workload();
   measure_last  = -1;
   measure_lines = 0;
   measure_on    = 1'b1;
+  stored_lines  = 0;
+  line_store_on = 1'b1;
+  received_area = 0;
   case_start(HOST_READY, 100, 1'b1);
   case_finish(100);
-  measure_on = 1'b0;
+  measure_on    = 1'b0;
+  line_store_on = 1'b0;
   checks++;
   if (measure_lines == 0) begin
     fail("workload: no complete line");
@@ -193,6 +197,7 @@ task automatic test_workload();
       note($sformatf("workload: %0d lines in %0d cycles, %0d a line", measure_lines, total, mean));
   end
   check_case_counters(zero, 0);
+  workload_activity(case_config);
 
   // the same stream against a random host
   if (plus_int("random_phase", 0)) begin
@@ -202,55 +207,108 @@ task automatic test_workload();
   end
 endtask
 
+// Peak activity over the classified lines (lines 6 on after the restart),
+// from the pixels the block accepted and the configured thresholds. Every
+// reported pixel is a candidate, so the records' areas bound the count.
+task automatic workload_activity(input config_t word);
+  longint above;
+  longint candidates;
+  longint total;
+  expect_equal("workload: lines stored for the activity figure", stored_lines, measure_lines);
+  checks++;
+  if (stored_lines < 7) begin
+    fail($sformatf("workload: %0d lines, none classified", stored_lines));
+    return;
+  end
+  classified_share(word, above, candidates, total);
+  $display("FIGURE low_share_pct %0.2f", 100.0 * real'(above) / real'(total));
+  $display("FIGURE candidate_share_pct %0.2f", 100.0 * real'(candidates) / real'(total));
+  $display("FIGURE classified_from_ns %0d", longint'(real'(stored_start_edge[6]) * pix_period));
+  $display("FIGURE classified_to_ns %0d", longint'(real'(measure_last + LINE_GAP) * pix_period));
+  checks++;
+  if (received_area > candidates)
+    fail($sformatf("workload: records hold %0d pixels, more than the %0d candidates of the classified lines",
+                   received_area, candidates));
+  note($sformatf("workload: %0d classified lines, %0d of %0d pixels above the low threshold, %0d candidates",
+                 stored_lines - 6, above, total, candidates));
+  note($sformatf("workload: %0d pixels in records", received_area));
+endtask
+
 // ---------------------------------------------------------------
 // Back-pressure
 // ---------------------------------------------------------------
-// rec_tready held low for the whole stream: 514 records stay, the
-// marker waits, the rest are dropped and counted
+// first marker due after the FIFO is full, -1 for none
+function automatic int marker_after_full();
+  for (int i = FIFO_KEEP; i < case_records; i++)
+    if (is_marker(case_exp[i])) return i;
+  return -1;
+endfunction
+
+// rec_tready held low while the FIFO fills and the line count wraps. The
+// first 514 records stay, the marker waits while later records are dropped
+// and counted, and once rec_tready rises it leaves ahead of the records of
+// the lines that follow.
 task automatic fifo_full_case(input string name);
   bit        ok;
   counters_t zero;
   counters_t held;
   status_t   status;
-  int        kept;
   int        marker;
-  longint    extra;
+  int        resume;
+  int        release_line;
+  longint    first_line;
+  longint    dropped;
   zero = '{0, 0, 0, 0, 0};
   load_case(name, ok);
   if (!ok) return;
+  marker = marker_after_full();
   checks++;
-  if (case_records <= FIFO_KEEP) begin
-    fail($sformatf("case %s has %0d records, too few to fill the FIFO", name, case_records));
+  if (marker < 0) begin
+    fail($sformatf("case %s has no line wrap after its first %0d records", name, FIFO_KEEP));
     return;
   end
-  case_start(HOST_LOW, 0, 1'b1);
-  source_wait_done(name, stream_cycles());
-  pix_wait(LINE_PERIOD);
 
-  // of the markers due while the FIFO is full only the newest waits
-  kept   = FIFO_KEEP;
-  marker = -1;
-  for (int i = FIFO_KEEP; i < case_records; i++)
-    if (is_marker(case_exp[i])) marker = i;
-  extra = case_records - kept - ((marker >= 0) ? 1 : 0);
+  // The records of completion line n leave during center line n+1, which
+  // arrives with input line n+3. rec_tready rises in the middle of input
+  // line wrap+4, so the records from completion line wrap+2 on are the
+  // first that find room.
+  release_line = line_offset(case_exp[marker]) + 4;
+  resume       = marker + 1;
+  while (resume < case_records && line_offset(case_exp[resume]) < release_line - 2) resume++;
+  dropped = resume - FIFO_KEEP - 1;
+  checks++;
+  if (resume >= case_records) fail($sformatf("case %s has no record after line %0d", name, release_line - 2));
+
+  case_start(HOST_LOW, 0, 1'b1);
+  first_line = lines_started;
+  for (int i = 0; i < FIFO_KEEP; i++) expect_mem[i] = case_exp[i];
+  expect_mem[FIFO_KEEP] = case_exp[marker];
+  for (int i = resume; i < case_records; i++) expect_mem[FIFO_KEEP + 1 + i - resume] = case_exp[i];
+  expect_end = FIFO_KEEP + 1 + case_records - resume;
+  expect_pos = 0;
+
+  // full FIFO, marker waiting
+  while (lines_started - first_line <= release_line && source_mode != SOURCE_IDLE) @(negedge pix_clk);
+  checks++;
+  if (lines_started - first_line <= release_line) begin
+    fail($sformatf("case %s ended before line %0d", name, release_line));
+    return;
+  end
+  pix_wait_until_edge(line_start_edge + 600);
   checks++;
   if (rec_tvalid !== 1'b1) fail("FIFO full: rec_tvalid low while records are held");
   expect_equal("FIFO full: records taken while rec_tready low", expect_pos, 0);
   read_counters(held, status);
-  expect_equal("FIFO full: dropped_records while held", held.dropped_records,
-               saturate16(case_cnt[4] + extra));
+  expect_equal("FIFO full: dropped_records with the marker waiting", held.dropped_records,
+               saturate16(case_cnt[4] + dropped));
+  expect_equal("FIFO full: counters read within the release line", lines_started - first_line, release_line + 1);
 
-  for (int i = 0; i < kept; i++) expect_mem[i] = case_exp[i];
-  expect_end = kept;
-  if (marker >= 0) begin
-    expect_mem[kept] = case_exp[marker];
-    expect_end       = kept + 1;
-  end
-  expect_pos = 0;
-  set_host(HOST_READY);
-  wait_records("FIFO full release", drain_cycles(expect_end, 100));
-  note($sformatf("FIFO full: %0d records kept, marker waiting %0d, %0d dropped", kept, marker >= 0, extra));
-  check_case_counters(zero, extra);
+  // release in mid-stream
+  set_host(HOST_RANDOM, 40);
+  case_finish(40);
+  note($sformatf("FIFO full: %0d records kept, marker %0d sent after them, %0d dropped, %0d records after it",
+                 FIFO_KEEP, marker, dropped, case_records - resume));
+  check_case_counters(zero, dropped);
 endtask
 
 task automatic test_backpressure();
@@ -545,18 +603,29 @@ endtask
 // The group order is not visible at the ports; the netlist BIST
 // script checks it. A planted macro fault needs a changed macro model,
 // so that script covers the fail bits too.
+
+// March C- makes ten accesses to each of the deepest macro's 512 words,
+// for each of two backgrounds and in each of the seven groups
+localparam longint BIST_ACCESSES = 7 * 2 * 10 * 512;
+localparam longint BIST_SLACK    = 400;
+
 task automatic test_bist();
-  string     names[$];
-  bit        ok;
-  status_t   status;
-  counters_t held;
-  counters_t after;
-  longint    cycles;
-  int        kept;
-  get_cases("pinholes", names);
+  string       names[$];
+  bit          ok;
+  status_t     status;
+  counters_t   held;
+  counters_t   after;
+  longint      cycles;
+  int          marker;
+  logic [63:0] first_out [3];
+  logic [31:0] range_base;
+  real         bist_from;
+  real         bist_cycles;
+  get_cases("fifo,pinholes", names);
 
   // no pixel traffic: starts at once
   apply_config(config_bist(4'd5, 1'b0));
+  bist_from = update_time;
   ring_read_status(status);
   expect_equal("BIST without traffic: bist_done while running", status.bist_done, 0);
   expect_equal("BIST without traffic: bist_tag while running", status.bist_tag, 5);
@@ -564,47 +633,73 @@ task automatic test_bist();
   // beats offered during BIST are taken; a second bist request is ignored
   source_flat(2, 8'd90);
   apply_config(config_bist(4'd7, 1'b0));
-  wait_bist_done(4'd5, 600, status, cycles);
+  wait_bist_done(4'd5, 4000, status, cycles, 5);
   expect_equal("BIST without traffic: bist_fail", status.bist_fail, 0);
-  note($sformatf("BIST tag 5 done after about %0d cycles, no fail bit", cycles));
+
+  // Activity window of the run, from the update edge to the capture that
+  // shows done. It starts before the run by the configuration crossing and
+  // ends after it by the status crossing and the poll interval, which with
+  // the idle cycles between groups come to at most BIST_SLACK cycles.
+  bist_cycles = (status_time - bist_from) / pix_period;
+  $display("FIGURE bist_from_ns %0d", longint'(bist_from));
+  $display("FIGURE bist_to_ns %0d", longint'(status_time));
+  checks++;
+  if (bist_cycles < real'(BIST_ACCESSES) || bist_cycles > real'(BIST_ACCESSES + BIST_SLACK))
+    fail($sformatf("BIST tag 5 took %0.0f cycles from update to done, not %0d to %0d", bist_cycles,
+                   BIST_ACCESSES, BIST_ACCESSES + BIST_SLACK));
+  note($sformatf("BIST tag 5 done %0.0f cycles after its update, no fail bit", bist_cycles));
   source_stop();
   pix_wait(4000);
   ring_read_status(status);
   expect_equal("bist during BIST ignored: bist_done", status.bist_done, 1);
   expect_equal("bist during BIST ignored: bist_tag", status.bist_tag, 5);
 
-  // rec_tready low with a record offered
+  // rec_tready low with records offered and the wrap marker waiting at the
+  // full FIFO: BIST discards the FIFO and keeps the marker waiting
   load_case(names[0], ok);
   if (!ok) return;
+  marker = marker_after_full();
   checks++;
-  if (case_records < 3) begin
-    fail($sformatf("case %s has %0d records, BIST hold test needs three", names[0], case_records));
+  if (marker < 0) begin
+    fail($sformatf("case %s has no line wrap after its first %0d records", names[0], FIFO_KEEP));
     return;
   end
+  first_out  = '{case_exp[0], case_exp[1], case_exp[marker]};
+  range_base = {case_exp[marker][27:24], case_exp[marker][47:36], 16'd0};
   case_start(HOST_LOW, 0, 1'b1);
   source_wait_done(names[0], stream_cycles());
   pix_wait(LINE_PERIOD);
   checks++;
   if (rec_tvalid !== 1'b1) fail("BIST hold: no record offered before BIST");
-  kept = (case_records > FIFO_KEEP) ? FIFO_KEEP : case_records;
   read_counters(held, status);
+  expect_equal("BIST hold: dropped_records with the marker waiting", held.dropped_records,
+               saturate16(case_cnt[4] + case_records - FIFO_KEEP - 1));
   ready_strict = 1'b0;
-  expect_end   = 2;
   apply_config(config_bist(4'd9, 1'b1));
   wait_bist_done(4'd9, 600, status, cycles);
-  expect_equal("BIST with record held: bist_fail", status.bist_fail, 0);
+  expect_equal("BIST with records held: bist_fail", status.bist_fail, 0);
   read_counters(after, status);
-  expect_equal("BIST with record held: FIFO records discarded and counted", after.dropped_records,
-               saturate16(held.dropped_records + kept - 2));
+  expect_equal("BIST with records held: FIFO records discarded and counted", after.dropped_records,
+               saturate16(held.dropped_records + FIFO_KEEP - 2));
   checks++;
   if (rec_tvalid !== 1'b1) fail("BIST hold: offered record gone after BIST");
-  set_host(HOST_READY);
-  wait_records("records held through BIST", drain_cycles(2, 100));
-  note("BIST with rec_tready low: output buffer's two records delivered unchanged, FIFO discarded");
 
-  // the pipeline restarts after BIST: the case runs again from line 0
-  case_start(HOST_RANDOM, 70, 1'b0);
-  case_finish(70);
+  // The pipeline restarts after BIST. A second case runs from line 0 in the
+  // marker's range of 65,536 lines, so that no further marker is due, and
+  // its records queue behind the marker.
+  load_case(names[names.size() - 1], ok);
+  if (!ok) return;
+  case_start(HOST_LOW, 0, 1'b0, range_base);
+  foreach (first_out[i]) expect_mem[i] = first_out[i];
+  for (int i = 0; i < case_records; i++) expect_mem[3 + i] = case_exp[i];
+  expect_end = 3 + case_records;
+  expect_pos = 0;
+  source_wait_done(case_name, stream_cycles());
+  pix_wait(LINE_PERIOD);
+  set_host(HOST_RANDOM, 70);
+  wait_records("records held through BIST, the marker and the next case", drain_cycles(expect_end, 70));
+  note($sformatf("BIST with rec_tready low: the output buffer's two records, the marker and %0d records of %s",
+                 case_records, case_name));
   check_case_counters(after, 0);
 
   // repeated BIST during traffic returns the new tag

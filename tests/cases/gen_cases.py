@@ -132,20 +132,41 @@ def summary(name, result, entries):
 # ---------------------------------------------------------------------------
 # workload: defect-dense web at full line rate
 # ---------------------------------------------------------------------------
+# pixels above the low threshold on the classified center lines, in percent
+def low_share(config, image, scales=2):
+    rows = pixels(image)
+    zone = np.arange(model.COLUMNS) >> 4
+    zone_mean = np.zeros(model.ZONES, dtype=np.int64)
+    zone_spread = np.zeros(model.ZONES, dtype=np.int64)
+    above = 0
+    total = 0
+    for use in range(4, len(rows)):
+        center, sum3, sum5 = model.column_sums(list(rows[use - 4:use + 1]))
+        if use >= 6:
+            x, _ = model.contrast(sum3, sum5, scales)
+            spread4 = (zone_spread >> 12)[zone]
+            thr_lo = np.minimum(4095, ((config.gain_lo * spread4) >> 4) + config.off_lo)
+            above += int(((np.abs(x) > thr_lo) & (zone <= config.zone_last)).sum())
+            total += model.COLUMNS
+        zone_mean, zone_spread = model.update_zones(center, zone_mean, zone_spread, min(use, 6), config.rate)
+    return 100.0 * above / total
+
+
 def case_workload():
     lines = 22
     rng = np.random.default_rng(11)
     image = web(lines, 11)
 
-    # scratches and coating streaks, one or two lines thick
-    for row in range(4, lines - 6):
+    # scratches and coating streaks, one or two lines thick, from the first
+    # classified center line on; lines 2 and 3 load the zones and stay clean
+    for row in range(4, lines):
         column = int(rng.integers(0, 30))
         while column < model.COLUMNS:
-            length = int(rng.integers(20, 200))
-            height = 2 if row < lines - 7 and rng.random() < 0.5 else 1
-            amplitude = int(rng.integers(20, 45)) * (1 if rng.random() < 0.5 else -1)
+            length = int(rng.integers(20, 120))
+            height = 2 if rng.random() < 0.5 else 1
+            amplitude = int(rng.integers(30, 60)) * (1 if rng.random() < 0.5 else -1)
             add_box(image, row, column, height, length, amplitude)
-            column += length + int(rng.integers(20, 100))
+            column += length + int(rng.integers(10, 40))
 
     config = model.Config(**dict(WEB_CONFIG, rate=8))
     entries = stream(image)
@@ -153,6 +174,11 @@ def case_workload():
     counters = result.counters()
     assert counters["table_drops"] == 0 and counters["label_overflows"] == 0, counters
     assert len(result.packer.records) >= 24, len(result.packer.records)
+
+    # peak activity: at least half of the classified pixels above the low threshold
+    share = low_share(config, image)
+    assert share >= 50, share
+    print(f"workload   {share:.2f}% of the classified pixels above the low threshold")
     return result, entries
 
 
@@ -353,11 +379,15 @@ def case_marker_gap():
 
 
 # ---------------------------------------------------------------------------
-# fifo: more records than the FIFO and output buffer hold
+# fifo: more records than the FIFO holds, and a line wrap while it is full
 # ---------------------------------------------------------------------------
+# About 46 records complete on every line from line 6 on, so 514 have been
+# sent before the retire pass of line 18, the wrap line. Lines 20 to 22
+# still complete regions after it.
 def case_fifo():
-    lines = 22
+    lines = 26
     pitch = 88
+    wrap = 18
     image = web(lines, 17)
 
     # small dots, staggered so that rows never touch
@@ -366,11 +396,16 @@ def case_fifo():
         for column in range(offset, model.COLUMNS - 2, pitch):
             add_box(image, row, column, 1, 2, 70 if (column // pitch + row) % 2 else -70)
 
-    config = model.Config(**WEB_CONFIG)
+    config = model.Config(**dict(WEB_CONFIG, line_load=1, line_base=0x10000 - wrap))
     entries = stream(image)
     result = write_case("fifo", config, entries)
-    assert len(result.packer.records) > 514 + 50, len(result.packer.records)
     assert result.counters()["label_overflows"] == 0, result.counters()
+
+    records = decoded(result)
+    markers = [index for index, record in enumerate(records) if record["area"] == 0]
+    assert len(markers) == 1 and markers[0] > 514, markers
+    assert records[markers[0]]["line"] == 0, "the marker is not at the wrap line"
+    assert sum(record["line"] >= 2 for record in records[markers[0] + 1:]) > 50, "too few records after the wrap"
     return result, entries
 
 
