@@ -45,9 +45,37 @@ foreach unit $::env(DESIGN_UNITS) {
 }
 select -clear
 
-synth -top $top -flatten -run :fine
-synth -top $top -run fine:check
-opt -purge
+# The synth script spelled out with -keepdc, so that registers that are equal
+# only after reset or a first load stay apart and repeated sign bits stay, as
+# the RTL comparison starts from any state; FSM recoding is left out too
+hierarchy -check -top $top
+yosys proc
+flatten
+opt_expr -keepdc
+opt_clean
+opt -nodffe -nosdff -keepdc
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap -nowiden
+opt_clean
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap
+opt -fast -keepdc
+abc
+opt -fast -keepdc
+check
+opt -purge -keepdc
+
+# Registers with a constant input are still removed
+opt_dff
+opt_clean -purge
 
 # ---------------------------------------------------------------
 # Mapping
@@ -58,8 +86,12 @@ foreach cell $::env(DONT_USE_CELLS) {
     lappend dont_use -dont_use $cell
 }
 
+# Flip-flops take the names of their registers, so that they keep them
+# through mapping, also where a set is mapped to an inverted reset
+splitnets
+yosys rename -wire t:*DFF*
 dfflibmap -liberty $std_lib {*}$dont_use
-opt
+opt -keepdc
 
 set constr /tmp/hurghada_wid_abc.[pid].constr
 set handle [open $constr w]
