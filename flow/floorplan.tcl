@@ -145,11 +145,19 @@ set record_band  [expr {$record_ports * $port_pitch + 30.0}]
 set fit_height [expr {2 * $margin_y + [strip_height [find_macro u_region_ram1]] + $fifo_gap \
                       + [strip_height [find_macro u_fifo_ram]] + $record_band}]
 
+# The outline is fixed at the one that 53% starting utilization gave at
+# RTL freeze (specification, section on the floorplan), so that a change
+# of synthesis does not move the die. The heights that utilization and
+# macro fit ask for are still worked out and reported, and the macros
+# must fit.
 set height [expr {max($util_height, $fit_height, $fit_width / $aspect)}]
-set core_w [expr {ceil(($aspect * $height - 2 * $margin_x) / $site_width) * $site_width}]
-set core_h [expr {ceil(($height - 2 * $margin_y) / $row_height) * $row_height}]
-set die_w  [expr {$core_w + 2 * $margin_x}]
-set die_h  [expr {$core_h + 2 * $margin_y}]
+set die_w  2725.44
+set die_h  1950.48
+set core_w [expr {$die_w - 2 * $margin_x}]
+set core_h [expr {$die_h - 2 * $margin_y}]
+if {$fit_height > $die_h || $fit_width > $die_w} {
+    error [format "macros need %.2f x %.2f um, the fixed die is %.2f x %.2f um" $fit_width $fit_height $die_w $die_h]
+}
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_w $die_h] \
@@ -342,7 +350,7 @@ puts $report [format "%-22s %10.2f x %.2f um" core $core_w $core_h]
 puts $report [format "%-22s %10.2f x %.2f um" notch [expr {$die_w - $notch_x}] $notch_top]
 puts $report [format "%-22s %10.0f um2" "cell area" $cell_area]
 puts $report [format "%-22s %10.0f um2" "macro area" $macro_area]
-puts $report [format "%-22s %10.2f um (%.2f for utilization, %.2f for macro fit)" "die height" $height $util_height [expr {max($fit_height, $fit_width / $aspect)}]]
+puts $report [format "%-22s %10.2f um fixed (%.2f for utilization, %.2f for macro fit)" "die height" $die_h $util_height [expr {max($fit_height, $fit_width / $aspect)}]]
 close $report
 
 write_db $build/2_floorplan.odb

@@ -81,3 +81,16 @@ load_ff = 10
 [[goal]]
 figure = "bench_line_cycles"
 max    = 2080
+
+# Peak activity: the workload at full line rate on a defect-dense web, with
+# half of the pixels above the low threshold (FIGURE low_share_pct, percent
+# of the pixels on the workload's classified lines)
+[[goal]]
+figure = "bench_low_share_pct"
+min    = 50
+
+# Outline at RTL freeze: the notched die that 53% starting utilization
+# gives, 2725.44 x 1950.48 um over its bounding box
+[[goal]]
+figure = "die_area_um2"
+max    = 5316000
