@@ -36,8 +36,20 @@ proc load_design {odb} {
     set_parasitic_layers
 }
 
+# The platform's figures for the top layers, then the thin layers and
+# their cuts as fitted to a slow-corner extraction. The platform's own
+# Metal5 capacitance is less than half the extracted one and its via
+# resistance a tenth, so long nets looked 1.5 to 3 times lighter at
+# global route than once routed.
 proc set_parasitic_layers {} {
     source $::env(PLATFORM_DIR)/setRC.tcl
+    source $::env(FLOW_DIR)/layer_rc.tcl
+    if {[llength [sta::scenes]] > 1} {
+        layer_rc_slow -corner slow
+        layer_rc_fast -corner fast
+    } else {
+        layer_rc_slow
+    }
     set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 }
 
