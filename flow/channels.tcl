@@ -438,3 +438,29 @@ proc channel_fences {} {
         incr index
     }
 }
+
+# ---------------------------------------------------------------
+# Blockages for the global placer
+# ---------------------------------------------------------------
+
+# The channels' own cells are placed and held by now. Hard blockages
+# over the channels keep every other cell out of them during global
+# placement: left free, the placer put logic that serves no macro pin
+# deep in the channels (743 such cells in the label channel of run r06),
+# whose wires then detoured around the macros and drove slews up to
+# 3.6 ns. The blockages come off before repair and legalization, so that
+# buffers on the channels' own nets can still stand beside their pins.
+proc channel_blockages {} {
+    set block [ord::get_db_block]
+    set blockages {}
+    dict for {key entry} $::regions {
+        set rows [dict get $::rows_by_channel $key]
+        set x0 [tcl::mathfunc::min {*}[lmap row $rows {lindex $row 1}]]
+        set x1 [tcl::mathfunc::max {*}[lmap row $rows {lindex $row 2}]]
+        set y0 [tcl::mathfunc::min {*}[lmap row $rows {lindex $row 0}]]
+        set y1 [expr {[tcl::mathfunc::max {*}[lmap row $rows {lindex $row 0}]] + [dbu $::row_height]}]
+        lappend blockages [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+    }
+    puts "channels: [llength $blockages] channels blocked for global placement"
+    return $blockages
+}

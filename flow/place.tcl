@@ -27,7 +27,11 @@ set placement_args [list -density $density]
 if {$::env(PLACE_TIMING_DRIVEN)} {
     lappend placement_args -timing_driven
 }
+set blockages [channel_blockages]
 global_placement {*}$placement_args
+foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+}
 
 # ---------------------------------------------------------------
 # Electrical repair and legal placement
