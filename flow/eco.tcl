@@ -108,7 +108,10 @@ read_corner_spefs $::env(SPEF_BASE)
 # The setup margin covers the estimate's spread on the changed nets.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
+set scan_enable [get_ports scan_en]
+unset_case_analysis $scan_enable
 repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
+set_case_analysis 0 $scan_enable
 
 # Cells that the resizer left alone are locked while the new and the
 # resized ones are legalized.

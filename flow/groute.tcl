@@ -72,14 +72,29 @@ proc incremental_legalize {} {
     global_route -end_incremental -allow_congestion
 }
 
+# The estimate uses the layer figures fitted to a slow-corner extraction
+# (flow/layer_rc.tcl). Routed nets still came out up to a third heavier
+# than fitted (90th percentile), so setup keeps 0.15 ns. The slew margin
+# of 25% also holds the SRAM inputs under the typical view's limit
+# (0.476 ns, against 0.595 in the slow view that the flow times), which
+# no SDC command can set on a macro pin. Gates may change footprint:
+# held to their own, small gates in the macro channels were left driving
+# detoured wires.
 estimate_parasitics -global_routing
 write_corner_report ${tag}_before_repair
-repair_design -match_cell_footprint
+repair_design -slew_margin 25 -cap_margin 20
 incremental_legalize
 
+# scan_en is left free for hold, as at the clock tree, so that the shift
+# paths between neighbouring flip-flops of a chain are repaired too;
+# with it held at 0 they went unrepaired and missed at sign-off's shift
+# and capture modes (run r06).
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin 0.15 -repair_tns 100
+set scan_enable [get_ports scan_en]
+unset_case_analysis $scan_enable
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
+set_case_analysis 0 $scan_enable
 incremental_legalize
 
 # ---------------------------------------------------------------
