@@ -11,10 +11,10 @@ Hurghada-WID implementation plan
 
 Hurghada-WID is built flat as one level, ``hurghada_wid``, in IHP SG13G2. It
 runs ``pix_clk`` at 116.48 MHz at the slow corner (1.08 V, 125 C) with 5% OCV,
-holds twelve single-port SRAM macros and, with ``SCALES`` = 2, 77,904 placed
-cells (run r02), and has full scan, clock gating and memory BIST. The function
-is given in the specification and the ports and registers in the interface
-specification.
+holds twelve single-port SRAM macros and, with ``SCALES`` = 2, 81,744 placed
+cells on its final layout (run r06, section 6), and has full scan, clock
+gating and memory BIST. The function is given in the specification and the
+ports and registers in the interface specification.
 The floorplan, clock tree and power grid below follow the data flow from the
 sensor interface block in the notch to the record port on the left edge.
 
@@ -345,50 +345,133 @@ or about 34.5 line periods of 2,080 cycles.
 6 Cell budget
 =============
 
-The table gives the cell counts by unit from synthesis, with buffers and tie
-cells left out, next to the plan's estimates, which are for ``SCALES`` = 3
-before buffering. Run r01 is the first synthesis, at ``SCALES`` = 3, and run
-r02 the synthesis at ``SCALES`` = 2.
+6.1 Estimate and synthesis
+--------------------------
 
-=========================  ==============  ==========  ==========  ==========
-Unit                       Instance        Estimate    Run r01     Run r02
-                                           SCALES 3    SCALES 3    SCALES 2
-=========================  ==============  ==========  ==========  ==========
-pixel intake               ``u_intake``    2,500       2,549       2,562
-difference-of-box filter   ``u_filter``    9,000       9,614       6,448
-coating-weight tracker     ``u_tracker``   2,500       3,041       3,050
-hysteresis region grower   ``u_grower``    12,000      44,441      44,310
-record packer              ``u_packer``    800         1,175       1,175
-configuration ring         ``u_ring``      1,800       1,102       1,102
-memory BIST                ``u_bist``      2,500       1,055       1,040
-total                                      31,100      62,977      59,687
-=========================  ==============  ==========  ==========  ==========
+The block was planned at about 32,000 placed cells. This plan budgeted its
+units at 31,100 cells for ``SCALES`` = 3 before buffering and added about
+12% for clock, repair and hold buffers, so about 35,000 placed cells. Both
+figures are estimates made before the first synthesis.
 
-The plan added about 12% for clock, repair and hold buffers, so about 35,000
-placed cells. ``SCALES`` is 2, set from run r01. Only the filter's size moves
-with it, and 2 is the accepted value that comes nearest the planned size.
+The table gives the cell counts of each unit from synthesis, with buffers
+and tie cells left out, next to the estimates. Run r01 is the first
+synthesis, at ``SCALES`` = 3, run r02 the first at ``SCALES`` = 2, and run
+r06 the synthesis behind the final layout.
 
-The placed cell counts of the two runs are listed below.
+=========================  ==============  ==========  ==========  ==========  ==========
+Unit                       Instance        Estimate    Run r01     Run r02     Run r06
+                                           SCALES 3    SCALES 3    SCALES 2    SCALES 2
+=========================  ==============  ==========  ==========  ==========  ==========
+pixel intake               ``u_intake``    2,500       2,549       2,562       2,366
+difference-of-box filter   ``u_filter``    9,000       9,614       6,448       6,471
+coating-weight tracker     ``u_tracker``   2,500       3,041       3,050       3,068
+hysteresis region grower   ``u_grower``    12,000      44,441      44,310      44,366
+record packer              ``u_packer``    800         1,175       1,175       1,297
+configuration ring         ``u_ring``      1,800       1,102       1,102       1,102
+memory BIST                ``u_bist``      2,500       1,055       1,040       1,520
+total                                      31,100      62,977      59,687      60,190
+=========================  ==============  ==========  ==========  ==========  ==========
 
-=========================  ==========  ==========
-Placed cells               Run r01     Run r02
-=========================  ==========  ==========
-all cells                  81,809      77,904
-scan flip-flops            10,880      10,336
-clock gates                271         271
-buffers                    12,300      12,235
-tie cells                  6,587       6,048
-=========================  ==========  ==========
+``SCALES`` is 2, set from run r01. Only the filter's size moves with it, and
+2 is the accepted value that comes nearest the planned size. Between runs r02
+and r06 the RTL changed in the BIST sequencer, in the packer's ready path and
+in the line-buffer channels (run r04). In run r06 the top level adds 11
+cells, and flattening with its clean-up removes 60 cells (30 of them
+flip-flops), so the synthesized netlist holds 60,141 cells besides 51,307
+buffers and 9 tie cells.
 
-The design is about 2.4 times the 32,000 placed cells that the block was
-planned at, and 2.2 times this plan's 35,000 (run r02). Most of the excess is
-in the grower, which has 44,310 cells against its 12,000 (run r02). Its alias
-file rewrites the unions of both polarities in one cycle, every one of the
-255 entries comparing with both absorbed labels, and has three 255-way read
-ports for the scan and the fold. These take about 18,700 cells, while the
-budget assumed a single rewrite a cycle. Buffers (12,235) and tie cells
-(6,048, one for each tied macro pin) make up a quarter of the placed count
-(run r02). The other units are near their estimates. The size stays open.
+6.2 Placed cells
+----------------
+
+The table gives where the 81,744 placed cells of run r06 go. They were
+counted on the final database of that run (``6_final.odb``, written by the
+flow of commit b7efaac) by a script kept outside the repository. The script
+sorts the instances by master and by the name prefix that each step of the
+flow gives the cells it adds. Fill cells are left out of the count. The
+synthesized column repeats run r06's synthesis from section 6.1, with the
+netlist's 9 tie cells.
+
+==============================================  ============  ============
+Group                                           Synthesized   Placed
+==============================================  ============  ============
+grower, label alias file (``u_alias``)                        24,216
+grower, merge queue (``u_merge``)                             1,897
+grower, region table, scan, work and free list                18,190
+grower, total                                   44,366        44,303
+filter                                          6,471         6,433
+intake, tracker, packer, ring, BIST, top        9,364         9,363
+**unit logic**                                  **60,201**    **60,099**
+tie cells                                       9             6,088
+repair buffers and delay cells                                12,426
+clock tree buffers                                            2,672
+scan-out gates                                                8
+antenna diodes                                                451
+**placed cells**                                              **81,744**
+fill cells, not counted                                       543,884
+==============================================  ============  ============
+
+The logic cells keep their synthesized function. The placed database holds the
+synthesized netlist's 60,141 cells less the 42 delay cells that the
+floorplan's buffer removal takes out ("Removed 51349 buffers", which counts
+them with ABC's 51,307 buffers). Every other cell family has the same count in
+both, so repair resized logic cells but added or removed none. Flattening left
+most cells with anonymous names but kept many public net names, so the script
+shares the logic out between the units by connectivity: a cell takes the unit
+of its own name or of the net that it drives, and every other cell the unit
+held by most of its neighbours on nets of 40 pins or fewer. This placed column
+agrees with synthesis within 0.2% for the grower and within 450 cells for each
+smaller unit. The alias file's share is checked against its RTL, which gives
+it 2,550 flip-flops and 255 clock gates: the script finds 2,615 flip-flops and
+all 255 gates there.
+
+The alias file is the largest single item, 24,216 cells and 28% of the
+placed cell area. Each of its 255 entries compares its label with the
+absorbed labels of both polarities and takes the surviving label in the
+same cycle, and three 255-way read ports serve the scan and the fold. The
+grower also draws most of the repair. By the same connectivity, about 9,600
+of the 12,426 repair buffers and delay cells sit on its nets, and its
+synthesis carried 50,429 of the 51,307 buffers.
+
+The tie cells follow from one tie per tied pin. Of the 6,088, 4,795 tie the
+reset pins of flip-flops without a reset high, because every flip-flop of
+the kit has a reset pin. A further 1,288 tie macro pins (the bit masks of
+the functional and BIST ports, ``A_DLY`` and 28 data inputs) and 3 tie
+flip-flop data inputs. The last 2 drive two pins each.
+
+The repair buffers and delay cells are listed below by kind and stage.
+
+==============================  ===========================  ==========================================  ========
+Kind                            Name prefix                  Stage                                       Cells
+==============================  ===========================  ==========================================  ========
+timing-driven global placement  ``place``                    placement                                   9,087
+slew, load, fanout, long wires  ``fanout``, ``wire``,        placement 2,226, scan 35, clock tree 1,     2,375
+                                ``load_slew``, ``max_cap``,  global route 49, ECO 64
+                                ``max_length``
+setup                           ``rebuffer``                 global route 13, ECO 9                      22
+hold (delay cells)              ``hold``                     clock tree 706, global route 128            834
+port buffers                    ``input``, ``output``        scan                                        107
+reset release delay             ``pix_rst_n_release_delay``  ECO                                         1
+total                                                                                                    12,426
+==============================  ===========================  ==========================================  ========
+
+The clock tree holds the trunk, its taps and one far-sink buffer (35
+cells), the tree builder's buffers (2,362), its dummy loads (273) and its
+delay buffers (2). Scan adds no cell of its own beyond the eight gates on
+``scan_out``, because the scan multiplexer is inside each of the 10,470
+scan flip-flops. It adds area instead. The scan flip-flops take 151,974 um2
+more than plain flip-flops of the same drive would (63.50 against 48.99 um2
+each for ``sg13g2_sdfrbpq_1`` and ``sg13g2_dfrbpq_1``), which is 11.4% of
+the 1,335,057 um2 of placed cells.
+
+6.3 Against the limits
+----------------------
+
+The sign-off limits plan 64,000 cells and accept a synthesized netlist of
+up to 1.5 times that, 96,000 cells. The 60,141 synthesized cells meet it.
+The block measures 81,744 placed cells (run r06), 2.6 times the estimate of
+32,000 and 2.3 times this plan's 35,000. The unit logic alone is 60,099
+cells. Tie cells, repair buffers and the clock tree add 21,186, and the
+scan-out gates and antenna diodes 459. Nothing was cut to move the count.
 
 7 Floorplan
 ===========
@@ -413,9 +496,9 @@ Macro                          Size (um)          Count  Area (um2)
 total                                             12     1,326,603
 =============================  =================  =====  ============
 
-The cell area is estimated at 35,000 cells of 21.5 um2 on average, so
-752,500 um2. The mean assumes about one cell in five is a scan flip-flop
-(``sg13g2_sdfrbpq_1``, 63.5 um2) and the rest average 11 um2 (a
+The cell area is estimated from the planned 35,000 cells (section 6.1) at 21.5
+um2 on average, so 752,500 um2. The mean assumes about one cell in five is a
+scan flip-flop (``sg13g2_sdfrbpq_1``, 63.5 um2) and the rest average 11 um2 (a
 ``sg13g2_nand2_1`` is 7.3 um2, a ``sg13g2_mux2_1`` 18.1 um2). This is an
 estimate.
 
@@ -423,21 +506,24 @@ The core then needs (1,326,603 + 752,500) / 0.53 = 3,922,800 um2. With
 H = W / 1.4 the usable area is 0.639 x W^2, so W = 2,477 um and H = 1,769 um,
 with a notch of 743 um by 619 um. The floorplan script repeats this
 arithmetic on the synthesized netlist's own areas, so the die follows the
-synthesis. The table compares the estimate with the two runs.
+synthesis. The table compares the estimate with runs r01, r02 and r06.
 
-===============================  ===============  ===================  ===================
-Figure                           Estimate         Run r01              Run r02
-===============================  ===============  ===================  ===================
-die (um)                         2,477 x 1,769    2,754.24 x 1,969.38  2,720.16 x 1,942.92
-notch (um)                       743 x 619        826.08 x 687.96      816.00 x 680.40
-cell area at the floorplan       0.75 mm2         1.22 mm2             1.15 mm2
-utilization at the floorplan     53%              52.9%                53.0%
-utilization after placement                       55.1%                55.2%
-===============================  ===============  ===================  ===================
+===============================  ===============  ===================  ===================  ===================
+Figure                           Estimate         Run r01              Run r02              Run r06
+===============================  ===============  ===================  ===================  ===================
+die (um)                         2,477 x 1,769    2,754.24 x 1,969.38  2,720.16 x 1,942.92  2,725.44 x 1,950.48
+notch (um)                       743 x 619        826.08 x 687.96      816.00 x 680.40      817.44 x 684.18
+cell area at the floorplan       0.75 mm2         1.22 mm2             1.15 mm2             1.16 mm2
+utilization at the floorplan     53%              52.9%                53.0%                52.9%
+utilization after placement                       55.1%                55.2%                54.8%
+utilization, final layout                                                                   56.6%
+===============================  ===============  ===================  ===================  ===================
 
-In run r02 the cell area at the floorplan is about 1.5 times the estimate, so
+In run r06 the cell area at the floorplan is about 1.5 times the estimate, so
 the die is about 10% wider and taller than estimated. The utilization counts
-cells and macros over the core less the notch.
+cells and macros over the core less the notch, with a tie cell counted once
+for each pin that it will drive. The die of run r06 is the outline fixed at
+RTL freeze.
 
 7.2 Macros
 ----------

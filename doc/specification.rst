@@ -57,7 +57,8 @@ into a register.
 
 Columns outside the line take the value of the edge column (c < 0 takes
 column 0, c > 4,095 takes column 4,095). After the last beat of a line the
-filter generates the padding beats itself. For scale s, from 0 to SCALES-1,
+filter generates the padding beats itself. ``SCALES`` is 2, the smallest of
+the accepted values 2 to 4 (section 9). For scale s, from 0 to SCALES-1,
 with hc = 2^s and hs = 2^(s+1),
 
 - C_s = sum of s3[c+d] for -hc <= d <= hc, over nc = 3(2hc+1) pixels,
@@ -336,3 +337,29 @@ chain crosses between the clocks. Clock gates are ``sg13g2_slgcp_1`` behind a
 wrapper, with the test enable on ``test_mode``. In test mode the SRAM wrappers
 hold the macros' enables low and pass their write data to the read-data
 registers, so capture sees no unknown value.
+
+9 Size
+======
+
+The block was planned at about 32,000 placed cells with three filter scales.
+That figure was an estimate made before the first synthesis. The first
+synthesis at ``SCALES`` = 3 placed at 81,809 cells (run r01), so ``SCALES``
+was set to 2, the accepted value nearest the planned size, and the size was
+then measured on the final layout. The table gives the planned and measured
+figures.
+
+=========================================  ============  ============================
+Figure                                     Cells         Source
+=========================================  ============  ============================
+planned, ``SCALES`` = 3                    about 32,000  estimate before synthesis
+synthesized, buffers and ties apart        60,141        run r06, synthesis
+placed, fill cells apart                   81,744        run r06, final database
+planned cells of the sign-off limits       64,000        sign-off limits
+=========================================  ============  ============================
+
+The block measures 81,744 placed cells, 2.6 times the estimate. The
+sign-off limits plan 64,000 cells and accept a synthesized netlist of up to
+1.5 times that (96,000 cells), which the 60,141 synthesized cells meet.
+Most of the cells beyond the estimate lie in the grower's label alias file
+(about 24,200 cells), in tie cells (6,088) and in repair buffers (12,426).
+The implementation plan, section 6, gives where the cells go.
