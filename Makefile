@@ -38,6 +38,7 @@ coverage:
 # ---------------------------------------------------------------------------
 
 include flow/flow.mk
+include flow/handoff.mk
 include scripts/own.mk
 
 early: place
@@ -60,9 +61,11 @@ ci: ci-function ci-flow
 # Full sign-off
 # ---------------------------------------------------------------------------
 
-# The whole run, then the project's own scripts on the same database
-signoff: final
+# The whole run, the static drop under BIST activity in a configuration of
+# its own, then the project's own scripts on the same database
+signoff: final handoff
 	$(SIGNOFF) run $(CONFIG) -j 8 ; status=$$? ; \
+	$(SIGNOFF) run signoff/hurghada_wid_bist.toml --only ir -j 8 --out build/signoff/hurghada_wid_bist || status=1 ; \
 	$(MAKE) own XPROP_NETLIST=build/flow/6_final.v || status=1 ; \
 	tests/bist/run_bist_fault.sh -n build/flow/6_final.v -s build/flow/6_final.sdf || status=1 ; \
 	exit $$status
