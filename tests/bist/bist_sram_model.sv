@@ -144,8 +144,10 @@ module bist_sram_model #(
         if (men === 1'b1 && wen === 1'b1) begin
             word            = (memory[address] & ~mask) | (din & mask);
             memory[address] <= word;
+            // Write-through data comes from the write drivers, so a
+            // planted cell fault shows only on a read
             if (ren === 1'b1) begin
-                dout <= read_word(word, int'(address));
+                dout <= word;
             end
         end else if (men === 1'b1 && ren === 1'b1) begin
             dout <= read_word(memory[address], int'(address));
