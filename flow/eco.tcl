@@ -57,6 +57,13 @@ foreach inst [$block getInsts] {
         [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 
+# The trunk's pin stubs, which the route stage's router tapered to the
+# minimum width, are drawn at the rule's width first, while the nets still
+# carry their rules. Signal nets in a widened stub's way lose their wires
+# and are routed again with the rest.
+source $::env(FLOW_DIR)/trunk_stubs.tcl
+trunk_stubs::widen_all stub_neighbours
+
 # The trunk's non-default rules come off for the whole session and go
 # back on before the database is written. With them on, the router
 # ripped up trunk nets that it had not been asked to touch, around their
@@ -85,6 +92,148 @@ proc restore_rules {} {
         incr restored
     }
     puts "flow: non-default rules restored on $restored nets"
+}
+
+# The detailed router reads every routed wire at its layer's default
+# width, whatever rule the wire was drawn with, and writes every net back.
+# Untouched trunk nets then came back at the minimum width, and 30 of them
+# lost whole segments (run r06: 30 open, 37 minimum-area markers). While
+# the router runs, those nets are held as special nets: it reads special
+# wires at their drawn width and never rewrites them, and the net's own
+# wire waits detached.
+proc hold_wires {names} {
+    set block [ord::get_db_block]
+    set layers [dict create]
+    foreach layer [[ord::get_db_tech] getLayers] {
+        dict set layers [$layer getId] $layer
+    }
+    set held {}
+    foreach name $names {
+        set net [$block findNet $name]
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set swire [odb::dbSWire_create $net ROUTED]
+
+        # Segments and vias
+        set paths [odb::dbWirePathItr]
+        set path  [odb::dbWirePath]
+        set item  [odb::dbWirePathShape]
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $item]} {
+                set shape [$item cget -shape]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getVia]
+                    }
+                    set point [$item cget -point]
+                    odb::dbSBox_create $swire $via [$point getX] [$point getY] STRIPE
+                } else {
+                    set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                    hold_box $swire [$shape getTechLayer] $box
+                }
+            }
+        }
+
+        # Patches, which the path iterator skips: offsets from the point
+        # before them, on the layer of a path that has no via before them
+        # (wire opcodes 0 path, 1 and 2 joined paths, 4 x, 5 y, 7 and 8
+        # vias, 14 patch)
+        set layer ""
+        set x 0
+        set y 0
+        set count [$wire length]
+        for {set index 0} {$index < $count} {incr index} {
+            set data [$wire getData $index]
+            switch [expr {[$wire getOpcode $index] & 0x1f}] {
+                0 { set layer [dict get $layers $data] }
+                1 - 2 - 7 - 8 { set layer "" }
+                4 { set x $data }
+                5 { set y $data }
+                14 {
+                    if {$layer eq ""} {
+                        error "flow: patch of $name after a via or a joined path"
+                    }
+                    set box [list [expr {$x + $data}] \
+                        [expr {$y + [$wire getData [expr {$index + 1}]]}] \
+                        [expr {$x + [$wire getData [expr {$index + 2}]]}] \
+                        [expr {$y + [$wire getData [expr {$index + 3}]]}]]
+                    hold_box $swire $layer $box
+                    incr index 3
+                }
+            }
+        }
+
+        # The router reads the guides of special nets too and stops on
+        # them (DRT-0218). It also writes back the stored access points of
+        # their pins after it has replaced them, and crashes (signal 11 in
+        # dbITerm::setAccessPoint), so those pins lose theirs.
+        foreach guide [$net getGuides] {
+            odb::dbGuide_destroy $guide
+        }
+        foreach iterm [$net getITerms] {
+            $iterm clearPrefAccessPoints
+        }
+        $wire detach
+        $net setSpecial
+        lappend held $net $wire
+    }
+    puts "flow: [expr {[llength $held] / 2}] nets held as special wires"
+    return $held
+}
+
+# A special wire's width must be even: the shorter side, unless only the
+# longer one is
+proc box_direction {x0 y0 x1 y1} {
+    set width  [expr {$y1 - $y0}]
+    set length [expr {$x1 - $x0}]
+    if {$width % 2 == 0 && ($width <= $length || $length % 2 == 1)} {
+        return $odb::dbSBox_HORIZONTAL
+    }
+    return $odb::dbSBox_VERTICAL
+}
+
+proc hold_box {swire layer box} {
+    # a box with two odd sides (a filler of trunk_stubs.tcl) is held one
+    # unit wider, so that it gets an even width
+    lassign $box x0 y0 x1 y1
+    if {($x1 - $x0) % 2 == 1 && ($y1 - $y0) % 2 == 1} {
+        set box [list $x0 $y0 [expr {$x1 + 1}] $y1]
+    }
+    if {[odb::dbSBox_create $swire $layer {*}$box STRIPE [box_direction {*}$box]] eq "NULL"} {
+        error "flow: cannot hold [[$swire getNet] getName] on [$layer getName] at $box"
+    }
+}
+
+proc release_wires {held} {
+    foreach {net wire} $held {
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+        $net clearSpecial
+        $wire attach $net
+    }
+    puts "flow: [expr {[llength $held] / 2}] held nets released"
+}
+
+# Every detailed route of the session holds the kept trunk nets, the
+# antenna rounds of routing.tcl included, so route_all is wrapped here.
+# The hold ends between the routes, where the placement check would fail
+# on the held wires over the cells. A kept net that gains a pin, such as a
+# diode, is routed again.
+rename route_all route_all_nets
+proc route_all {tag} {
+    set block [ord::get_db_block]
+    set names {}
+    dict for {name pins} $::kept_nets {
+        if {[llength [[$block findNet $name] getITerms]] == $pins} {
+            lappend names $name
+        }
+    }
+    set held [hold_wires $names]
+    route_all_nets $tag
+    release_wires $held
 }
 
 # The edits go in ahead of the estimate: made after it, they stop the
@@ -143,14 +292,18 @@ foreach inst [$block getInsts] {
         dict set touched [$net getName] $net
     }
 }
+dict for {id flag} $stub_neighbours {
+    set net [odb::dbNet_getNet $block $id]
+    dict set touched [$net getName] $net
+}
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
-puts "flow: ECO changed $changed cells, routes [dict size $touched] nets again"
-if {$changed == 0} {
+puts "flow: ECO changed $changed cells and widened trunk stubs, routes [dict size $touched] nets again"
+if {[dict size $touched] == 0} {
     global_route -end_incremental -allow_congestion
     filler_placement {sg13g2_fill_2 sg13g2_fill_1}
     global_connect
@@ -165,8 +318,17 @@ filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
 
+set kept_nets [dict create]
+foreach {name rule_name} $ruled_nets {
+    if {![dict exists $touched $name]} {
+        dict set kept_nets $name [llength [[$block findNet $name] getITerms]]
+    }
+}
+
 route_all $tag
 repair_routed_antennas $tag
 
+# Stubs of the trunk nets that the router drew again
 restore_rules
+trunk_stubs::widen_all
 write_db $::env(STAGE_OUTPUT)

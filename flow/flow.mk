@@ -242,7 +242,7 @@ $(FLOW_BUILD)/5_4_route.odb: $(FLOW_STAMPS)/route
 
 # Timing repair on the routed database, with extracted parasitics
 $(FLOW_STAMPS)/eco: $(FLOW_BUILD)/5_4_route.odb FORCE
-	$(call flow_stamp,eco,$< $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_edits.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/rcx.tcl $(FLOW_DIR)/routing.tcl $(POST_PLACE_INPUTS),$(DRT_END_ITERATION) $(FLOW_ROUTE_THREADS))
+	$(call flow_stamp,eco,$< $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_edits.tcl $(FLOW_DIR)/trunk_stubs.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/rcx.tcl $(FLOW_DIR)/routing.tcl $(POST_PLACE_INPUTS),$(DRT_END_ITERATION) $(FLOW_ROUTE_THREADS))
 
 $(FLOW_BUILD)/5_5_eco.odb: $(FLOW_STAMPS)/eco
 	$(call flow_run,5_5_eco_extract,STAGE_INPUT=$(FLOW_BUILD)/5_4_route.odb SPEF_BASE=$(FLOW_BUILD)/5_4_route $(OPENROAD) $(FLOW_DIR)/extract.tcl)
