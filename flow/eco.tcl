@@ -94,10 +94,10 @@ proc restore_rules {} {
     puts "flow: non-default rules restored on $restored nets"
 }
 
-# The detailed router reads every routed wire at its layer's default
-# width, whatever rule the wire was drawn with, and writes every net back.
-# Untouched trunk nets then came back at the minimum width, and 30 of them
-# lost whole segments (run r06: 30 open, 37 minimum-area markers). While
+# The detailed router writes every net back. With the rules off it wrote
+# the untouched trunk nets back at the minimum width, and dropped whole
+# segments of 30 of them, with no edit at all in the session (run r06: 30
+# open, 37 minimum-area markers). While
 # the router runs, those nets are held as special nets: it reads special
 # wires at their drawn width and never rewrites them, and the net's own
 # wire waits detached.

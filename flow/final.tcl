@@ -12,6 +12,10 @@ load_constraints
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# Widened trunk stubs that the ECO's last detailed route marked
+source $::env(FLOW_DIR)/trunk_stubs.tcl
+trunk_stubs::narrow_at_markers $reports/5_5_eco_drc.rpt
+
 # ---------------------------------------------------------------
 # TopMetal2 fingers
 # ---------------------------------------------------------------

@@ -242,14 +242,21 @@ $(FLOW_BUILD)/5_4_route.odb: $(FLOW_STAMPS)/route
 
 # Timing repair on the routed database, with extracted parasitics
 $(FLOW_STAMPS)/eco: $(FLOW_BUILD)/5_4_route.odb FORCE
-	$(call flow_stamp,eco,$< $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_edits.tcl $(FLOW_DIR)/trunk_stubs.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/rcx.tcl $(FLOW_DIR)/routing.tcl $(POST_PLACE_INPUTS),$(DRT_END_ITERATION) $(FLOW_ROUTE_THREADS))
+	$(call flow_stamp,eco,$< $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_edits.tcl $(FLOW_DIR)/trunk_stubs.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/rcx.tcl $(FLOW_DIR)/routing.tcl $(POST_PLACE_INPUTS),$(ECO_DRT_END_ITERATION) $(FLOW_ROUTE_THREADS))
+
+# The ECO's router stops after 12 passes. In run r08 it came down to
+# 17 to 27 markers by the ninth pass and stayed there for 25 more, beside
+# the widened trunk stubs that it holds fixed; the final stage takes back
+# the stubs at the markers of the ECO's last route.
+ECO_DRT_END_ITERATION := 12
 
 $(FLOW_BUILD)/5_5_eco.odb: $(FLOW_STAMPS)/eco
 	$(call flow_run,5_5_eco_extract,STAGE_INPUT=$(FLOW_BUILD)/5_4_route.odb SPEF_BASE=$(FLOW_BUILD)/5_4_route $(OPENROAD) $(FLOW_DIR)/extract.tcl)
-	$(call flow_run,5_5_eco,STAGE_INPUT=$(FLOW_BUILD)/5_4_route.odb SPEF_BASE=$(FLOW_BUILD)/5_4_route STAGE_OUTPUT=$@ $(OPENROAD) $(FLOW_DIR)/eco.tcl)
+	$(call flow_run,5_5_eco,STAGE_INPUT=$(FLOW_BUILD)/5_4_route.odb SPEF_BASE=$(FLOW_BUILD)/5_4_route STAGE_OUTPUT=$@ \
+		DRT_END_ITERATION=$(ECO_DRT_END_ITERATION) $(OPENROAD) $(FLOW_DIR)/eco.tcl)
 
 $(FLOW_STAMPS)/final: $(FLOW_BUILD)/5_5_eco.odb FORCE
-	$(call flow_stamp,final,$< $(FLOW_DIR)/final.tcl $(FLOW_DIR)/top_grid.tcl $(FLOW_DIR)/rcx.tcl $(POST_PLACE_INPUTS),)
+	$(call flow_stamp,final,$< $(FLOW_DIR)/final.tcl $(FLOW_DIR)/trunk_stubs.tcl $(FLOW_DIR)/top_grid.tcl $(FLOW_DIR)/rcx.tcl $(POST_PLACE_INPUTS),)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_STAMPS)/final
 	$(call flow_stage,6_final,$(FLOW_BUILD)/5_5_eco.odb,$@,$(FLOW_DIR)/final.tcl)

@@ -432,3 +432,75 @@ proc trunk_stubs::widen_all {{clear_var ""}} {
         ($bridged gaps to their own net filled), $blocked left tapered, [dict size $clear] other nets to route again"
     return $widened
 }
+
+# ---------------------------------------------------------------
+# Stubs back at the router's width
+# ---------------------------------------------------------------
+
+# Markers of the router's own report: {layer nets x0 y0 x1 y1} in dbu
+proc trunk_stubs::read_markers {file} {
+    set scale [[ord::get_db_block] getDbUnitsPerMicron]
+    set markers {}
+    set nets {}
+    set handle [open $file]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
+            set nets {}
+            foreach source [split $sources] {
+                if {[regsub {^net:} $source {} name]} { lappend nets $name }
+            }
+        } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
+            lappend markers [list $layer $nets {*}[lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $scale)} }]]
+        } elseif {[string match "*bbox*" $line]} {
+            error "trunk_stubs: unread marker line in $file: $line"
+        }
+    }
+    close $handle
+    return $markers
+}
+
+# A widened stub of a ruled net that a marker of the last detailed route
+# touches goes back to the tapered width, with its fillers: the router's
+# own tapered stub kept its spacing. Markers on other nets stay for
+# sign-off to find.
+proc trunk_stubs::narrow_at_markers {file} {
+    variable layer_name
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set layer [$tech findLayer $layer_name]
+    set spacing [expr {round(0.24 * [$tech getDbUnitsPerMicron])}]
+    set narrowed 0
+    set markers [trunk_stubs::read_markers $file]
+    foreach marker $markers {
+        lassign $marker marker_layer names m0 n0 m1 n1
+        if {$marker_layer ne $layer_name} continue
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} { set net [$block findNet [string map {[ \\[ ] \\]} $name]] }
+            if {$net eq "NULL" || [$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+            set paths {}
+            set changed 0
+            foreach path [trunk_stubs::paths [trunk_stubs::decode [$net getWire]]] {
+                lassign $path start rule body
+                set points [lsearch -all -inline -regexp $body {^point}]
+                if {[lindex $start 0] eq "path" && [lindex $start 1] eq $layer && $rule ne "" && [llength $points] == 2} {
+                    lassign [trunk_stubs::wide_box $path [$rule getWidth]] x0 y0 x1 y1
+                    set length [expr {max($x1 - $x0, $y1 - $y0)}]
+                    if {$length <= 6000 && $m0 <= $x1 + $spacing && $x0 - $spacing <= $m1
+                        && $n0 <= $y1 + $spacing && $y0 - $spacing <= $n1} {
+                        lset path 1 ""
+                        lset path 2 [lsearch -all -inline -not -regexp $body {^rect}]
+                        incr changed
+                    }
+                }
+                lappend paths $path
+            }
+            if {$changed} {
+                trunk_stubs::encode $net $paths
+                incr narrowed $changed
+            }
+        }
+    }
+    puts "flow: [llength $markers] router markers, $narrowed trunk stubs back at the tapered width"
+    return $narrowed
+}
