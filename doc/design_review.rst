@@ -220,8 +220,9 @@ top-level testbench's ``+test=`` argument.
        the access rate of its place on the die at or below the functional
        rate, the zone memory apart (specification, section 7). The IR drop is
        also run with BIST activity (implementation plan, section 8.2).
-     - ``tests/bist/run_bist_fault.sh`` (group order), IR drop with BIST
-       activity
+     - ``tests/bist/run_bist_fault.sh`` (group order), and the static drop
+       with BIST activity, ``signoff run signoff/hurghada_wid_bist.toml
+       --only ir`` (part of ``make signoff``)
    * - 19
      - Removing the BIST pacing to shorten the run makes a line buffer draw
        twice its functional current and a label bank four times, although
@@ -231,7 +232,9 @@ top-level testbench's ``+test=`` argument.
      - Kept, with the IR drop to be run with BIST activity as well as with the
        workload. Holding the BIST write-data bus during read cycles would
        lower group 2's data-bus power and is not yet done.
-     - IR drop with BIST activity (open)
+     - ``signoff run signoff/hurghada_wid_bist.toml --only ir``, the
+       static drop over the testbench's BIST run (``+test=bist``, FIGUREs
+       ``bist_from_ns`` and ``bist_to_ns``) against the same 1.6%
    * - 20
      - A line-buffer pair has about 440 signals along its 784 um pin edges,
        and each must run down its channel to the logic band, since the

@@ -130,3 +130,21 @@ sources.VSS = [["TopMetal2", 470.96, 1.0], ["TopMetal2", 470.96, 1949.48],
 # so they are left out, as a release leaves them out above 10,000 cells.
 [decks]
 extra_rules = false
+
+# ---------------------------------------------------------------------------
+# Committed views
+# ---------------------------------------------------------------------------
+
+# The LEF abstract and the Liberty models are committed for integration and
+# must equal the ones that make handoff rebuilds from the final database
+[[rebuilt]]
+committed = "views/hurghada_wid.lef"
+built     = "build/handoff/hurghada_wid.lef"
+
+[[rebuilt]]
+committed = "views/hurghada_wid_slow.lib"
+built     = "build/handoff/hurghada_wid_slow.lib"
+
+[[rebuilt]]
+committed = "views/hurghada_wid_fast.lib"
+built     = "build/handoff/hurghada_wid_fast.lib"
