@@ -13,122 +13,97 @@ Hurghada-WID is a hardened block of the web inspection chip, built flat in
 IHP SG13G2. It takes two 8-bit pixels per cycle of ``pix_clk`` at 116.48 MHz
 from the sensor interface block, which sits in the block's notch, and sends
 64-bit defect records to the host interface from its left edge. It holds
-twelve SRAM macros and 77,904 placed cells (run r02, before the clock tree),
-and has one supply pair. The ports and registers are given in the interface
-specification.
+twelve SRAM macros and 82,277 placed cells and has one supply pair. The
+function is given in the specification and the ports and registers in the
+interface specification.
 
-2 Hand-off
-==========
+The figures in these notes come from the final database of run r08 (commit
+bc8445d) and from the hand-off views that ``make handoff`` built from it,
+unless a figure names run r06. The block is not signed off, and the README
+gives the state of each sign-off check.
 
-The block is handed over as the views below.
+2 Placement
+===========
 
-====================  =========================================================
-View                  Content
-====================  =========================================================
-GDS                   final layout
-LEF abstract          outline with the notch, pins, obstructions and the
-                      TopMetal2 supply pins
-Liberty               timing model of the ports at the sign-off corners
-netlist               final Verilog netlist, with scan chains and SRAM macros
-SPEF                  parasitics extracted from the final layout
-SDC                   one file per mode (``func``, ``shift``, ``capture``)
-pin order             ports by edge and order (section 8)
-IR and EM reports     from the final routed database under peak activity
-====================  =========================================================
+The outline is a 2,725.44 um by 1,950.48 um rectangle less a notch of
+817.44 um by 684.18 um at its lower-right corner. With the origin at the
+lower-left corner, the notch spans x from 1,908.00 um to 2,725.44 um and y
+from 0 to 684.18 um. The sensor interface block is placed in the notch. The
+abstract of run r08 puts no pin or obstruction over the notch, and its check
+finds every cell, supply shape and routed wire of the layout inside the
+outline. The whole notch is free for that block.
 
-3 Clocks and resets
-===================
+The block uses Metal1 to Metal5 for signals and Metal5, TopMetal1 and
+TopMetal2 for its grid, and the chip routes no signal over it. The pixel
+ports lie on the notch's two inner edges and meet at its inner corner
+(1,908.00 um, 684.18 um), where ``pix_clk`` enters. The sensor interface
+block's stream outputs and clock therefore face that corner. The record
+ports lie at the lower end of the left edge, toward the host interface, and
+the ring, scan and test ports on the top edge.
 
-The chip provides the clocks and resets below.
+3 Pins and budgets
+==================
 
-================  ==========================  =====================================================
-Port              In func                     Note
-================  ==========================  =====================================================
-``pix_clk``       116.48 MHz (8.585 ns)       from the sensor interface block, at the notch's inner corner
-``ring_clk``      20 MHz at most              asynchronous to ``pix_clk``
-``pix_rst_n``     active low                  at least 4 ``pix_clk`` cycles, with the clock running
-``ring_rst_n``    active low                  at least 4 ``ring_clk`` cycles, with the clock running
-``test_mode``     0                           static
-``scan_en``       0                           static
-================  ==========================  =====================================================
+3.1 Pin order
+-------------
 
-Both resets assert asynchronously and are released through synchronizers
-inside the block, so they need no timing against the clocks. Either reset may
-be applied alone (interface specification, section 6.1). The block's timing
-allows 0.26 ns of setup uncertainty on every clock, which must also cover the
-jitter of the clocks that the chip provides.
+The signal pins lie on four edges in the order below. Spans and pitches are
+pin centres from the pin table of run r08, and the abstract gives each pin's
+exact shape.
 
-The block's clock insertion delay is held to 3.0 ns at the slow corner. The
-port budgets are counted from the mean clock arrival at the block's
-registers, and the Liberty model refers them to the clock pin. The chip
-provides the external part of each budget below. The block's constraints
-assume inputs driven as by an ``sg13g2_buf_4`` and outputs loaded with 10 fF.
+=========================  ======  ==============  =====  ============  ========================================
+Edge                       Layer   Span (um)       Pitch  Order         Ports
+                                                   (um)
+=========================  ======  ==============  =====  ============  ========================================
+notch left, x = 1,908.00   Metal3  y 679.98 to     4.20   down from     ``pix_clk``, ``pix_rst_n``,
+                                   658.98                 the corner    ``pix_tvalid``, ``pix_tuser``,
+                                                                        ``pix_tlast``, ``pix_tready``
+notch top, y = 684.18      Metal2  x 1,912.80 to   4.80   right from    ``pix_tdata[0]`` to ``pix_tdata[15]``
+                                   1,984.80               the corner
+left, x = 0                Metal3  y 22.68 to      1.68   upward        ``rec_tvalid``, ``rec_tready``,
+                                   131.88                               ``rec_tdata[0]`` to ``rec_tdata[63]``
+top, y = 1,950.48          Metal2  x 1,647.84 to   3.36   left to       ``ring_clk``, ``ring_rst_n``,
+                                   1,728.48               right         ``ring_sdi``, ``ring_shift``,
+                                                                        ``ring_capture``, ``ring_update``,
+                                                                        ``ring_sdo``, ``scan_en``,
+                                                                        ``test_mode``, ``scan_in[0]`` to
+                                                                        ``scan_in[7]``, ``scan_out[0]`` to
+                                                                        ``scan_out[7]``
+=========================  ======  ==============  =====  ============  ========================================
 
-=======================  ===================================
-Ports                    External budget, in and out
-=======================  ===================================
-``pix_t*``               3.0 ns
-``rec_t*``               4.3 ns
-ring data ports          22.5 ns
-every port, test modes   10 ns (25% of the 40 ns period)
-=======================  ===================================
+3.2 Port budgets
+----------------
 
-4 Configuration ring
-====================
+The chip provides the part of each port budget that lies outside the block,
+as listed below. The budgets count from the mean clock arrival at the
+block's registers, inputs are driven as by an ``sg13g2_buf_4`` and outputs
+loaded with 10 fF, and the minimum delay outside is 0 ns.
 
-The ring is a 128-bit shift register on ``ring_clk``. Bit 0 drives
-``ring_sdo`` and ``ring_sdi`` enters at bit 127. Each control acts at a
-rising edge of ``ring_clk``. A configuration is written and the status read in
-the sequence below.
+============  ================  ===============  ==========================================
+Clock         Outside, func     Outside, shift   Ports
+                                and capture
+============  ================  ===============  ==========================================
+``pix_clk``   3.0 ns            10 ns            ``pix_tdata``, ``pix_tvalid``,
+                                                 ``pix_tuser``, ``pix_tlast``,
+                                                 ``pix_tready``
+``pix_clk``   4.3 ns            10 ns            ``rec_tdata``, ``rec_tvalid``,
+                                                 ``rec_tready``
+``ring_clk``  22.5 ns           10 ns            ``ring_sdi``, ``ring_shift``,
+                                                 ``ring_capture``, ``ring_update``,
+                                                 ``ring_sdo``
+``pix_clk``   2.146 ns (idle)   10 ns            ``scan_in[0..6]``, ``scan_out[0..6]``
+``ring_clk``  12.5 ns (idle)    10 ns            ``scan_in[7]``, ``scan_out[7]``
+none          asynchronous      10 ns            ``pix_rst_n``, ``ring_rst_n``
+none          static            static           ``scan_en``, ``test_mode``
+============  ================  ===============  ==========================================
 
-1. Capture. ``ring_capture`` is high for one edge, and the ring takes the
-   status word.
-2. Shift. ``ring_shift`` is high for 128 edges. ``ring_sdo`` gives the status
-   bit 0 first, and ``ring_sdi`` takes the new configuration word bit 0
-   first. At 20 MHz a pass takes 6.4 us.
-3. Update. ``ring_update`` is high for one edge, and the shadow registers take
-   the word.
-4. Confirm. Steps 1 and 2 are repeated until ``update_pending`` (status bit
-   17) reads 0. The pixel domain applies the word at the next line start, or
-   at once when no line is in progress, so at the nominal line rate the wait
-   is at most a line period (17.9 us) plus the synchronizers.
+The test-mode budget is 25% of the 40 ns period, and the scan ports get 25%
+of their clock's period in ``func`` as well, where they idle. Every data
+port goes straight to or from a flip-flop, except that ``rec_tready`` also
+drives the load enables of the record output buffer (interface
+specification, section 4.2). The 4.3 ns budget applies to it as well.
 
-An update while a transfer is open is refused and counted in
-``refused_updates``. A capture overwrites the ring, so the new word is shifted
-in after the capture.
-
-5 Memory BIST
-=============
-
-BIST is started and read over the ring.
-
-1. A configuration with ``bist`` set and a new ``tag`` is written and updated.
-   BIST starts at the end of the line in progress, or at once when there is
-   none.
-2. The next configuration written has ``bist`` clear, because every applied
-   word with ``bist`` set starts one run.
-3. The status is read until ``bist_done`` is 1 and ``bist_tag`` equals the new
-   tag. ``bist_fail`` (status bits 16:5) then holds one bit per macro.
-
-A BIST run takes 71,768 cycles of ``pix_clk``, 0.62 ms or about 34.5 line
-periods (implementation plan, section 5.3). While it runs, beats are accepted and discarded, the FIFO's records are
-discarded and counted, and the output buffer keeps offering its records. After it, the pipeline restarts, and lines 0 to 5 after the restart
-are not classified.
-
-6 Scan
-======
-
-For scan the tester holds ``test_mode`` high and drives both clock ports at
-25 MHz. ``scan_en`` is high to shift and low to capture. Chain k runs from
-``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6 hold the ``pix_clk``
-registers and chain 7 the ``ring_clk`` registers, and no chain crosses between
-the clocks. The chain lengths are given in the run records.
-
-In test mode the reset synchronizers are bypassed, so ``pix_rst_n`` and
-``ring_rst_n`` act directly, and every clock gate is open. The SRAM macros
-stay idle and are covered by BIST, not by scan.
-
-7 Power
+4 Power
 =======
 
 The block has one supply pair, VDD and VSS, at 1.20 V nominal and 1.08 V to
@@ -136,49 +111,363 @@ The block has one supply pair, VDD and VSS, at 1.20 V nominal and 1.08 V to
 inside the block.
 
 Each rail is fed at five taps on TopMetal2, where the chip's TopMetal2 straps
-cross the block's top and bottom edges. Two straps per rail run over the full
-height left of the notch and give four taps, and one strap per rail runs above
-the notch and gives the fifth, on the top edge. No strap runs over the notch.
-The chip's straps continue the block's, at the positions and widths of the
-TopMetal2 supply pins in the abstract. TopMetal2 lines wider than 5 um keep
-5 um apart where they run side by side for more than 50 um, at the chip level
-too.
+cross the block's edges. The table gives the block's vertical TopMetal2
+straps, which are also its supply pins, as given by the pin table of run r08.
+Every strap is 7.20 um wide.
 
-The block's static drop is at most 2% per rail at 1.25 times its peak power,
-1.6% at peak, counted from its taps. The drops of the levels add, so the chip
-keeps the drop from its pads to the taps within the rest of its own budget.
-The block's straps and vias are held to 35% of the LEF's DC current limits at
-peak power, and the chip's straps that feed the taps carry the same current.
-The peak power and the drop are in the hand-off reports. Measured figure: see
-the run records.
+======  ====================  =======================  ======================
+Rail    Strap centre x (um)   Strap y (um)             Taps
+======  ====================  =======================  ======================
+VSS     470.96                0 to 1,950.48            bottom and top edge
+VDD     486.08                0 to 1,950.48            bottom and top edge
+VSS     1,378.16              0 to 1,950.48            bottom and top edge
+VDD     1,393.28              0 to 1,950.48            bottom and top edge
+VSS     2,285.36              686.18 to 1,950.48       top edge
+VDD     2,300.48              686.18 to 1,950.48       top edge
+======  ====================  =======================  ======================
 
-8 Placement
-===========
+The two full-height pairs give each rail four taps on the bottom and top
+edges, and the pair above the notch gives the fifth on the top edge. These
+ten points, 1 um inside the edges, are the ideal supplies of the sign-off's
+static drop run. No strap of the block runs over the notch, and the chip
+brings none there either.
 
-The outline is a 1.4:1 rectangle with a notch at the lower-right corner of
-30% of the width by 35% of the height. After placement in run r02 it is
-2,720.16 um by 1,942.92 um with an 816.00 um by 680.40 um notch, and the
-abstract gives the final size. The notch holds the sensor interface block. No
-cell, wire, pin or strap of the block lies over the notch, and the abstract
-leaves it free for that block.
-The block uses Metal1 to Metal5 for signals and Metal5 to TopMetal2 for its
-grid, so the chip routes no signal over it.
+The chip's TopMetal2 straps land on these pins at the same positions. Each
+carries its tap's whole current, so it should be at least as wide as the
+block's strap. The two straps of a pair stand 15.12 um apart centre to
+centre, which leaves 7.92 um between them. TopMetal2 lines wider than 5 um
+must keep 5 um apart where they run side by side for more than 50 um (the
+kit's TM2.bR), and chip straps that continue a pair must keep that gap too.
+The block itself measures 7.92 um at least (run r06); run r08's TopMetal2 spacing script found every wide pair at least 5 um apart.
 
-The ports lie on four edges in the order below.
+The supply figures are listed below. The drop counts from the block's taps
+down to every cell and macro pin, and in a hierarchy the drops of the levels
+add. The chip keeps the drop from its pads to the taps within the rest of its
+own budget. The measured figures are those of run r08's whole sign-off
+run and its own scripts. The drop with BIST activity has a sign-off
+configuration of its own (signoff/hurghada_wid_bist.toml).
 
-=====================  ==================  ==================================================================
-Edge                   Order               Ports
-=====================  ==================  ==================================================================
-notch left edge        down from corner    ``pix_clk``, ``pix_rst_n``, ``pix_tvalid``, ``pix_tuser``,
-                                           ``pix_tlast``, ``pix_tready``
-notch top edge         right from corner   ``pix_tdata[0]`` to ``pix_tdata[15]``
-left edge, lower end   upward              ``rec_tvalid``, ``rec_tready``, ``rec_tdata[0]`` to ``rec_tdata[63]``
-top edge, port gap     left to right       ``ring_clk``, ``ring_rst_n``, ``ring_sdi``, ``ring_shift``,
-                                           ``ring_capture``, ``ring_update``, ``ring_sdo``, ``scan_en``,
-                                           ``test_mode``, ``scan_in[0]`` to ``scan_in[7]``,
-                                           ``scan_out[0]`` to ``scan_out[7]``
-=====================  ==================  ==================================================================
+=======================================  ==================================  ====================================
+Figure                                   Limit                               Measured
+=======================================  ==================================  ====================================
+static drop at peak power, VDD           1.6% (2% at 1.25 times peak)        0.39% (4.7 mV), run r08
+static drop at peak power, VSS           1.6% (2% at 1.25 times peak)        0.57% (6.9 mV), run r08
+static drop with BIST activity           1.6%                                0.53% on each rail, run r08
+supply segments and vias                 70% of the LEF DC limit derated     68.9% of it at most (a Metal5
+                                         to 50%                              strap beside a VSS tap), run r08
+power with the workload's activity                                           68.1 mW over the classified
+                                                                             lines, run r08
+current per tap                                                              not yet measured
+=======================================  ==================================  ====================================
 
-The pixel ports face the sensor interface block across the notch's two inner
-edges, and the record ports face the host interface. The abstract gives each
-pin's exact position.
+The IR and electromigration reports come from the sign-off run and from
+``make em`` on the final routed database. The power comes from the activity
+of the bench's workload run. That
+activity was recorded without cell delays, and glitch power is left out.
+
+5 Clocks
+========
+
+The chip provides the clocks below.
+
+==============  ======================  ===============  ===================================================
+Clock           In ``func``             In shift and     Source
+                                        capture
+==============  ======================  ===============  ===================================================
+``pix_clk``     116.48 MHz (8.585 ns)   25 MHz (40 ns)   sensor interface block, at the notch's inner corner
+``ring_clk``    20 MHz (50 ns)          25 MHz (40 ns)   the chip, asynchronous to ``pix_clk``
+==============  ======================  ===============  ===================================================
+
+The block's timing allows 0.26 ns of setup uncertainty and 0.05 ns of hold
+uncertainty on every clock, which must also cover the jitter of the clocks
+that the chip provides. Every crossing between the two clocks lies inside
+the block, through two-stage synchronizers. The chip times nothing between
+them at the block's ports.
+
+The insertion delays below were measured by ``make handoff`` on the
+extracted final layout of run r08 (commit bc8445d) and are written into the
+functional SDC (build/handoff/sdc/func.sdc). Each is the rising edge from
+the clock port to a register clock pin, with the port's budget driver
+(``sg13g2_buf_4``) included and the derates left out. The macros' clock pins
+are counted apart. They are fed from an early tap of the tree, which needs
+nothing from the chip.
+
+============  ======  =========  ========  ========  ========  ================
+Clock         Corner  Registers  Min (ns)  Mean      Max       Macro clock
+                                           (ns)      (ns)      pins (ns)
+============  ======  =========  ========  ========  ========  ================
+``pix_clk``   slow    10,179     1.609     1.997     2.694     0.690 to 0.833
+``pix_clk``   fast    10,179     0.737     0.891     1.222     0.341 to 0.439
+``ring_clk``  slow    356        1.150     1.185     1.225     none
+``ring_clk``  fast    356        0.456     0.483     0.503     none
+============  ======  =========  ========  ========  ========  ================
+
+The chip's clock tree balances its own registers against the block by taking
+the mean as the insertion delay behind the block's clock pin, at each corner.
+The limits apply to ``pix_clk`` at the slow corner, as listed below. The
+macro lead is the register mean less the latest macro clock pin. Run r08's
+figures come from the table above and from ``make insertion``, which
+reported 2.694 ns and a lead of 1.165 ns on the same database. Run r06's
+come from ``make insertion``, which also gives the derated figure.
+
+==============================================  ================  ==========  ==========
+Figure                                          Limit             Run r08     Run r06
+==============================================  ================  ==========  ==========
+latest register clock pin                       3.0 ns            2.694 ns    2.783 ns
+the same with the 5% late derate                                              2.922 ns
+mean of the register clock pins                                   1.997 ns    2.064 ns
+latest macro clock pin                                            0.833 ns    0.907 ns
+macro lead, register mean less latest macro     at least 1.1 ns   1.164 ns    1.158 ns
+==============================================  ================  ==========  ==========
+
+6 Resets
+========
+
+Both resets are active low, assert asynchronously and are released through
+two-stage synchronizers inside the block, so they need no timing against
+the clocks. The table gives their minimum lengths and when each domain can
+take its first transfer.
+
+==============  ==========================  ===========================  =================================
+Reset           Minimum length              Released at                  First transfer
+==============  ==========================  ===========================  =================================
+``pix_rst_n``   4 ``pix_clk`` cycles, with  the second rising edge of    a beat once ``pix_tready`` rises
+                the clock running           ``pix_clk`` after the pin
+                                            rises
+``ring_rst_n``  4 ``ring_clk`` cycles,      the second rising edge of    ring controls from the third
+                with the clock running      ``ring_clk`` after the pin   rising edge of ``ring_clk``
+                                            rises
+==============  ==========================  ===========================  =================================
+
+At power-up both resets are held low with both clocks running for at least
+their minimum lengths. While a domain is in reset its ports accept nothing.
+``pix_tready`` and ``rec_tvalid`` are low in a pixel-domain reset and
+``ring_sdo`` is low in a ring reset.
+
+Either reset may be applied alone. ``pix_rst_n`` alone clears the pixel domain
+(counters, BIST, the record FIFO and the output buffer) and returns its
+configuration to the reset values, with ``enable`` at 0, until the next
+``ring_update``. The chip must therefore write the configuration again after
+every pixel-domain reset. ``ring_rst_n`` alone clears the ring's shift
+register, handshake levels and counters and leaves the pixel domain running
+with the configuration it holds. In test mode the synchronizers are bypassed
+and the resets act directly from their pins.
+
+7 Configuration ring
+====================
+
+The ring is a 128-bit shift register on ``ring_clk``. Bit 0 drives
+``ring_sdo`` and ``ring_sdi`` enters at bit 127. Each control acts at a
+rising edge of ``ring_clk``. A configuration is written and the status read
+in the sequence below.
+
+1. Capture. ``ring_capture`` is high for one edge, and the ring takes the
+   status word.
+2. Shift. ``ring_shift`` is high for 128 edges. ``ring_sdo`` gives the status
+   bit 0 first, and ``ring_sdi`` takes the new configuration word bit 0
+   first. At 20 MHz a pass takes 6.4 us.
+3. Update. ``ring_update`` is high for one edge, and the shadow registers
+   take the word.
+4. Confirm. Steps 1 and 2 are repeated until ``update_pending`` (status bit
+   17) reads 0. The pixel domain applies the word at the end of the line in
+   progress, or at once when no line is in progress or BIST runs, so at the
+   nominal line rate the wait is at most a line period (17.9 us) plus the
+   synchronizers.
+
+An update while a transfer is open is refused and counted in
+``refused_updates``. A capture overwrites the ring, so the new word is
+shifted in after the capture. The configuration word (interface
+specification, section 5.2) holds ``enable``, the BIST start and its tag,
+the line counter's load, the threshold gains and offsets, the center-mean
+margin, the zone update rate and the last zone in use. After reset
+``enable`` is 0, and beats are accepted and discarded until a configuration
+with ``enable`` set is applied.
+
+The status word (interface specification, section 5.3) holds the fields
+below.
+
+==============================================  ==========================================================
+Field                                           Use
+==============================================  ==========================================================
+``bist_done``, ``bist_tag``, ``bist_fail``      result of the last BIST run (section 8)
+``update_pending``                              a configuration transfer is open
+``refused_updates``                             updates refused while a transfer was open
+``line_count``                                  lines since the pixel-domain reset or the last line load
+``framing_errors``                              lines that broke the framing rules
+``label_overflows``, ``table_drops``            runs left unlabelled for want of a label or of queue space
+``dropped_records``                             records dropped at a full FIFO or discarded at a BIST start
+==============================================  ==========================================================
+
+The pixel-domain fields come from the last complete status snapshot, while
+``update_pending`` and ``refused_updates`` are live. The counters saturate
+and are cleared only by their own domain's reset.
+
+8 Memory BIST
+=============
+
+BIST runs in ``func`` on ``pix_clk`` and is started and read over the ring.
+
+1. A configuration with ``bist`` set and a new ``tag`` is written and
+   updated. BIST starts at the end of the line in progress, or at once when
+   there is none.
+2. The next configuration written has ``bist`` clear, because every applied
+   word with ``bist`` set starts one run.
+3. The status is read until ``bist_done`` is 1 and ``bist_tag`` equals the
+   new tag. ``bist_fail`` (status bits 16:5) then holds one bit per macro,
+   in the order of the interface specification, section 5.3.
+
+A BIST run takes 71,768 cycles of ``pix_clk``, 0.62 ms or about 34.5 line
+periods (implementation plan, section 5.3). While it runs, beats are
+accepted and discarded, the FIFO's records are discarded and counted, and
+the output buffer keeps offering its records. After it, the pipeline
+restarts, and lines 0 to 5 after the restart are not classified. On the
+final netlist of run r06 BIST finds a planted stuck bit in one macro alone
+and runs its groups in order (BIST planted-fault script).
+
+9 Scan and test mode
+====================
+
+For scan the tester holds ``test_mode`` high and drives both clock ports at
+25 MHz. ``scan_en`` is high to shift and low to capture. Chain k runs from
+``scan_in[k]`` to ``scan_out[k]``, and no chain crosses between the clocks.
+The chain lengths of run r06 are listed below.
+
+=====================  ============  ============
+Chains                 Clock         Flip-flops
+=====================  ============  ============
+0, 1, 2, 4, 5, 6       ``pix_clk``   1,445
+3                      ``pix_clk``   1,444
+7                      ``ring_clk``  356
+=====================  ============  ============
+
+A full load takes 1,445 shift cycles, 57.8 us at 40 ns. The scan shift
+simulation passes through all eight chains on the final netlist of run r06.
+
+In test mode the reset synchronizers are bypassed and every clock gate is
+open. The SRAM wrappers hold the macros' enables low and pass their write
+data to the read registers. The macros stay idle and are covered by BIST,
+not by scan. In ``func`` the chip holds ``test_mode`` and ``scan_en`` low,
+and each ``scan_out`` is then held low by a gate at the end of its chain.
+
+10 Hand-off views
+=================
+
+10.1 Views
+----------
+
+``make handoff`` builds the views below from the final database
+(build/flow/6_final.odb) into ``build/handoff/`` and checks each of them
+against the layout, with its logs in ``build/handoff/logs/``. The LEF
+abstract and the two Liberty files are also committed under ``views/``, and
+sign-off holds them equal to the rebuilt ones.
+
+====================  =========================================================================
+View                  What it models
+====================  =========================================================================
+GDS                   the complete final layout, with the kit's cells, the SRAM macros and the
+                      TopMetal2 grid
+LEF abstract          the outline with the notch left free, the signal pins of section 3 with
+                      their layers, the TopMetal2 supply pins of section 4, and obstructions
+                      over the rest of the block
+Liberty               the ports' timing in ``func`` at the slow corner (1.08 V, 125 C) and at
+                      the fast corner (1.32 V, -40 C), one file each: the clock pins' clock
+                      tree paths, setup and hold of each input and clock-to-output of each
+                      output against its clock, and the pin capacitances
+SPEF                  parasitics of the final layout, one file per corner: nominal, and the
+                      slow and fast corners with the kit's extraction rules at 1.12 and 0.88
+                      times the capacitance
+SDC                   one file per mode (``func``, ``shift``, ``capture``), each complete in
+                      itself: clocks, case analysis, uncertainty, derates, port delays, the
+                      measured insertion delays of section 5 and the exceptions with their
+                      reasons, sourcing no other file
+netlist               the final Verilog netlist, once without supply pins for simulation and
+                      timing and once with VDD and VSS on every cell and macro for chip-level
+                      LVS, both with the scan chains, tie cells and antenna diodes
+pin table             every port by edge, layer and position (``hurghada_wid_pins.csv``), as
+                      in section 3, with every supply strap as well as the tap boxes
+====================  =========================================================================
+
+10.2 Timing model
+-----------------
+
+The Liberty files of run r08 (commit bc8445d) give the figures below. Each
+port's arcs refer to its budget clock, and setup and hold count from an
+ideal edge at the clock pin. Clock-to-output is read at the 10 fF budget
+load. The range covers the rising and falling values of every port in the
+row.
+
+=================================  ====================  ====================  ====================
+Ports                              Figure                Slow (ns)             Fast (ns)
+=================================  ====================  ====================  ====================
+``pix_clk``                        clock tree path       0.635 to 2.639        0.321 to 1.202
+``ring_clk``                       clock tree path       0.888 to 0.972        0.386 to 0.435
+``pix_tdata``, ``pix_tvalid``,     setup                 -0.987 to -0.871      -0.472 to -0.424
+``pix_tuser``, ``pix_tlast``       hold                  0.955 to 1.072        0.453 to 0.509
+``rec_tready``                     setup                 0.869 to 1.039        0.218 to 0.285
+                                   hold                  0.769 to 0.844        0.412 to 0.424
+``ring_sdi``, ``ring_shift``,      setup                 0.059 to 3.476        -0.025 to 1.257
+``ring_capture``, ``ring_update``  hold                  -0.611 to 0.056       -0.178 to 0.063
+``scan_in[0..6]``                  setup                 -1.121 to -0.604      -0.569 to -0.311
+                                   hold                  0.682 to 1.231        0.339 to 0.608
+``scan_in[7]``                     setup                 -0.075 to -0.003      -0.083 to -0.060
+                                   hold                  0.082 to 0.187        0.089 to 0.123
+``pix_rst_n``                      recovery              -0.922                -0.451
+``ring_rst_n``                     recovery              -0.296                -0.164
+``pix_tready``                     clock-to-output       2.935 to 3.046        1.236 to 1.277
+``rec_tdata``, ``rec_tvalid``      clock-to-output       2.461 to 3.207        1.075 to 1.377
+``ring_sdo``                       clock-to-output       2.424 to 2.627        0.935 to 1.010
+=================================  ====================  ====================  ====================
+
+The pin capacitances are listed below. ``ring_capture`` loads the
+chip's driver far more than the other ring inputs.
+
+=============================================  ====================  ====================
+Ports                                          Slow (fF)             Fast (fF)
+=============================================  ====================  ====================
+``pix_clk``                                    19.8                  21.4
+``ring_clk``                                   156.9                 130.2
+``ring_capture``                               218.6                 173.8
+``test_mode``                                  101.2                 89.0
+``scan_en``                                    81.7                  66.3
+other inputs                                   2.9 to 6.6            2.7 to 6.5
+outputs                                        0.7 to 3.0            0.5 to 2.3
+=============================================  ====================  ====================
+
+10.3 What the views leave out
+-----------------------------
+
+The views leave out what is listed below.
+
+===============================  ==========================================================
+View                             Not modelled
+===============================  ==========================================================
+Liberty, derates                 The arcs carry none of the block's 5% derates.
+Liberty, clock pins              The clock tree paths start at an ideal edge on the clock
+                                 pin. The input driver's delay is in the data pins' values.
+Liberty, internal paths          Register-to-register and macro paths inside the block are
+                                 not modelled. Their slack is in the block's sign-off
+                                 report.
+Liberty, arcs                    Setup and hold are single values at the budget driver's
+                                 slew, and clock-to-output depends on the output load only.
+Liberty, modes                   ``shift`` and ``capture`` are not modelled. In ``func``
+                                 case analysis holds ``scan_out``, ``scan_en`` and
+                                 ``test_mode``, so they have no arcs.
+Liberty, resets                  The resets have a recovery value only.
+Liberty, other figures           Power, noise, pin slew and capacitance limits and a typical
+                                 corner are not given.
+LEF abstract                     The pins carry no antenna figures.
+SDC                              The reference pins of the port budgets are the
+                                 synthesis-generated names of this layout's netlist and
+                                 change with every run.
+===============================  ==========================================================
+
+10.4 Figures not yet measured
+-----------------------------
+
+The figures below are not given by the views of run r08.
+
+==============================================  ====================================================
+Figure                                          State
+==============================================  ====================================================
+current per supply tap                          not yet measured
+==============================================  ====================================================

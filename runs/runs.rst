@@ -25,6 +25,11 @@ r05    c9b448e, repair at grt grt     +0.039    0.000     +0.025    602       --
 r05    fa59beb, ECO round 1   final   -1.604    -42.876   +0.001    --        1,697  81,711  4.76
 r06    e6db345, trunk rule    route   -1.917    -37.995   +0.042    --        0      81,639  4.76
 r06    b7efaac, one ECO       final   -0.483    -5.132    -0.042    --        67     81,744  4.76
+r08    939c6e5, fitted RC     place   +0.116    0.000     +0.212    --        --     77,945  4.76
+r08    channel blockages      cts     +0.152    0.000     +0.074    --        --     81,323  4.76
+r08    margins at grt         grt     +0.154    0.000     +0.056    863       --     82,148  4.76
+r08    route, extracted       route   -0.223    -1.106    +0.055    --        0      82,209  4.76
+r08    bd0f4f2, held trunk    final   -0.503    -7.696    +0.054    --        0      82,277  4.76
 =====  =====================  ======  ========  ========  ========  ========  =====  ======  ============
 
 The die area is the notched outline's bounding box less the notch. From r03
@@ -47,3 +52,11 @@ DRC column is the sign-off routing check alone (6 of 6 items). The final
 row's DRC column is the routing check's 30 opens and 37 minimum-area
 markers; the kit's main DRC decks found no marker on its GDS
 (runs/r06_eco/record.rst).
+
+The r08 rows come from the fixed RTL-freeze outline and the layer RC fitted
+to r06's extraction (runs/r08_closure/record.rst). Its place and cts rows
+are estimates with those figures, its grt row the global route's estimate
+after repair; the overflow is the first global route's total, 76 of it
+outside the macros. The route and final rows are extracted at the sign-off
+corners' RC; their DRC column is the sign-off routing check's markers.
+
