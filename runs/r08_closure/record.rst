@@ -241,5 +241,13 @@ stub. The ECO's router left 17 markers beside held widened stubs, which
 the final stage cleared by returning those stubs to the tapered width;
 the routing check then passed. The fitted layer RC leaves 0.26 ns of
 spread on the worst 200 endpoints. The whole run above counted four
-stale pending rows as failures; a run with the corrected list is
-recorded below.
+stale pending rows as failures; the run below repeats those checks with
+the corrected list.
+
+``signoff run signoff/hurghada_wid.toml --only
+rtl,parasitics,routing,lvs,slack,electrical -j 4`` on the same views, with
+the pending list of this commit, ended SIGNOFF PARTIAL: rtl 6 of 6,
+parasitics 3 of 3, routing 6 of 6 and lvs 13 of 13 passed, and slack and
+electrical are open under their rows. The other checks of the whole run
+were not repeated, so no single run has yet given the verdict SIGNOFF OPEN
+with this list.

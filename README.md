@@ -36,8 +36,9 @@ Run r08's whole sign-off run (`signoff run signoff/hurghada_wid.toml -j 8
 stay open with rows in `signoff/pending`. The RTL comparison, routing, LVS
 and parasitics found nothing and failed only on the pending rows of run
 r06 that no longer had a failure to cover; those rows are now removed, and
-a run of those checks alone with the new pending list is recorded in
-runs/r08_closure/record.rst. The drop under BIST activity was measured
+a run of those checks with the new pending list passed rtl, parasitics,
+routing and LVS and left slack and electrical open under their rows
+(runs/r08_closure/record.rst). The drop under BIST activity was measured
 through the second configuration (0.53% on each rail against 1.6%). Of the
 project's own scripts, four-state simulation, scan shift, insertion delay,
 electromigration, TopMetal2 spacing and BIST on the final netlist pass; the
@@ -46,7 +47,9 @@ trunk script fails on 28 of 980 trunk nets.
 The figures below come from the flow of commit bd0f4f2, which made run
 r08's final database and GDS, and from its whole `make signoff`; the bench,
 mutant and coverage figures are for the RTL of 2309f38 (the freeze) with
-the bench of d0e084e.
+the bench of d0e084e. The test command (`.ci/run`) passed on a clean clone
+with an empty HOME at f862693 in 14 min 51 s; the commits after it add run
+records and README text only.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -56,7 +59,7 @@ the bench of d0e084e.
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 and 19 of 20 in control, four survivors listed below | r08 sign-off | closed |
 | Line and branch coverage | 90% each | passes (3 of 3 items) | r08 sign-off | closed |
 | Final netlist against the synthesized one | equivalent | passes (6 of 6 items) | r08 sign-off | closed |
-| Final netlist against the RTL | equivalent | all its items pass; the check failed only on the stale pending row | r08 sign-off | closed |
+| Final netlist against the RTL | equivalent | passes (6 of 6 items) | r08, checks run with the corrected pending list | closed |
 | Pixel clock, slow corner, 5% OCV, 0.26 ns setup uncertainty | WNS >= 0 | -0.503 ns, 27 of 22,839 endpoints, -7.696 ns in all, all in the grower | r08 sign-off | open |
 | Hold, every corner and mode | >= 0 | passes; +0.054 ns at the fast corner in the flow's report | r08 sign-off | closed |
 | Port budgets (3.0, 4.3, 22.5 ns; test modes 25% of 40 ns) | in the SDC, from the mean clock arrival | sdc passes 30 of 30 | r08 sign-off | closed |
@@ -65,9 +68,9 @@ the bench of d0e084e.
 | Macro clock tap ahead of the registers | at least 1.1 ns | 1.165 ns | r08, `make insertion` | closed |
 | Die outline | 5,316,000 um2 at most | 5,315,916 um2 (2725.44 by 1950.48 um, fixed) | r08 sign-off (goals) | closed |
 | Synthesized cells | 1.5 times the planned 64,000 at most | 60,379 logic cells; 82,277 placed | r08 sign-off (size) | closed |
-| Routing | no marker, no open | all items pass; the check failed only on the stale pending row | r08 sign-off | closed |
-| LVS | every pin and port on its net in the GDS | all items pass; the check failed only on the stale pending row | r08 sign-off | closed |
-| Parasitics | every loaded net carries extracted parasitics | all items pass; the check failed only on the stale pending row | r08 sign-off | closed |
+| Routing | no marker, no open | passes (6 of 6 items) | r08, checks run with the corrected pending list | closed |
+| LVS | every pin and port on its net in the GDS | passes (13 of 13 items) | r08, checks run with the corrected pending list | closed |
+| Parasitics | every loaded net carries extracted parasitics | passes (3 of 3 items) | r08, checks run with the corrected pending list | closed |
 | Antennas | none | passes | r08 sign-off | closed |
 | Crossings, structure, placement, macros, grid, power, corners, gate-level simulation | pass | pass | r08 sign-off | closed |
 | Slew, load and fanout | within the Liberty limits | 73 slew misses up to 3.35 ns and one load of 300.6 fF at the slow corner | r08 sign-off | open |
