@@ -17,10 +17,11 @@ EM_ODB         ?= build/flow/6_final.odb
 TRUNK_ODB      ?= build/flow/6_final.odb
 TM2_ODB        ?= build/flow/6_final.odb
 
-.PHONY: own xprop scan-shift insertion em trunk tm2-spacing taps own-faults
+.PHONY: own xprop scan-shift insertion em trunk tm2-spacing taps bist-mutant own-faults
 .PHONY: own-fault-xprop own-fault-scan own-fault-insertion own-fault-em own-fault-trunk own-fault-tm2
+.PHONY: own-fault-bist-mutant
 
-own: xprop scan-shift insertion em tm2-spacing taps trunk
+own: xprop scan-shift insertion em tm2-spacing taps bist-mutant trunk
 
 # $(call own_check,NAME,COMMAND) keeps the log, and a check that stops or
 # times out without its own FAIL line gets one
@@ -55,6 +56,11 @@ trunk:
 tm2-spacing:
 	$(OWN_PYROAD) scripts/check_tm2_spacing.py $(TM2_ODB)
 
+# The read enable's mutant that the top-level testbench cannot catch,
+# against the planted-fault BIST run
+bist-mutant:
+	$(call own_check,bist_mutant,tests/bist/run_bist_mutant.sh -o $(OWN_BUILD)/bist_mutant)
+
 # A report, not a check: the current through each supply tap
 taps:
 	@mkdir -p $(OWN_BUILD); set -o pipefail; python3 scripts/tap_currents.py --ir $(EM_IR) | tee $(OWN_BUILD)/taps.log
@@ -86,7 +92,8 @@ own_fault = @mkdir -p $(OWN_FAULTS); \
 		echo "own: fault $(1) caught:"; grep -m2 -E '$(3)' $(OWN_FAULTS)/$(1).log; \
 	fi
 
-own-faults: own-fault-xprop own-fault-scan own-fault-insertion own-fault-em own-fault-trunk own-fault-tm2
+own-faults: own-fault-xprop own-fault-scan own-fault-insertion own-fault-em own-fault-trunk own-fault-tm2 \
+	own-fault-bist-mutant
 
 own-fault-xprop:
 	@mkdir -p $(OWN_FAULTS)
@@ -159,3 +166,11 @@ own-fault-tm2:
 	@mkdir -p $(OWN_FAULTS)
 	@$(OWN_PYROAD) scripts/plant_tm2_fault.py $(FAULT_ODB) $(OWN_FAULTS)/tm2_close.odb > $(OWN_FAULTS)/tm2_plant.log 2>&1
 	$(call own_fault,tm2_close,$(OWN_PYROAD) scripts/check_tm2_spacing.py $(OWN_FAULTS)/tm2_close.odb,^FAIL tm2_spacing: .*minimum 3\.000 um)
+
+# A mutation that leaves the line's function as it was survives the
+# planted-fault run, and one that matches nothing changes no line.
+own-fault-bist-mutant:
+	$(call own_fault,bist_mutant_null,tests/bist/run_bist_mutant.sh -o $(OWN_FAULTS)/bist_mutant_null \
+		-e 's/bist_ren  <= ~is_write;/bist_ren  <= ~is_write ;/',^FAIL bist_mutant: the planted-fault run passes)
+	$(call own_fault,bist_mutant_unmatched,tests/bist/run_bist_mutant.sh -o $(OWN_FAULTS)/bist_mutant_unmatched \
+		-e 's/no_such_signal/x/',^FAIL bist_mutant: .* changes 0 lines)

@@ -105,10 +105,14 @@ u_tracker.u_ema's load held (its result is written only two cycles after a
 load). With u_bist.is_write inverted, BIST issues no read and its collars
 compare the data that each macro passes through on a write, so every
 compare matches on fault-free memories. The top-level testbench may not
-reach inside the design and runs the kit's macro models, so it cannot plant
-the memory fault that would show it; the planted-fault BIST script catches
-it, since its macro model shows a planted fault only on a read and the run
-then reports no fail bit. The fourth, u_packer's occupancy bit 0 stuck at
+reach inside the design (a rule of the `signoff` bench) and runs the kit's
+macro models, so it cannot plant the memory fault that would show it.
+`make bist-mutant` (tests/bist/run_bist_mutant.sh) applies that mutation to
+a copy of the RTL and runs the planted-fault BIST bench on it, whose macro
+model carries a stuck bit in u_label_ram2 and shows it only on a read. The
+bench then reads `BIST done with tag b` and `not ok  fail bits
+000000000000: only u_label_ram2`, so the mutant is caught there. It stays a
+survivor of the sign-off mutant run, which runs the top-level bench alone. The fourth, u_packer's occupancy bit 0 stuck at
 0, lets one more read be in flight, so records resume sooner after
 rec_tready returns, which the interface does not specify. The BIST netlist
 simulation has no delays and is two-state (Verilator with the cells'
@@ -175,6 +179,7 @@ model), and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make own-faults` | shows each of the project's own sign-off scripts failing on a planted bad input |
 | `make -f flow/flow.mk flow-faults` | plants a fault for each of the flow's own checks and shows that each one fails |
 | `tests/bist/run_bist_fault.sh` | BIST on the full design with one macro model carrying a stuck bit |
+| `make bist-mutant` | the planted-fault BIST run on a copy of the RTL with u_bist.is_write inverted in the read enable, which must fail on its fail bits |
 
 `build/` is a link to a folder outside the repository; every result is
 rebuilt from the committed files.
@@ -188,7 +193,7 @@ rebuilt from the committed files.
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-accurate reference model |
 | `tests/cases/` | generated stimulus and expected records, with their generator |
-| `tests/bist/` | planted-fault BIST simulation |
+| `tests/bist/` | planted-fault BIST simulation, and its run on the read-enable mutant |
 | `constraints/` | SDC by mode: `func`, `shift`, `capture` |
 | `flow/` | Tcl flow driven by `flow/flow.mk` |
 | `scripts/` | floorplan and scan check, the layer RC fit (`calibrate_rc.py`), and the project's own sign-off scripts (insertion delay, electromigration, trunk, TopMetal2 spacing) |
