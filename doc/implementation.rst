@@ -753,6 +753,19 @@ wire's limit and 1.3 pF for a single via cut, far above what the clock's slew
 allows. The trunk script measures each trunk wire's width and current on the
 final layout. Measured figure: see the run records.
 
+The detailed router tapers a ruled net to the minimum width where it meets a
+pin, so each trunk net leaves the router with Metal2 pin stubs of 0.20 um.
+The ECO redraws them at the rule's width about their centre line where they
+keep 0.24 um to every other net, and routes the signal nets in their way
+again. A 0.40 um wire centred on a track comes 0.18 um from a wire on the
+next track (0.48 um pitch), so the final stage draws the stubs that are
+still tapered in one of two other shapes: with the tapered stub's own end
+extensions of 0.10 um, or moved sideways by up to 0.10 um, which keeps the
+whole tapered stub and its vias covered. Either shape is taken only where
+Metal2's spacing table holds (0.24 um beside a parallel run of 1 um or more,
+0.21 um elsewhere). A stub beside a supply via, another trunk net or a
+corner of its own net stays tapered.
+
 9 Test
 ======
 

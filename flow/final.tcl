@@ -16,6 +16,14 @@ set block [ord::get_db_block]
 source $::env(FLOW_DIR)/trunk_stubs.tcl
 trunk_stubs::narrow_at_markers $reports/5_5_eco_drc.rpt
 
+# Tapered stubs drawn at the rule's width beside their centre line. A
+# pass can free a stub beside one widened in the same pass, so the passes
+# go on while they widen any.
+source $::env(FLOW_DIR)/trunk_sides.tcl
+for {set pass 1} {$pass <= 4} {incr pass} {
+    if {![trunk_sides::widen_all]} break
+}
+
 # ---------------------------------------------------------------
 # TopMetal2 fingers
 # ---------------------------------------------------------------

@@ -256,7 +256,7 @@ $(FLOW_BUILD)/5_5_eco.odb: $(FLOW_STAMPS)/eco
 		DRT_END_ITERATION=$(ECO_DRT_END_ITERATION) $(OPENROAD) $(FLOW_DIR)/eco.tcl)
 
 $(FLOW_STAMPS)/final: $(FLOW_BUILD)/5_5_eco.odb FORCE
-	$(call flow_stamp,final,$< $(FLOW_DIR)/final.tcl $(FLOW_DIR)/trunk_stubs.tcl $(FLOW_DIR)/top_grid.tcl $(FLOW_DIR)/rcx.tcl $(POST_PLACE_INPUTS),)
+	$(call flow_stamp,final,$< $(FLOW_DIR)/final.tcl $(FLOW_DIR)/trunk_stubs.tcl $(FLOW_DIR)/trunk_sides.tcl $(FLOW_DIR)/top_grid.tcl $(FLOW_DIR)/rcx.tcl $(POST_PLACE_INPUTS),)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_STAMPS)/final
 	$(call flow_stage,6_final,$(FLOW_BUILD)/5_5_eco.odb,$@,$(FLOW_DIR)/final.tcl)

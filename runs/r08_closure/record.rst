@@ -208,7 +208,7 @@ own scripts on the same database: xprop (RTL and netlist), scan shift
 (chains of 1,454 to 1,455 and 356), insertion (2.694 ns, macro lead
 1.165 ns), electromigration (68.9% of the derated limit at most, on a
 Metal5 strap beside a VSS tap), TopMetal2 spacing and BIST on the final
-netlist passed; the trunk script failed on 28 of 980 trunk nets with a
+netlist passed; the trunk script failed on 28 of 940 trunk nets with a
 tapered stub, against every net in run r06.
 
 Before and after

@@ -155,7 +155,7 @@ simulation (RTL and final netlist), scan shift (8 chains, 1,454 to 1,455 and
 356 flip-flops), insertion delay (2.696 ns, lead 1.165 ns), electromigration
 (68.9% of the derated limit at most), TopMetal2 spacing (7.92 um at least)
 and the planted-fault BIST run passed. The trunk script failed as in r08:
-28 of 980 trunk nets keep a tapered Metal2 stub. runs/r09_eco/ir_em.txt
+28 of 940 trunk nets keep a tapered Metal2 stub. runs/r09_eco/ir_em.txt
 holds the drop, electromigration per layer, tap and trunk excerpts.
 
 The trunk check stopped ``make own`` before the TopMetal2 spacing and tap
