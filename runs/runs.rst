@@ -31,6 +31,7 @@ r08    margins at grt         grt     +0.154    0.000     +0.056    863       --
 r08    route, extracted       route   -0.223    -1.106    +0.055    --        0      82,209  4.76
 r08    bd0f4f2, held trunk    final   -0.503    -7.696    +0.054    --        0      82,277  4.76
 r09    d3d27e7, ECO on ext.   final   +0.038    0.000     +0.054    --        0      82,270  4.76
+r10    d47e43f, stub shapes   final   +0.038    0.000     +0.054    --        0      82,270  4.76
 =====  =====================  ======  ========  ========  ========  ========  =====  ======  ============
 
 The die area is the notched outline's bounding box less the notch. From r03
@@ -65,3 +66,8 @@ The r09 row is run r08's routed database taken through the ECO that repairs
 on the extracted wires (runs/r09_eco/record.rst); every stage before the
 ECO has the inputs of r08. Its figures are the whole sign-off run's, with
 the DRC column from the sign-off routing check.
+
+The r10 row is run r09's ECO database through the final stage that widens
+the trunk stubs still tapered (runs/r10_stubs/record.rst). Its figures are
+the whole sign-off run's and equal r09's; the trunk script's count fell
+from 28 to 4 of 940 trunk nets.

@@ -9,9 +9,9 @@ record for each region that holds a seed. It is one flat block, `hurghada_wid`,
 in IHP SG13G2 with twelve single-port SRAM macros, full scan, clock gating and
 memory BIST, configured over a daisy-chained register ring.
 
-![Routed layout, run r09](runs/r09_eco/6_final.png)
+![Routed layout, run r10](runs/r10_stubs/6_final.png)
 
-The picture is the final GDS of run r09: the macros stand as upright strips
+The picture is the final GDS of run r10: the macros stand as upright strips
 in an L along the top and left edges, each channel between facing macros
 holds their read registers, collars and word registers at the pins, the
 logic fills the band inside the L, and the empty notch at the lower right
@@ -20,76 +20,71 @@ is kept for the sensor interface block.
 ## Status
 
 The design is **not signed off**, because one of the project's own scripts
-still fails: the trunk script finds 28 of 980 trunk nets with a tapered
-Metal2 pin stub. Every check of the `signoff` command passes. Run r09's
-whole sign-off run (`signoff run signoff/hurghada_wid.toml -j 4 --record`,
-2,708 s) ended **SIGNOFF PASS**: 30 checks passed, and frozen,
-levels, faults and record do not apply (record, because the run renews
-runs/signoff.csv). The `make signoff` before it had failed only on the
-pending rows of run r08 for slack and electrical, under which nothing failed
-any more, and on the figures that runs/signoff.csv still held from r08.
+still fails: the trunk script finds 4 of 940 trunk nets with a tapered
+Metal2 pin stub. Every check of the `signoff` command passes. Run r10's
+`make signoff` ran the whole sign-off run (`signoff run
+signoff/hurghada_wid.toml -j 8`), which ended **SIGNOFF PASS**: 31 checks
+passed, and frozen, levels and faults do not apply.
 
-Run r09 is run r08's routed database (r08 rebuilt the block from synthesis with the fixes of
-runs/r08_closure/record.rst) taken through an ECO that repairs on the
-extracted wires: r08's ECO had judged every net by a placement estimate,
-which draws the nets between the macro channels straight over the macros,
-and left setup at -0.503 ns and 73 slew misses. The new ECO cuts the long
-nets along their routed wire with buffers, sizes up weak drivers on their
-extracted load and repairs setup by resizing only
-(runs/r09_eco/record.rst). Setup is +0.038 ns at the slow corner, hold
-+0.054 ns at the fast corner, and no pin misses a slew, load or fanout
-limit in any mode or corner. The drop under BIST activity, through the
-second configuration, is 0.53% on each rail against 1.6%.
+Run r10 is run r09's ECO database through a final stage that draws the
+trunk's still-tapered pin stubs at the rule's width in two more shapes,
+with the tapered stub's own end extensions or moved sideways by up to
+0.1 um, wherever Metal2's spacing table holds (runs/r10_stubs/record.rst).
+Run r09 had taken run r08's routed database through an ECO that repairs on
+the extracted wires (runs/r09_eco/record.rst). Setup is +0.038 ns at the
+slow corner, hold +0.054 ns at the fast corner, and no pin misses a slew,
+load or fanout limit in any mode or corner. The drop under BIST activity,
+through the second configuration, is 0.53% on each rail against 1.6%.
 
 Of the project's own scripts, four-state simulation, scan shift, insertion
-delay, electromigration, TopMetal2 spacing and BIST on the final netlist
-pass. The trunk script fails on 28 of 980 trunk nets, which keep a tapered
-Metal2 pin stub under twice the minimum width (25 blocked by a macro, a
-supply or another trunk net, the rest returned to the taper at the ECO
-router's last markers); that miss stands in `signoff/pending`. The tap
-report gives the current through each TopMetal2 tap (56.73 mA per rail,
-29.0% of VSS through the busiest tap).
+delay, electromigration, TopMetal2 spacing, the read-enable mutant against
+the planted-fault BIST run and BIST on the final netlist pass. The trunk
+script fails on 4 of 940 trunk nets (7 stubs), against 28 in r09: two nets
+have pin stubs beside the Metal2 part of a VSS via stack, one is boxed in by
+a corner of its own net, and one lies between a signal wire and its own
+corner. Three different attempts have left these four, so the miss stands
+in `signoff/pending` with its figure and cause. The tap report gives the
+current through each TopMetal2 tap (56.73 mA per rail, 29.0% of VSS
+through the busiest tap).
 
-The figures below come from the flow of commit d3d27e7, which made run
-r09's final database and GDS, with the views of commit 515654e and the
-own-script order of 53d52e0; the bench, mutant and coverage figures are for
-the RTL of 2309f38 (the freeze) with the bench of d0e084e. The test command
-(`.ci/run`) passed on a clean clone with an empty HOME at 9d443a0 in 18 min
-14 s, and again at a52687b; the commits after it change the README only.
+The figures below come from the flow of commit d47e43f, which made run
+r10's final database and GDS, with the views of commit 515654e (the
+rebuilt check holds them to r10's); the bench, mutant and coverage figures
+are for the RTL of 2309f38 (the freeze) with the bench of d0e084e.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Function against the reference model | every run passes | 15 of 15 items | r09 sign-off | closed |
-| Throughput, workload | 2,080 cycles a line at most | 2,080 (`FIGURE line_cycles`) | r09 sign-off (goals) | closed |
-| Peak activity of the workload | at least 50% of the classified pixels above the low threshold | 70.24% (`FIGURE low_share_pct`) | r09 sign-off (goals) | closed |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 and 19 of 20 in control, four survivors listed below | r09 sign-off | closed |
-| Line and branch coverage | 90% each | 99.43% of lines, 98.43% of branches | r09 sign-off | closed |
-| Final netlist against the synthesized one | equivalent | passes (6 of 6 items) | r09 sign-off | closed |
-| Final netlist against the RTL | equivalent | passes (6 of 6 items, 10,763 of 10,763 registers) | r09 sign-off | closed |
-| Pixel clock, slow corner, 5% OCV, 0.26 ns setup uncertainty | WNS >= 0 | +0.038 ns (u_grower.lookup_a[3] to u_scan.held_root[23]) | r09 sign-off | closed |
-| Hold, every corner and mode | >= 0 | passes; +0.054 ns at the fast corner | r09 sign-off | closed |
-| Port budgets (3.0, 4.3, 22.5 ns; test modes 25% of 40 ns) | in the SDC, from the mean clock arrival | sdc passes 30 of 30 | r09 sign-off | closed |
-| Clock insertion delay, slow corner | 3.0 ns at most | 2.696 ns on the extracted final layout | r09, `make insertion` | closed |
-| Clock-pin slew at typical | 150 ps | 106.2 ps at most (clocks 24 of 24) | r09 sign-off | closed |
-| Macro clock tap ahead of the registers | at least 1.1 ns | 1.165 ns | r09, `make insertion` | closed |
-| Die outline | 5,316,000 um2 at most | 5,315,916 um2 (2725.44 by 1950.48 um, fixed) | r09 sign-off (goals) | closed |
-| Synthesized cells | 1.5 times the planned 64,000 at most | 60,379 logic cells; 82,270 placed | r09 sign-off (size) | closed |
-| Routing | no marker, no open | passes (6 of 6 items) | r09 sign-off | closed |
-| LVS | every pin and port on its net in the GDS | passes (13 of 13 items) | r09 sign-off | closed |
-| Parasitics | every loaded net carries extracted parasitics | passes (3 of 3 items) | r09 sign-off | closed |
-| Antennas | none | passes | r09 sign-off | closed |
-| Crossings, structure, placement, macros, grid, power, corners, gate-level simulation | pass | pass | r09 sign-off | closed |
-| Slew, load and fanout | within the Liberty limits | no pin over in any mode or corner; worst slew 0.461 ns on an SRAM input (limit 0.595), worst load 275.1 fF (limit 300) | r09 sign-off | closed |
-| Scan chains | 0-6 on pix_clk within 10%, 7 on ring_clk | 1,454-1,455 and 356; shift simulation passes on the final netlist | r09, `make scan-shift` | closed |
-| Static IR drop at peak power (68.08 mW over the classified lines) | 1.6% | 0.39% VDD, 0.57% VSS | r09 sign-off | closed |
-| Static IR drop with BIST activity | 1.6% | 0.53% VDD, 0.53% VSS | r09, `signoff/hurghada_wid_bist.toml --only ir` | closed |
-| Electromigration, supply segments and vias | 70% of the LEF DC limit derated to 50% | 68.9% of it at most (a Metal5 strap beside a VSS tap); worst per layer in runs/r09_eco/ir_em.txt | r09, `make em` | closed |
-| Clock trunk width and current | 2x minimum, under the derated limit | 28 of 980 trunk nets keep a tapered Metal2 stub; current at most 15.1% | r09, `make trunk` | open |
-| TopMetal2 spacing (5 um) | 5 um | 7.92 um at least | r09, `make tm2-spacing` | closed |
-| Four-state reset simulation | no unknown control output | passes on the RTL and on the final netlist | r09, `make xprop` | closed |
-| BIST with a planted fault | fault found alone, groups in order | passes on the final netlist (Verilator, cells from the Liberty) | r09, `tests/bist/run_bist_fault.sh -n` | closed |
-| DRC of the GDS | no violation | passes (3 of 3 items) with the kit's main rules; the extra rules are not run | r09 sign-off | closed for the main rules |
-| Hand-off views | rebuilt views equal the committed ones | rebuilt passes 3 of 3; `make handoff` builds all views and their checks pass | r09 | closed |
+| Function against the reference model | every run passes | 15 of 15 items | r10 sign-off | closed |
+| Throughput, workload | 2,080 cycles a line at most | 2,080 (`FIGURE line_cycles`) | r10 sign-off (goals) | closed |
+| Peak activity of the workload | at least 50% of the classified pixels above the low threshold | 70.24% (`FIGURE low_share_pct`) | r10 sign-off (goals) | closed |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 and 19 of 20 in control, four survivors listed below | r10 sign-off | closed |
+| Line and branch coverage | 90% each | 99.43% of lines, 98.43% of branches | r10 sign-off | closed |
+| Final netlist against the synthesized one | equivalent | passes (6 of 6 items) | r10 sign-off | closed |
+| Final netlist against the RTL | equivalent | passes (6 of 6 items, 10,763 of 10,763 registers) | r10 sign-off | closed |
+| Pixel clock, slow corner, 5% OCV, 0.26 ns setup uncertainty | WNS >= 0 | +0.038 ns (u_grower.lookup_a[3] to u_scan.held_root[23]) | r10 sign-off | closed |
+| Hold, every corner and mode | >= 0 | passes; +0.054 ns at the fast corner | r10 sign-off | closed |
+| Port budgets (3.0, 4.3, 22.5 ns; test modes 25% of 40 ns) | in the SDC, from the mean clock arrival | sdc passes 30 of 30 | r10 sign-off | closed |
+| Clock insertion delay, slow corner | 3.0 ns at most | 2.696 ns on the extracted final layout | r10, `make insertion` | closed |
+| Clock-pin slew at typical | 150 ps | 106.2 ps at most (clocks 24 of 24) | r10 sign-off | closed |
+| Macro clock tap ahead of the registers | at least 1.1 ns | 1.165 ns | r10, `make insertion` | closed |
+| Die outline | 5,316,000 um2 at most | 5,315,916 um2 (2725.44 by 1950.48 um, fixed) | r10 sign-off (goals) | closed |
+| Synthesized cells | 1.5 times the planned 64,000 at most | 60,379 logic cells; 82,270 placed | r10 sign-off (size) | closed |
+| Routing | no marker, no open | passes (6 of 6 items) | r10 sign-off | closed |
+| LVS | every pin and port on its net in the GDS | passes (13 of 13 items) | r10 sign-off | closed |
+| Parasitics | every loaded net carries extracted parasitics | passes (3 of 3 items) | r10 sign-off | closed |
+| Antennas | none | passes | r10 sign-off | closed |
+| Crossings, structure, placement, macros, grid, power, corners, gate-level simulation | pass | pass | r10 sign-off | closed |
+| Slew, load and fanout | within the Liberty limits | no pin over in any mode or corner; worst slew 0.461 ns on an SRAM input (limit 0.595), worst load 275.1 fF (limit 300) | r10 sign-off | closed |
+| Scan chains | 0-6 on pix_clk within 10%, 7 on ring_clk | 1,454-1,455 and 356; shift simulation passes on the final netlist | r10, `make scan-shift` | closed |
+| Static IR drop at peak power (68.08 mW over the classified lines) | 1.6% | 0.39% VDD, 0.57% VSS | r10 sign-off | closed |
+| Static IR drop with BIST activity | 1.6% | 0.53% VDD, 0.53% VSS | r10, `signoff/hurghada_wid_bist.toml --only ir` | closed |
+| Electromigration, supply segments and vias | 70% of the LEF DC limit derated to 50% | 68.9% of it at most (a Metal5 strap beside a VSS tap); worst per layer in runs/r10_stubs/ir_em.txt | r10, `make em` | closed |
+| Clock trunk width and current | 2x minimum, under the derated limit | 4 of 940 trunk nets keep a tapered Metal2 stub; current at most 15.1% | r10, `make trunk` | open |
+| TopMetal2 spacing (5 um) | 5 um | 7.92 um at least | r10, `make tm2-spacing` | closed |
+| Four-state reset simulation | no unknown control output | passes on the RTL and on the final netlist | r10, `make xprop` | closed |
+| BIST with a planted fault | fault found alone, groups in order | passes on the final netlist (Verilator, cells from the Liberty) | r10, `tests/bist/run_bist_fault.sh -n` | closed |
+| DRC of the GDS | no violation | passes (3 of 3 items) with the kit's main rules; the extra rules are not run | r10 sign-off | closed for the main rules |
+| Hand-off views | rebuilt views equal the committed ones | rebuilt passes 3 of 3; `make handoff` builds all views and their checks pass | r10 | closed |
 
 Every open item stands in `signoff/pending` with its figure or reason. The
 DRC check runs the kit's main rules in full and leaves out its extra rules,
