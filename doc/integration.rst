@@ -20,8 +20,11 @@ interface specification.
 The figures in these notes come from the final database of run r09, which
 the flow of commit d3d27e7 made, and from the hand-off views that
 ``make handoff`` built from it (commit 515654e), unless a figure names an
-earlier run. The block is not signed off, and the README gives the state of
-each sign-off check.
+earlier run. Run r10 changes only the final stage, which draws more of the
+clock trunk's pin stubs at the rule's width; its sign-off figures, pin
+table and abstract equal run r09's, and its Liberty models differ from
+r09's by 0.33 ps at most. The block is not signed
+off, and the README gives the state of each sign-off check.
 
 2 Placement
 ===========
@@ -405,7 +408,8 @@ pin table             every port by edge, layer and position (``hurghada_wid_pin
 10.2 Timing model
 -----------------
 
-The Liberty files of run r09 (commit 515654e) give the figures below. Each
+The Liberty files of run r09 (commit 515654e) give the figures below; those
+of run r10 differ from them by 0.33 ps at most. Each
 port's arcs refer to its budget clock, and setup and hold count from an
 ideal edge at the clock pin. Clock-to-output is read at the 10 fF budget
 load. The range covers the rising and falling values of every port in the
