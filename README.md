@@ -48,8 +48,7 @@ current through each TopMetal2 tap (56.73 mA per rail, 29.0% of VSS
 through the busiest tap).
 
 The figures below come from the flow of commit d47e43f, which made run
-r10's final database and GDS, with the views of commit 515654e (the
-rebuilt check holds them to r10's); the bench, mutant and coverage figures
+r10's final database and GDS, with the views of commit c410800; the bench, mutant and coverage figures
 are for the RTL of 2309f38 (the freeze) with the bench of d0e084e.
 
 | Target | Limit | Measured | Run | State |
