@@ -139,3 +139,27 @@ r10    the final stage's end-extension and sideways shapes             4 of 940
 Three different attempts leave the four nets, so the trunk row stays in
 signoff/pending with this run's figure and cause, and the design is not
 signed off.
+
+Clean rebuild
+=============
+
+``make signoff`` in a clean clone with an empty build folder and HOME
+rebuilt every stage from synthesis. The clone was checked out at c025f40 and
+fast-forwarded to d47e43f and then 4b52914 while its ECO ran; the commits
+between change no file that a stage up to the ECO reads. Its global-route
+report and ECO log, and its final report, final netlist and final DEF,
+equal this run's; the GDS differs only in its header date. Its whole run
+ended ``SIGNOFF PASS hurghada_wid: 30 passed; not applicable: lock, frozen,
+levels, faults`` with record 25 of 25, the BIST-activity drop and every own
+script passed except trunk (4 nets), and the planted-fault BIST run on the
+final netlist passed. The route took 4,760 s and the ECO 4,613 s there, with
+this run's sign-off and the test command beside them.
+
+Release run
+===========
+
+``signoff run signoff/hurghada_wid.toml --release -j 6`` on this run's
+views took 2,526 s and ended ``SIGNOFF PASS hurghada_wid: 31 passed; not
+applicable: frozen, levels, faults``, with record 25 of 25. Its DRC ran the
+kit's main decks and noted that the kit's extra rules were not run, since
+this is a release of over 10,000 cells.

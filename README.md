@@ -49,7 +49,10 @@ through the busiest tap).
 
 The figures below come from the flow of commit d47e43f, which made run
 r10's final database and GDS, with the views of commit c410800; the bench, mutant and coverage figures
-are for the RTL of 2309f38 (the freeze) with the bench of d0e084e.
+are for the RTL of 2309f38 (the freeze) with the bench of d0e084e. The test
+command (`.ci/run`) passed on a clean clone with an empty HOME at d47e43f in
+20 min 13 s, with the release run's ECO beside it; the commits after it
+change only `views/`, `runs/`, `signoff/pending` and the documents.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -117,6 +120,46 @@ alias paths of 28 logic levels. The ECO judges its hold buffers and the new
 nets of its cuts without wire, and only the final extraction and the
 sign-off run judge them; the cut nets are untimed in the functional mode or
 had more than 4.9 ns of slack.
+
+## Release 1.1
+
+Release 1.1 is commit 4b52914 (the flow of d47e43f, the design of run r10,
+the views of c410800).
+
+`make signoff` ran once in a clean clone with an empty `build/` and an
+empty HOME. The clone was checked out at c025f40 and fast-forwarded, while
+its ECO ran, to d47e43f and then to 4b52914. The commits between c025f40 and
+d47e43f change the final stage (flow/final.tcl, flow/trunk_sides.tcl and
+its stamp in flow/flow.mk) and add the read-enable mutant script, which no
+stage up to the ECO reads; those after d47e43f change only `views/`,
+`runs/`, `signoff/pending` and the documents. The clone's global-route
+report and ECO log equal this checkout's. Its results equal the table
+above:
+
+- The whole run ended `SIGNOFF PASS hurghada_wid: 30 passed; not
+  applicable: lock, frozen, levels, faults`, with setup +0.038356 ns, hold
+  +0.053971 ns, 68.084 mW and record 25 of 25. The lock check does not apply
+  in that clone, which stands outside the project's working folder; in the
+  project's checkout it passes.
+- The flow's final report, the final netlist and the final DEF equal run
+  r10's byte for byte; the GDS differs only in its header date.
+- The BIST-activity drop passed (0.53267% VSS, 0.53033% VDD). Four-state
+  simulation, scan shift, insertion delay, electromigration, TopMetal2
+  spacing, the tap report, the read-enable mutant against the planted-fault
+  BIST run and the planted-fault BIST run on the final netlist passed. The
+  trunk script failed on 4 of 940 trunk nets, so `make signoff` exits with
+  an error.
+
+`signoff run signoff/hurghada_wid.toml --release -j 6` on run r10's views
+in the project's checkout took 2,526 s and ended `SIGNOFF PASS
+hurghada_wid: 31 passed; not applicable: frozen, levels, faults`. Its DRC
+ran the kit's main decks; the tool leaves the extra rules out of a release
+above 10,000 cells.
+
+Release 1.1 is therefore not signed off: the trunk script is the one miss,
+and it stands in `signoff/pending` (4 of 940 trunk nets keep a tapered
+Metal2 pin stub beside a VSS via stack or a corner of their own net, after
+three attempts). The kit's extra DRC rules are not run.
 
 ## Release 1.0
 
