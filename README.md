@@ -182,7 +182,7 @@ which no flow stage reads. Its results equal the table above:
 - The BIST-activity drop passed (0.53267% VSS, 0.53033% VDD). Four-state
   simulation, scan shift, insertion delay, electromigration, TopMetal2
   spacing, the tap report and the planted-fault BIST run passed; the trunk
-  script failed on 28 of 980 trunk nets, so `make signoff` exits with an
+  script failed on 28 of 940 trunk nets, so `make signoff` exits with an
   error.
 
 `signoff run signoff/hurghada_wid.toml --release` on the same views in the
@@ -191,7 +191,7 @@ applicable: frozen, levels, faults`. Its DRC ran the kit's main decks; the
 tool leaves the extra rules out of a release above 10,000 cells.
 
 Release 1.0 is therefore not signed off: the trunk script is the one
-miss. Still listed in `signoff/pending`: the trunk row (28 of 980 trunk nets keep
+miss. Still listed in `signoff/pending`: the trunk row (28 of 940 trunk nets keep
 a tapered Metal2 pin stub under twice the minimum width). Also open: the
 bench case that would force a macro's read data to catch the
 u_bist.is_write survivor in the top-level bench (the planted-fault BIST
