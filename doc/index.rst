@@ -18,4 +18,6 @@ Document                                                  Content
 `Hurghada-WID implementation plan <implementation.rst>`_  clocking, timing budgets, floorplan, power grid, test
 `Hurghada-WID integration notes <integration.rst>`_       hand-off views, clocks, ring and BIST use, power, pins
 `Hurghada-WID design review <design_review.rst>`_         review findings, fixes and the runs that cover them
+`Hurghada-WID verification <verification.rst>`_           testbench, cases, sign-off checks, own scripts, survivors
+`Hurghada-WID release records <releases.rst>`_            releases 1.1 and 1.0, clean rebuilds and release runs
 ========================================================  =========================================================

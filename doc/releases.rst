@@ -1,0 +1,164 @@
+.. ---------------------------------------------------------------------------
+.. releases.rst: release records of the block
+.. ---------------------------------------------------------------------------
+
+=============================
+Hurghada-WID release records
+=============================
+
+1 Releases
+==========
+
+A release of Hurghada-WID is one commit of the repository, with the flow
+commit and the run whose final database it hands over. Each release is
+judged by two runs:
+
+- ``make signoff`` once in a clean clone, with an empty ``build/`` and an
+  empty HOME, which rebuilds every stage from synthesis and runs the whole
+  sign-off run, the static drop under BIST activity, the project's own
+  scripts and BIST on the final netlist,
+- ``signoff run signoff/hurghada_wid.toml --release`` on the release's views
+  in the project's checkout.
+
+The releases so far are listed below, newest first.
+
+=======  =======  =======  ===  ===============================  ========================  ==========
+Release  Commit   Flow     Run  Clean rebuild                    Release run               Signed off
+=======  =======  =======  ===  ===============================  ========================  ==========
+1.1      4b52914  d47e43f  r10  SIGNOFF PASS (30 checks), trunk  SIGNOFF PASS (31 checks)  no
+                                fails on 4 of 940 nets
+1.0      3ebfde7  d3d27e7  r09  SIGNOFF PASS (30 checks), trunk  SIGNOFF PASS (31 checks)  no
+                                fails on 28 of 940 nets
+=======  =======  =======  ===  ===============================  ========================  ==========
+
+Neither release is signed off, because the trunk script fails in both. The
+kit's extra DRC rules are not run in either, since the tool leaves them out
+of a release above 10,000 cells.
+
+2 Release records
+=================
+
+The records below are kept newest first. The section of a new release is
+added at the top of this section, ahead of the one it follows.
+
+2.1 Release 1.1
+---------------
+
+Release 1.1 is commit 4b52914, with the flow of d47e43f, the design of run
+r10 and the views of c410800.
+
+2.1.1 Clean rebuild
+~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran once in a clean clone with an empty ``build/`` and an
+empty HOME. The clone was checked out at c025f40 and fast-forwarded, while
+its ECO ran, to d47e43f and then to 4b52914. The commits between c025f40
+and d47e43f change the final stage (flow/final.tcl, flow/trunk_sides.tcl and
+its stamp in flow/flow.mk) and add the read-enable mutant script, which no
+stage up to the ECO reads. Those after d47e43f change only ``views/``,
+``runs/``, ``signoff/pending`` and the documents. The clone's global-route
+report and ECO log equal those of the project's checkout, and its results
+equal the figures of run r10.
+
+The results of the clean rebuild are listed below.
+
+====================================  ==============================================================
+Item                                  Result
+====================================  ==============================================================
+whole sign-off run                    ``SIGNOFF PASS hurghada_wid: 30 passed; not applicable: lock,
+                                      frozen, levels, faults``
+setup, slow corner                    +0.038356 ns
+hold, fast corner                     +0.053971 ns
+power                                 68.084 mW
+record                                25 of 25
+final report, netlist and DEF         equal to run r10's, byte for byte
+GDS                                   differs from run r10's only in its header date
+static drop under BIST activity       passes, 0.53267% VSS, 0.53033% VDD
+own scripts                           pass, except trunk
+BIST on the final netlist             passes
+trunk script                          fails on 4 of 940 trunk nets
+====================================  ==============================================================
+
+The own scripts that passed are the four-state simulation, scan shift,
+insertion delay, electromigration, TopMetal2 spacing, the tap report and
+the read-enable mutant against the planted-fault BIST run. Because the
+trunk script failed, ``make signoff`` exits with an error. The lock check
+does not apply in the clone, which stands outside the project's working
+folder. In the project's checkout it passes.
+
+2.1.2 Release run
+~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/hurghada_wid.toml --release -j 6`` on run r10's views
+in the project's checkout took 2,526 s and ended ``SIGNOFF PASS
+hurghada_wid: 31 passed; not applicable: frozen, levels, faults``. Its DRC
+ran the kit's main decks. The tool leaves the extra rules out of a release
+above 10,000 cells.
+
+2.1.3 State
+~~~~~~~~~~~
+
+Release 1.1 is not signed off. The trunk script is the one miss, and it
+stands in ``signoff/pending`` with its figure. After three attempts, 4 of
+940 trunk nets keep a tapered Metal2 pin stub beside a VSS via stack or a
+corner of their own net. The kit's extra DRC rules are not run.
+
+2.2 Release 1.0
+---------------
+
+Release 1.0 is commit 3ebfde7, with the flow of d3d27e7 and the design of
+run r09.
+
+2.2.1 Clean rebuild
+~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran once in a clean clone with an empty ``build/`` and an
+empty HOME. The clone was checked out at bdb0246 and fast-forwarded to
+3ebfde7 while its flow ran. The commits between them change only
+``views/``, ``signoff/pending``, ``runs/``, the documents and the order of
+the own scripts, which no flow stage reads. Its results equal the figures
+of run r09.
+
+The results of the clean rebuild are listed below.
+
+====================================  ==============================================================
+Item                                  Result
+====================================  ==============================================================
+whole sign-off run                    ``SIGNOFF PASS hurghada_wid: 30 passed; not applicable: lock,
+                                      frozen, levels, faults``
+setup, slow corner                    +0.038356 ns, as run r09
+hold, fast corner                     +0.053971 ns, as run r09
+power                                 68.084 mW, as run r09
+record                                25 of 25
+final report and netlist              equal to run r09's, byte for byte
+GDS                                   differs from run r09's only in its header date
+static drop under BIST activity       passes, 0.53267% VSS, 0.53033% VDD
+own scripts                           pass, except trunk
+BIST on the final netlist             passes
+trunk script                          fails on 28 of 940 trunk nets
+====================================  ==============================================================
+
+The own scripts that passed are the four-state simulation, scan shift,
+insertion delay, electromigration, TopMetal2 spacing and the tap report.
+Because the trunk script failed, ``make signoff`` exits with an error. The
+lock check does not apply in the clone, which stands outside the project's
+working folder. In the project's checkout it passes.
+
+2.2.2 Release run
+~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/hurghada_wid.toml --release`` on the same views in
+the project's checkout ended ``SIGNOFF PASS hurghada_wid: 31 passed; not
+applicable: frozen, levels, faults``. Its DRC ran the kit's main decks. The
+tool leaves the extra rules out of a release above 10,000 cells.
+
+2.2.3 State
+~~~~~~~~~~~
+
+Release 1.0 is not signed off, and the trunk script is the one miss. The
+trunk row stands in ``signoff/pending`` (28 of 940 trunk nets keep a
+tapered Metal2 pin stub under twice the minimum width). Two more items are
+open. The top-level testbench has no case that forces a macro's read data,
+which it would need to catch the u_bist.is_write survivor (the
+planted-fault BIST script catches it), and the kit's extra DRC rules are
+not run.

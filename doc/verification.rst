@@ -1,0 +1,333 @@
+.. ---------------------------------------------------------------------------
+.. verification.rst: testbench, sign-off checks and own scripts
+.. ---------------------------------------------------------------------------
+
+==========================
+Hurghada-WID verification
+==========================
+
+1 Design
+========
+
+Hurghada-WID is verified against its specification and interface
+specification at the ports. A bit-accurate reference model
+(model/wid_model.py) gives the expected records and counters for a set of
+generated cases, and a self-checking top-level testbench plays them
+through the block. The ``signoff`` command runs that testbench on the RTL
+and on the netlists, measures its coverage and counts the mutants that it
+catches. The project's own scripts cover what the command does not
+measure: four-state reset behaviour, scan shift, clock insertion delay,
+electromigration, TopMetal2 spacing, the clock trunk, and BIST with a
+planted memory fault on the final netlist.
+
+The bench, mutant and coverage figures below are for the RTL of 2309f38
+(the freeze) with the bench of d0e084e. The layout figures come from run
+r10.
+
+2 Reference model and cases
+===========================
+
+The model follows the specification bit for bit, from the column sums to
+the packed records. tests/cases/gen_cases.py draws web images with noise
+and defects, runs them through the model and writes four files for each
+case, listed below. ``make cases`` regenerates them.
+
+==========  ===================================================================
+File        Content
+==========  ===================================================================
+``.cfg``    the 128-bit configuration word
+``.beats``  the pixel stream cycle by cycle, with framing flags and idle cycles
+``.exp``    the expected records in order, ended by an all-ones word
+``.cnt``    ``line_count``, ``framing_errors``, ``label_overflows``,
+            ``table_drops`` and ``dropped_records`` at the end of the case
+==========  ===================================================================
+
+The cases are listed below with the testbench runs that use them.
+
+==============  ===============================================================  ===================================
+Case            Content                                                          Runs
+==============  ===============================================================  ===================================
+``workload``    defect-dense web at full line rate, with scratches and coating   ``workload``
+                streaks on every classified line
+``pinholes``    isolated spots of both polarities                                ``pinholes``, ``config``, ``bist``,
+                                                                                 ``reset_domains``, ``reset_min``
+``textures``    stripes, checkerboards, combs and joining shapes                 ``texture``, ``config``
+``labels``      one line takes labels 1 to 165, the next one 166 to 253          ``texture``
+``last_label``  a run left unlabelled that ends below a region, with pauses      ``texture``
+``framing``     short, long, user-inside and back-to-back lines                  ``framing``
+``saturate``    one region of more than 32,767 pixels                            ``backpressure``
+``marker``      line numbers across a multiple of 65,536                         ``backpressure``
+``marker_gap``  the same wrap with 33-cycle line gaps                            ``backpressure``
+``fifo``        more records than the FIFO holds, and a line wrap while it is    ``backpressure``, ``bist``
+                full
+==============  ===============================================================  ===================================
+
+The generator asserts that the workload case has no table drop and no
+label overflow, and that at least half of its classified pixels lie above
+the low threshold.
+
+3 Top-level testbench
+=====================
+
+3.1 Checks at the ports
+-----------------------
+
+tb/hurghada_wid_tb.sv drives the pixel stream, the ring and the record
+host, and sees only the ports. Every record that is transferred is compared
+with the next expected word, in order. The counters are read over the ring
+at the end of each case and compared with the model's. Monitors run
+throughout every test and fail the run when
+
+- ``rec_tdata`` or ``rec_tvalid`` changes while a record waits,
+- ``pix_tready`` or ``rec_tvalid`` is high in a pixel-domain reset or
+  before its synchronizer releases,
+- ``pix_tready`` is low outside the 16-cycle window after a line end, or,
+  while an enabled case runs, high inside it,
+- a record, ``pix_tready`` or ``rec_tvalid`` carries an unknown bit after
+  reset,
+- ``ring_sdo`` is not low during a ring reset.
+
+A run passes when its last line is ``BENCH PASS``. Each run has a watchdog
+of about twice its simulated time. The 40-cycle latency bound of the filter
+is an assertion in the RTL, which every run checks.
+
+3.2 Runs
+--------
+
+The runs are selected by ``+test`` and listed in design.json. The table
+gives what each covers.
+
+====================  =========================================================================
+Run                   Content
+====================  =========================================================================
+``workload``          the workload case with beats offered in every cycle and the host always
+                      ready; measures the mean cycles per line and the activity for power
+``pinholes``          the pinholes case against a host ready 70% of the cycles
+``texture``           the textures, labels and last_label cases against a host ready 60% of
+                      the cycles
+``framing``           the framing case with the host always ready
+``backpressure``      the fifo case with ``rec_tready`` held low while the FIFO fills and the
+                      line count wraps (514 records kept, the marker waiting, later records
+                      dropped, the marker leaving ahead of the records after it), then the
+                      saturate, marker and marker_gap cases against a host ready 40% of the
+                      cycles
+``ring``              the shift path, the status after reset, capture with shift, update with
+                      shift or capture, ``line_load``, a refused second update and an update
+                      while the pixel domain is in reset
+``config``            ``zone_last``, the largest thresholds and ``enable`` at 0 on the
+                      pinholes and textures cases
+``bist``              BIST without traffic (tag, done, no fail bit, a second request
+                      ignored, 71,680 to 72,080 cycles from update to done), BIST with
+                      records held and the wrap marker waiting at a full FIFO, and the
+                      records after the restart
+``reset_domains``     a 4-cycle ring reset, pixel reset and joint reset during BIST, each at
+                      a random point of the pinholes case with ring traffic, and an access
+                      in the first cycle after each reset
+``reset_transfer``    a pixel reset at each of 36 pixel cycles across a configuration
+                      transfer, a ring reset at 12 offsets around the line end that takes an
+                      update, and each reset after one and after two updates
+``reset_min``         three more reset rounds, one of each kind, from other random states
+====================  =========================================================================
+
+The group order of BIST and the fail bits are not visible at the ports
+with the kit's macro models. The planted-fault BIST run covers them
+(section 5.1).
+
+3.3 Figures
+-----------
+
+The runs print the figures below, which the sign-off command reads.
+
+================================================  ========  ======================================================
+Figure                                            Run       Use
+================================================  ========  ======================================================
+``line_cycles``                                   workload  mean cycles per line, at most 2,080
+``low_share_pct``                                 workload  share of classified pixels above the low threshold,
+                                                            at least 50%
+``classified_from_ns``, ``classified_to_ns``      workload  power window over the classified lines
+``bist_from_ns``, ``bist_to_ns``                  bist      power window of the static drop under BIST activity
+================================================  ========  ======================================================
+
+4 Sign-off checks of function
+=============================
+
+``signoff run signoff/hurghada_wid.toml`` builds the testbench in
+Verilator and runs each of its eleven runs once. Its gate-level simulation
+repeats the runs on the synthesized netlist and the final netlist, and its
+equivalence checks compare the final netlist with the synthesized one and
+with the RTL. The testbench may not reach inside the
+design, which is a rule of the command's bench. The test command
+(``make ci``) runs the lock, design, bench, mutants and coverage checks.
+
+The results of run r10's whole sign-off run are listed below.
+
+=======================================  ===============================  ========================================
+Check                                    Limit                            Measured
+=======================================  ===============================  ========================================
+function against the reference model     every run passes                 15 of 15 items
+gate-level simulation                    every run passes                 passes
+line and branch coverage                 90% each                         99.43% of lines, 98.43% of branches
+mutants caught                           26 of 30, and 14 of 20 in        27 of 30, and 19 of 20 in control
+                                         control
+final netlist against synthesized        equivalent                       6 of 6 items
+final netlist against RTL                equivalent                       6 of 6 items, 10,763 of 10,763
+                                                                          registers
+throughput (``line_cycles``)             2,080 cycles a line at most      2,080
+peak activity (``low_share_pct``)        at least 50%                     70.24%
+=======================================  ===============================  ========================================
+
+The four mutants that survive are described in section 6.
+
+5 Own scripts
+=============
+
+5.1 Checks
+----------
+
+``make own`` runs the scripts in the order below, and ``make signoff`` runs
+them on the final database after the whole sign-off run and the static drop
+under BIST activity, followed by the planted-fault BIST run on the final
+netlist. A script that stops or runs over 3,600 s without printing its own
+``FAIL`` line is given one, so a check that cannot run fails.
+
+==================  ==================================  ==============================================================
+Target              Script                              Pass rule
+==================  ==================================  ==============================================================
+``xprop``           tests/xprop/run_xprop.sh            with every register and memory unknown at the start,
+                                                        ``pix_tready``, ``rec_tvalid``, ``ring_sdo`` and ``scan_out``
+                                                        are never unknown after their reset is released (Icarus, RTL,
+                                                        and the final netlist in ``make signoff``)
+``scan-shift``      tests/scan/run_scan_shift.sh        every chain traced in the final netlist, and a pattern
+                                                        shifted through all of them with ``test_mode`` and
+                                                        ``scan_en`` high (Verilator, cells from the Liberty)
+``insertion``       scripts/check_insertion.tcl         ``pix_clk`` insertion delay at most 3.0 ns and macro clock
+                                                        lead at least 1.1 ns at the slow corner
+``em``              scripts/check_em.py                 every supply segment and via of the sign-off drop run under
+                                                        35% of its LEF DC limit. A current row that matches no
+                                                        supply shape fails.
+``tm2-spacing``     scripts/check_tm2_spacing.py        TopMetal2 lines wider than 5 um that run side by side for
+                                                        over 50 um stand at least 5 um apart (TM2.bR)
+``taps``            scripts/tap_currents.py             a report, not a check: the current through each supply tap
+``bist-mutant``     tests/bist/run_bist_mutant.sh       the planted-fault BIST run fails on its fail bits with
+                                                        u_bist.is_write inverted in the read enable
+``trunk``           scripts/check_trunk.tcl             every ``pix_clk`` trunk net carries the ``clock_trunk`` rule,
+                                                        is at least twice minimum width and keeps C x V x f under
+                                                        50% of the LEF DC limit
+(``make signoff``)  tests/bist/run_bist_fault.sh -n     BIST through the ring reports the fail bit of the macro
+                                                        with the stuck bit and no other, with the groups in order
+==================  ==================================  ==============================================================
+
+The insertion-delay script judges the slow corner's own delays and prints
+the figure with the 5% late derate beside them. The planted-fault BIST run
+replaces every macro with the behavioural model in tests/bist, gives one of
+them a stuck bit (by default bit 13 of address 77 in u_label_ram2, stuck at
+1) and starts every register from a random value.
+
+5.2 Results
+-----------
+
+The results of run r10's ``make signoff`` are listed below.
+
+==============================  =============================================================  =========
+Script                          Measured                                                       State
+==============================  =============================================================  =========
+four-state simulation           passes on the RTL and on the final netlist                     passes
+scan shift                      8 chains of 1,454 to 1,455 and 356 flip-flops                  passes
+insertion delay                 2.696 ns, macro clock lead 1.165 ns                            passes
+electromigration                68.9% of the limit at most (a Metal5 strap beside a VSS tap)   passes
+TopMetal2 spacing               7.92 um at least                                               passes
+supply taps                     56.73 mA per rail, 29.0% of VSS through the busiest tap        report
+read-enable mutant              caught by the planted-fault BIST run                           passes
+clock trunk                     4 of 940 trunk nets (7 stubs) keep a tapered Metal2 stub,      fails
+                                and the highest average current is 15.1% of the derated
+                                limit
+BIST on the final netlist       fault found alone, groups in order                             passes
+static drop under BIST          0.53267% VSS, 0.53033% VDD against 1.6%                        passes
+==============================  =============================================================  =========
+
+The trunk miss stands in ``signoff/pending`` with its figure and cause, and
+the design is not signed off while it fails.
+
+5.3 Planted faults
+------------------
+
+``make own-faults`` runs each script on a damaged input in the build
+folder (a copy of the synthesized netlist, the clock-tree database or the
+RTL, or a missing file) and fails unless the script fails with the expected
+line. The faults are listed below.
+
+==================  ==============================================================================
+Script              Faults
+==================  ==============================================================================
+xprop               the flip-flop output of ``pix_tready`` left open in the synthesized netlist
+scan shift          a chain cut at one scan input, one flip-flop's scan enable held low, a
+                    missing netlist
+insertion delay     300 buffer inputs hung on the first clock net behind the port, the same on
+                    the first macro clock net, a missing database
+electromigration    a TopMetal2 row of 5 A, a garbled row, a row that matches no supply shape
+trunk               the ``clock_trunk`` rule taken off the port net, a Metal2 wire of default
+                    width beside its pin, a missing database
+TopMetal2 spacing   a copy of the widest strap placed 3 um beside it
+read-enable mutant  a mutation that leaves the line's function as it was, and one that matches
+                    nothing
+==================  ==============================================================================
+
+6 Surviving mutants and known weaknesses
+========================================
+
+6.1 Surviving mutants
+---------------------
+
+Four mutants of the sign-off draw survive. Three of them make no
+difference at the ports in any legal use, and the fourth changes only
+behaviour that the interface specification leaves free. They are listed
+below.
+
+=============================================  ===============================================================
+Mutant                                         Why it is not seen at the ports
+=============================================  ===============================================================
+u_bist.is_write inverted in the read enable    BIST issues no read, and every compare matches on fault-free
+                                               memories
+u_filter's classify held on after a restart    the grower drops the first two class lines after every
+                                               restart as well
+u_tracker.u_ema's load held                    its result is written only two cycles after a load
+u_packer's occupancy bit 0 stuck at 0          one more read can be in flight, so records resume sooner
+                                               after ``rec_tready`` returns, which the interface does not
+                                               specify
+=============================================  ===============================================================
+
+With u_bist.is_write inverted, BIST issues no read, and its collars compare
+the data that each macro passes through on a write. The top-level
+testbench may not reach inside the design and runs the kit's macro models,
+so it cannot plant the memory fault that would show the mutant.
+``make bist-mutant`` applies that mutation to a copy of the RTL and runs
+the planted-fault BIST bench on it, whose macro model carries a stuck bit in
+u_label_ram2 and shows it only on a read. The bench then reads ``BIST done
+with tag b`` and ``not ok  fail bits 000000000000: only u_label_ram2``, so
+the mutant is caught there. It stays a survivor of the sign-off mutant run,
+which runs the top-level testbench alone.
+
+6.2 Other weaknesses
+--------------------
+
+The other known weaknesses of the verification are listed below.
+
+==============================  ===================================================================
+Item                            Weakness
+==============================  ===================================================================
+BIST on the final netlist       The simulation has no delays and is two-state (Verilator with the
+                                cells' Liberty functions).
+clock trunk                     The trunk script counts every wire segment of a trunk net outside
+                                its pins.
+parasitics                      The fitted layer RC still leaves 0.26 ns of spread between global
+                                route and extraction on the worst 200 endpoints.
+setup                           Setup closes with 0.038 ns to spare, on the grower's alias paths
+                                of 28 logic levels.
+ECO                             The ECO judges its hold buffers and the new nets of its cuts
+                                without wire, and only the final extraction and the sign-off run
+                                judge them. The cut nets are untimed in the functional mode or had
+                                more than 4.9 ns of slack.
+DRC                             The kit's extra rules are not run. Single-threaded they had not
+                                ended after 95 minutes (run r05), and a release leaves them out
+                                above 10,000 cells.
+==============================  ===================================================================
