@@ -764,7 +764,49 @@ extensions of 0.10 um, or moved sideways by up to 0.10 um, which keeps the
 whole tapered stub and its vias covered. Either shape is taken only where
 Metal2's spacing table holds (0.24 um beside a parallel run of 1 um or more,
 0.21 um elsewhere). A stub beside a supply via, another trunk net or a
-corner of its own net stays tapered.
+corner of its own net stays tapered after these shapes.
+
+The reroute stage after the ECO (flow/trunk_reroute.tcl) draws the final
+stage's shapes first and then routes again, with its rule, every trunk net
+that still keeps a tapered stub. Every other routed net is held as special
+wiring meanwhile, so only those nets change, and their new stubs are
+widened as above. The rules come off for global routing alone, as in the
+global-route stage. The stage extracts the result and reports the slew,
+load and slack of the nets routed again.
+
+8.5 Trunk pins and supply via stacks
+------------------------------------
+
+The grid's via stacks land on Metal2 over the row rails, 1.84 by 0.29 um,
+at each strap crossing. A wide trunk wire needs 0.20 + 0.24 = 0.44 um from
+its centre line to such a landing. On the final database of run r10, 953 of
+the trunk's 3,539 pins lie within 0.44 um of a landing on a rail of their
+own row, 736 of them straight over one, on 620 of the 940 trunk nets
+(scripts/report_trunk_pins.tcl). Three of those nets kept a tapered stub.
+In the two beside a VSS stack the wire had crossed the rail next to the
+landing and jogged toward the pin less than 0.44 um above it, so the cause
+lies in the route more than in the pin's place.
+
+A new full run would keep the trunk clear of the stacks in two steps. These
+are a plan for that run and are not applied to this release, since either
+step changes the placement or the route stage and so rebuilds the whole
+layout.
+
+=============================  ===========================================================
+Step                           Action
+=============================  ===========================================================
+Clock-tree legalization        After the tree builder's cells are legalized, each trunk
+                               buffer and clock gate must have, within every trunk pin, a
+                               routing track whose 0.40 um wire keeps 0.24 um from each
+                               landing on its row's rails. A cell without one moves by the
+                               fewest whole sites that give it one, with every other cell
+                               locked, before detailed placement runs again.
+Detailed route                 The trunk nets are routed first and alone, with Metal2
+                               routing obstructions over the landings grown by 0.24 um.
+                               The obstructions come off before the signal nets are
+                               routed, so the trunk's jogs stay clear of the stacks and
+                               the stubs that the router tapers can be widened in place.
+=============================  ===========================================================
 
 9 Test
 ======

@@ -12,9 +12,9 @@ load_constraints
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Widened trunk stubs that the ECO's last detailed route marked
+# Widened trunk stubs that the last detailed route marked
 source $::env(FLOW_DIR)/trunk_stubs.tcl
-trunk_stubs::narrow_at_markers $reports/5_5_eco_drc.rpt
+trunk_stubs::narrow_at_markers $reports/[file rootname [file tail $::env(STAGE_INPUT)]]_drc.rpt
 
 # Tapered stubs drawn at the rule's width beside their centre line. A
 # pass can free a stub beside one widened in the same pass, so the passes

@@ -171,13 +171,14 @@ $(FLOW_BUILD)/4_place_ci.odb: $(FLOW_STAMPS)/place_ci
 # Stages after placement
 # ---------------------------------------------------------------
 
-.PHONY: scan cts grt route eco final
+.PHONY: scan cts grt route eco reroute final
 
 scan: $(FLOW_BUILD)/5_1_scan.odb
 cts: $(FLOW_BUILD)/5_2_cts.odb
 grt: $(FLOW_BUILD)/5_3_grt.odb
 route: $(FLOW_BUILD)/5_4_route.odb
 eco: $(FLOW_BUILD)/5_5_eco.odb
+reroute: $(FLOW_BUILD)/5_6_reroute.odb
 final: $(FLOW_BUILD)/6_final.gds $(FLOW_REPORTS)/6_final.png
 
 POST_PLACE_INPUTS := $(SETUP_FILES) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/report.tcl $(FUNC_SDC)
@@ -242,7 +243,7 @@ $(FLOW_BUILD)/5_4_route.odb: $(FLOW_STAMPS)/route
 
 # Timing repair on the routed database, with extracted parasitics
 $(FLOW_STAMPS)/eco: $(FLOW_BUILD)/5_4_route.odb FORCE
-	$(call flow_stamp,eco,$< $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_edits.tcl $(FLOW_DIR)/long_nets.tcl $(FLOW_DIR)/trunk_stubs.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/rcx.tcl $(FLOW_DIR)/routing.tcl $(POST_PLACE_INPUTS),$(ECO_DRT_END_ITERATION) $(FLOW_ROUTE_THREADS))
+	$(call flow_stamp,eco,$< $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/held_wires.tcl $(FLOW_DIR)/eco_edits.tcl $(FLOW_DIR)/long_nets.tcl $(FLOW_DIR)/trunk_stubs.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/rcx.tcl $(FLOW_DIR)/routing.tcl $(POST_PLACE_INPUTS),$(ECO_DRT_END_ITERATION) $(FLOW_ROUTE_THREADS))
 
 # The ECO's router stops after 12 passes. In run r08 it came down to
 # 17 to 27 markers by the ninth pass and stayed there for 25 more, beside
@@ -255,11 +256,20 @@ $(FLOW_BUILD)/5_5_eco.odb: $(FLOW_STAMPS)/eco
 	$(call flow_run,5_5_eco,STAGE_INPUT=$(FLOW_BUILD)/5_4_route.odb SPEF_BASE=$(FLOW_BUILD)/5_4_route STAGE_OUTPUT=$@ \
 		DRT_END_ITERATION=$(ECO_DRT_END_ITERATION) $(OPENROAD) $(FLOW_DIR)/eco.tcl)
 
-$(FLOW_STAMPS)/final: $(FLOW_BUILD)/5_5_eco.odb FORCE
+# Trunk nets that keep a tapered stub after the final stage's shapes are
+# routed again, alone among the held wires of every other net
+$(FLOW_STAMPS)/reroute: $(FLOW_BUILD)/5_5_eco.odb FORCE
+	$(call flow_stamp,reroute,$< $(FLOW_DIR)/trunk_reroute.tcl $(FLOW_DIR)/held_wires.tcl $(FLOW_DIR)/trunk_stubs.tcl $(FLOW_DIR)/trunk_sides.tcl $(FLOW_DIR)/routing.tcl $(FLOW_DIR)/rcx.tcl $(POST_PLACE_INPUTS),$(GRT_ADJUSTMENT) $(ECO_DRT_END_ITERATION) $(FLOW_ROUTE_THREADS))
+
+$(FLOW_BUILD)/5_6_reroute.odb: $(FLOW_STAMPS)/reroute
+	$(call flow_run,5_6_reroute,STAGE_INPUT=$(FLOW_BUILD)/5_5_eco.odb STAGE_OUTPUT=$@ \
+		DRT_END_ITERATION=$(ECO_DRT_END_ITERATION) $(OPENROAD) $(FLOW_DIR)/trunk_reroute.tcl)
+
+$(FLOW_STAMPS)/final: $(FLOW_BUILD)/5_6_reroute.odb FORCE
 	$(call flow_stamp,final,$< $(FLOW_DIR)/final.tcl $(FLOW_DIR)/trunk_stubs.tcl $(FLOW_DIR)/trunk_sides.tcl $(FLOW_DIR)/top_grid.tcl $(FLOW_DIR)/rcx.tcl $(POST_PLACE_INPUTS),)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_STAMPS)/final
-	$(call flow_stage,6_final,$(FLOW_BUILD)/5_5_eco.odb,$@,$(FLOW_DIR)/final.tcl)
+	$(call flow_stage,6_final,$(FLOW_BUILD)/5_6_reroute.odb,$@,$(FLOW_DIR)/final.tcl)
 
 # GDS from the final DEF, the cells' and the SRAMs' layouts
 STREAM_LEFS := $(TECH_LEF) $(STD_LEF) $(MACRO_LEFS)

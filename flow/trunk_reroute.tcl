@@ -1,0 +1,199 @@
+# ---------------------------------------------------------------
+# trunk_reroute.tcl: trunk nets with tapered stubs routed again
+# ---------------------------------------------------------------
+
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/routing.tcl
+source $::env(FLOW_DIR)/held_wires.tcl
+source $::env(FLOW_DIR)/trunk_stubs.tcl
+source $::env(FLOW_DIR)/trunk_sides.tcl
+
+load_corner_design $::env(STAGE_INPUT)
+set ::clock_tree_built 1
+load_constraints
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set tag [file rootname [file tail $::env(STAGE_OUTPUT)]]
+
+# ---------------------------------------------------------------
+# Stub shapes of the ECO's database
+# ---------------------------------------------------------------
+
+# The same shapes as the final stage draws, so that the stubs left
+# tapered here are the ones that the final database would keep
+trunk_stubs::narrow_at_markers $reports/5_5_eco_drc.rpt
+for {set pass 1} {$pass <= 4} {incr pass} {
+    if {![trunk_sides::widen_all]} break
+}
+
+# Tapered Metal2 stubs of ruled nets: {net x0 y0 x1 y1}
+proc tapered_stubs {} {
+    set layer [[ord::get_db_tech] findLayer Metal2]
+    set stubs {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+        foreach path [trunk_stubs::paths [trunk_stubs::decode [$net getWire]]] {
+            if {![trunk_stubs::is_stub $path] || [lindex $path 0 0] ne "path" || [lindex $path 0 1] ne $layer} continue
+            set points [lsearch -all -inline -regexp [lindex $path 2] {^point}]
+            lassign [lindex $points 0] - - ax ay
+            lassign [lindex $points end] - - bx by
+            lappend stubs [list [$net getName] [expr {min($ax, $bx)}] [expr {min($ay, $by)}] \
+                [expr {max($ax, $bx)}] [expr {max($ay, $by)}]]
+        }
+    }
+    return $stubs
+}
+
+set stubs [tapered_stubs]
+puts "flow: [llength $stubs] tapered trunk stubs before the route"
+foreach stub $stubs {
+    lassign $stub name x0 y0 x1 y1
+    puts [format "flow: tapered %s (%.3f %.3f) to (%.3f %.3f)" $name [um $x0] [um $y0] [um $x1] [um $y1]]
+}
+
+# ---------------------------------------------------------------
+# Nets routed again
+# ---------------------------------------------------------------
+
+# Every trunk net that keeps a tapered stub loses its wire and is routed
+# again with its rule, among the held wires of all other nets
+set rerouted [dict create]
+foreach stub $stubs {
+    set name [lindex $stub 0]
+    dict set rerouted $name [$block findNet $name]
+}
+dict for {name net} $rerouted {
+    puts "flow: routes again $name (rule [[$net getNonDefaultRule] getName])"
+    odb::dbWire_destroy [$net getWire]
+}
+
+# With no net to route, the stage leaves no marker for the final stage
+if {![dict size $rerouted]} {
+    close [open $reports/${tag}_drc.rpt w]
+    write_db $::env(STAGE_OUTPUT)
+    exit
+}
+
+# Every other routed net is held as it stands, so that global routing
+# takes up only the nets above, around the held wires. Incremental global
+# routing, which reroutes only nets on moved cells, gave these nets no
+# guide at all (GRT-0009, rerouting 0 nets). The rules come off for global
+# routing, as in the global-route stage.
+set kept {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $rerouted [$net getName]]} continue
+    lappend kept [$net getName]
+}
+set held [hold_wires $kept]
+foreach {layer adjustment} $::env(GRT_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set ruled {}
+dict for {name net} $rerouted {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+        lappend ruled $net $rule
+        $net setNonDefaultRule NULL
+    }
+}
+global_route -allow_congestion -congestion_report_file $reports/${tag}_congestion.rpt
+foreach {net rule} $ruled {
+    $net setNonDefaultRule $rule
+}
+dict for {name net} $rerouted {
+    if {![llength [$net getGuides]]} {
+        error "flow: global routing gave $name no guide"
+    }
+}
+route_all $tag
+release_wires $held
+
+# Each net routed again must reach every one of its pins
+proc reaches_pins {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return 0 }
+    set boxes {}
+    set paths [odb::dbWirePathItr]
+    set path  [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $piece]} {
+            set shape [odb::dbWirePathShape_shape_get $piece]
+            lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set pin [$iterm getBBox]
+        set found 0
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {$x0 <= [$pin xMax] && [$pin xMin] <= $x1 && $y0 <= [$pin yMax] && [$pin yMin] <= $y1} {
+                set found 1
+                break
+            }
+        }
+        if {!$found} { return 0 }
+    }
+    return 1
+}
+dict for {name net} $rerouted {
+    if {![reaches_pins $net]} {
+        error "flow: the detailed route left $name open"
+    }
+}
+set markers [llength [trunk_stubs::read_markers $reports/${tag}_drc.rpt]]
+if {$markers} {
+    error "flow: the detailed route left $markers markers, see $reports/${tag}_drc.rpt"
+}
+
+# ---------------------------------------------------------------
+# Stubs of the routed nets
+# ---------------------------------------------------------------
+
+trunk_stubs::widen_all
+for {set pass 1} {$pass <= 4} {incr pass} {
+    if {![trunk_sides::widen_all]} break
+}
+set stubs [tapered_stubs]
+puts "flow: [llength $stubs] tapered trunk stubs after the route"
+foreach stub $stubs {
+    lassign $stub name x0 y0 x1 y1
+    puts [format "flow: tapered %s (%.3f %.3f) to (%.3f %.3f)" $name [um $x0] [um $y0] [um $x1] [um $y1]]
+}
+check_antennas -report_file $reports/${tag}_antenna.rpt
+write_db $::env(STAGE_OUTPUT)
+
+# ---------------------------------------------------------------
+# Extracted timing of the nets routed again
+# ---------------------------------------------------------------
+
+# Extraction drops the router's patches from the loaded database, so it
+# follows the write.
+source $::env(FLOW_DIR)/rcx.tcl
+write_corner_spefs $build/$tag
+read_corner_spefs $build/$tag
+write_corner_report $tag
+
+set handle [open $reports/${tag}_nets.rpt w]
+puts $handle [format "%-52s %5s %10s %10s %10s" net pins "slew (ns)" "setup (ns)" "hold (ns)"]
+dict for {name net} $rerouted {
+    set slew 0.0
+    set setup 1e9
+    set hold 1e9
+    foreach pin [get_pins -of_objects [get_nets $name]] {
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+        set setup [expr {min($setup, [get_property $pin slack_max])}]
+        set hold [expr {min($hold, [get_property $pin slack_min])}]
+    }
+    puts $handle [format "%-52s %5d %10.4f %10.4f %10.4f" $name [llength [$net getITerms]] $slew $setup $hold]
+}
+close $handle
+dict for {name net} $rerouted {
+    foreach corner {slow fast} {
+        report_net -corner $corner -digits 4 $name >> $reports/${tag}_nets.rpt
+    }
+}
+report_check_types -max_slew -max_capacitance -violators >> $reports/${tag}_nets.rpt
