@@ -20,11 +20,13 @@ interface specification.
 The figures in these notes come from the final database of run r09, which
 the flow of commit d3d27e7 made, and from the hand-off views that
 ``make handoff`` built from it (commit 515654e), unless a figure names an
-earlier run. Run r10 changes only the final stage, which draws more of the
-clock trunk's pin stubs at the rule's width; its sign-off figures, pin
-table and abstract equal run r09's, and its Liberty models differ from
-r09's by 0.33 ps at most. The block is not signed
-off, and the README gives the state of each sign-off check.
+earlier run. Runs r10 and r11 change only the clock trunk's wiring: r10
+draws more of its pin stubs at the rule's width, and r11 routes four trunk
+nets again. Their pin table and abstract equal run r09's, and the sign-off
+figures given here equal r09's except hold at the fast corner, which is
++0.059 ns in r11. The Liberty models of r11 (commit 35bbabf) differ from
+r10's by 8.8 ps at most (a ``ring_sdi`` constraint). The README gives the state of
+each sign-off check.
 
 2 Placement
 ===========
@@ -339,7 +341,7 @@ periods (implementation plan, section 5.3). While it runs, beats are
 accepted and discarded, the FIFO's records are discarded and counted, and
 the output buffer keeps offering its records. After it, the pipeline
 restarts, and lines 0 to 5 after the restart are not classified. On the
-final netlist of run r06 BIST finds a planted stuck bit in one macro alone
+final netlist of run r11 BIST finds a planted stuck bit in one macro alone
 and runs its groups in order (BIST planted-fault script).
 
 9 Scan and test mode
@@ -348,18 +350,18 @@ and runs its groups in order (BIST planted-fault script).
 For scan the tester holds ``test_mode`` high and drives both clock ports at
 25 MHz. ``scan_en`` is high to shift and low to capture. Chain k runs from
 ``scan_in[k]`` to ``scan_out[k]``, and no chain crosses between the clocks.
-The chain lengths of run r06 are listed below.
+The chain lengths of run r11 are listed below.
 
 =====================  ============  ============
 Chains                 Clock         Flip-flops
 =====================  ============  ============
-0, 1, 2, 4, 5, 6       ``pix_clk``   1,445
-3                      ``pix_clk``   1,444
+0, 1, 2, 4, 5, 6       ``pix_clk``   1,454
+3                      ``pix_clk``   1,455
 7                      ``ring_clk``  356
 =====================  ============  ============
 
-A full load takes 1,445 shift cycles, 57.8 us at 40 ns. The scan shift
-simulation passes through all eight chains on the final netlist of run r06.
+A full load takes 1,455 shift cycles, 58.2 us at 40 ns. The scan shift
+simulation passes through all eight chains on the final netlist of run r11.
 
 In test mode the reset synchronizers are bypassed and every clock gate is
 open. The SRAM wrappers hold the macros' enables low and pass their write

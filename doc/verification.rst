@@ -22,7 +22,7 @@ planted memory fault on the final netlist.
 
 The bench, mutant and coverage figures below are for the RTL of 2309f38
 (the freeze) with the bench of d0e084e. The layout figures come from run
-r10.
+r11.
 
 2 Reference model and cases
 ===========================
@@ -159,7 +159,7 @@ with the RTL. The testbench may not reach inside the
 design, which is a rule of the command's bench. The test command
 (``make ci``) runs the lock, design, bench, mutants and coverage checks.
 
-The results of run r10's whole sign-off run are listed below.
+The results of run r11's whole sign-off run are listed below.
 
 =======================================  ===============================  ========================================
 Check                                    Limit                            Measured
@@ -226,7 +226,7 @@ them a stuck bit (by default bit 13 of address 77 in u_label_ram2, stuck at
 5.2 Results
 -----------
 
-The results of run r10's ``make signoff`` are listed below.
+The results of run r11's ``make signoff`` are listed below.
 
 ==============================  =============================================================  =========
 Script                          Measured                                                       State
@@ -238,15 +238,14 @@ electromigration                68.9% of the limit at most (a Metal5 strap besid
 TopMetal2 spacing               7.92 um at least                                               passes
 supply taps                     56.73 mA per rail, 29.0% of VSS through the busiest tap        report
 read-enable mutant              caught by the planted-fault BIST run                           passes
-clock trunk                     4 of 940 trunk nets (7 stubs) keep a tapered Metal2 stub,      fails
-                                and the highest average current is 15.1% of the derated
-                                limit
+clock trunk                     940 of 940 trunk nets at twice minimum width, and the          passes
+                                highest average current is 15.1% of the derated limit
 BIST on the final netlist       fault found alone, groups in order                             passes
 static drop under BIST          0.53267% VSS, 0.53033% VDD against 1.6%                        passes
 ==============================  =============================================================  =========
 
-The trunk miss stands in ``signoff/pending`` with its figure and cause, and
-the design is not signed off while it fails.
+Runs r08 to r10 failed the trunk script on 28, 28 and 4 of 940 trunk nets.
+Run r11 routes the last four again (runs/r11_reroute/record.rst).
 
 5.3 Planted faults
 ------------------
@@ -318,7 +317,8 @@ Item                            Weakness
 BIST on the final netlist       The simulation has no delays and is two-state (Verilator with the
                                 cells' Liberty functions).
 clock trunk                     The trunk script counts every wire segment of a trunk net outside
-                                its pins.
+                                its pins. One trunk net routed again in run r11 has 0.259 ns of
+                                slew at the slow corner at the inputs of its leaf buffers.
 parasitics                      The fitted layer RC still leaves 0.26 ns of spread between global
                                 route and extraction on the worst 200 endpoints.
 setup                           Setup closes with 0.038 ns to spare, on the grower's alias paths

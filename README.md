@@ -9,66 +9,66 @@ each region with a seed. It is one flat block, `hurghada_wid`, in IHP SG13G2
 with twelve SRAM macros, full scan, clock gating and memory BIST, configured
 over a register ring.
 
-![Routed layout, run r10](runs/r10_stubs/6_final.png)
+![Routed layout, run r11](runs/r11_reroute/6_final.png)
 
-Final GDS of run r10: the macros stand as upright strips in an L along the
+Final GDS of run r11: the macros stand as upright strips in an L along the
 top and left edges with their read registers and collars in the channels,
 the logic fills the band inside the L, and the lower-right notch is left for
 the sensor interface block.
 
 ## Targets
 
-The figures come from the flow of commit d47e43f (run r10) with the views
-of c410800. Bench, mutant and coverage figures are for the RTL of 2309f38
+The figures come from the flow of commit 9235f22 (run r11) with the views
+of 35bbabf. Bench, mutant and coverage figures are for the RTL of 2309f38
 (the freeze) with the bench of d0e084e.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Function, reference model | every run passes | 15 of 15 | r10 sign-off | closed |
-| Throughput | <= 2,080 cycles a line | 2,080 | r10 sign-off (goals) | closed |
-| Peak activity | >= 50% above low threshold | 70.24% | r10 sign-off (goals) | closed |
-| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | r10 sign-off | closed |
-| Line, branch coverage | 90% each | 99.43%, 98.43% | r10 sign-off | closed |
-| Final vs synthesized netlist | equivalent | 6 of 6 | r10 sign-off | closed |
-| Final netlist vs RTL | equivalent | 6 of 6, 10,763 registers | r10 sign-off | closed |
-| Setup, slow, 5% OCV, 0.26 ns | WNS >= 0 | +0.038 ns | r10 sign-off | closed |
-| Hold, all corners and modes | >= 0 | +0.054 ns (fast) | r10 sign-off | closed |
-| Port budgets 3.0, 4.3, 22.5 ns; test 25% | in the SDC | 30 of 30 | r10 sign-off | closed |
-| Clock insertion, slow | <= 3.0 ns | 2.696 ns | r10, `make insertion` | closed |
-| Clock-pin slew, typical | 150 ps | 106.2 ps | r10 sign-off | closed |
-| Macro clock lead | >= 1.1 ns | 1.165 ns | r10, `make insertion` | closed |
-| Die outline | <= 5,316,000 um2 | 5,315,916 um2 | r10 sign-off (goals) | closed |
-| Synthesized cells | <= 1.5 x 64,000 | 60,379; 82,270 placed | r10 sign-off (size) | closed |
-| Routing | no marker, no open | 6 of 6 | r10 sign-off | closed |
-| LVS | every pin on its net | 13 of 13 | r10 sign-off | closed |
-| Parasitics | every loaded net | 3 of 3 | r10 sign-off | closed |
-| Antennas | none | passes | r10 sign-off | closed |
-| Crossings, structure, placement, macros, grid, power, corners, gate sim | pass | pass | r10 sign-off | closed |
-| Slew, load, fanout | Liberty limits | 0.461 ns (0.595), 275.1 fF (300) | r10 sign-off | closed |
-| Scan chains | 0-6 within 10%, 7 on ring_clk | 1,454-1,455 and 356; shift passes | r10, `make scan-shift` | closed |
-| IR drop, peak 68.08 mW | 1.6% | 0.39% VDD, 0.57% VSS | r10 sign-off | closed |
-| IR drop, BIST | 1.6% | 0.53% each | r10, `hurghada_wid_bist.toml` | closed |
-| Supply EM | 70% of derated | 68.9% | r10, `make em` | closed |
-| Clock trunk | 2x min width, derated current | 4 of 940 nets narrow; current 15.1% | r10, `make trunk` | open |
-| TopMetal2 spacing | 5 um | 7.92 um | r10, `make tm2-spacing` | closed |
-| Four-state reset | no unknown output | RTL and netlist pass | r10, `make xprop` | closed |
-| BIST, planted fault | found alone | passes on netlist | r10, `run_bist_fault.sh -n` | closed |
-| DRC | no violation | 3 of 3, main rules | r10 sign-off | closed for main rules |
-| Hand-off views | equal rebuilt | 3 of 3 | r10 | closed |
+| Function, reference model | every run passes | 15 of 15 | r11 sign-off | closed |
+| Throughput | <= 2,080 cycles a line | 2,080 | r11 sign-off (goals) | closed |
+| Peak activity | >= 50% above low threshold | 70.24% | r11 sign-off (goals) | closed |
+| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | r11 sign-off | closed |
+| Line, branch coverage | 90% each | 99.43%, 98.43% | r11 sign-off | closed |
+| Final vs synthesized netlist | equivalent | 6 of 6 | r11 sign-off | closed |
+| Final netlist vs RTL | equivalent | 6 of 6, 10,763 registers | r11 sign-off | closed |
+| Setup, slow, 5% OCV, 0.26 ns | WNS >= 0 | +0.038 ns | r11 sign-off | closed |
+| Hold, all corners and modes | >= 0 | +0.059 ns (fast) | r11 sign-off | closed |
+| Port budgets 3.0, 4.3, 22.5 ns; test 25% | in the SDC | 30 of 30 | r11 sign-off | closed |
+| Clock insertion, slow | <= 3.0 ns | 2.696 ns | r11, `make insertion` | closed |
+| Clock-pin slew, typical | 150 ps | 106.2 ps | r11 sign-off | closed |
+| Macro clock lead | >= 1.1 ns | 1.165 ns | r11, `make insertion` | closed |
+| Die outline | <= 5,316,000 um2 | 5,315,916 um2 | r11 sign-off (goals) | closed |
+| Synthesized cells | <= 1.5 x 64,000 | 60,379; 82,270 placed | r11 sign-off (size) | closed |
+| Routing | no marker, no open | 6 of 6 | r11 sign-off | closed |
+| LVS | every pin on its net | 13 of 13 | r11 sign-off | closed |
+| Parasitics | every loaded net | 3 of 3 | r11 sign-off | closed |
+| Antennas | none | passes | r11 sign-off | closed |
+| Crossings, structure, placement, macros, grid, power, corners, gate sim | pass | pass | r11 sign-off | closed |
+| Slew, load, fanout | Liberty limits | 0.461 ns (0.595), 275.1 fF (300) | r11 sign-off | closed |
+| Scan chains | 0-6 within 10%, 7 on ring_clk | 1,454-1,455 and 356; shift passes | r11, `make scan-shift` | closed |
+| IR drop, peak 68.08 mW | 1.6% | 0.39% VDD, 0.57% VSS | r11 sign-off | closed |
+| IR drop, BIST | 1.6% | 0.53% each | r11, `hurghada_wid_bist.toml` | closed |
+| Supply EM | 70% of derated | 68.9% | r11, `make em` | closed |
+| Clock trunk | 2x min width, derated current | 940 of 940 nets at 2x; current 15.1% | r11, `make trunk` | closed |
+| TopMetal2 spacing | 5 um | 7.92 um | r11, `make tm2-spacing` | closed |
+| Four-state reset | no unknown output | RTL and netlist pass | r11, `make xprop` | closed |
+| BIST, planted fault | found alone | passes on netlist | r11, `run_bist_fault.sh -n` | closed |
+| DRC | no violation | 3 of 3, main rules | r11 sign-off | closed for main rules |
+| Hand-off views | equal rebuilt | 3 of 3 | r11 | closed |
 
 ## Status
 
-The design is **not signed off**. Every check of the `signoff` command
-passes (run r10, SIGNOFF PASS with 31 checks), but the trunk script fails on
-4 of 940 trunk nets, which keep a tapered Metal2 pin stub beside a VSS via
-stack or a corner of their own net. The miss stands in `signoff/pending`
-after three attempts. The kit's extra DRC rules are not run.
+The design is **signed off** at run r11. `signoff run --release` on it
+ended SIGNOFF PASS (31 checks), and every own script passes, the trunk
+script on all 940 trunk nets. Run r11 routes again, alone among the held
+wires of every other net, the four trunk nets that kept a tapered stub
+(runs/r11_reroute/record.rst). `signoff/pending` is empty. The kit's extra
+DRC rules are not run, as the tool leaves them out above 10,000 cells.
 
 The test command (`.ci/run`) passed on a clean clone with an empty HOME at
-d47e43f in 20 min 13 s. The commits after it change only `views/`, `runs/`,
-`signoff/pending` and the documents.
+d47e43f in 20 min 13 s.
 
-[Release records](doc/releases.rst) give releases 1.1 and 1.0, and
+[Release records](doc/releases.rst) give releases 1.2, 1.1 and 1.0, and
 [Verification](doc/verification.rst) the testbench, own scripts, the four
 surviving mutants and known weaknesses. [doc/index.rst](doc/index.rst)
 lists every document.
@@ -83,7 +83,7 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, `signoff run --early` |
 | `make bench`, `cases` | the testbench through `signoff`; cases from the model |
-| `make place`, `cts`, `grt`, `route`, `eco`, `final` | flow stages from synthesis to the final views in `build/flow/` |
+| `make place`, `cts`, `grt`, `route`, `eco`, `reroute`, `final` | flow stages from synthesis to the final views in `build/flow/` |
 | `make signoff` | every stage, views, the whole `signoff` run, the BIST-activity drop, own scripts, BIST on the final netlist |
 | `make handoff` | GDS, netlists, LEF, Liberty, SPEF, SDC, pin table |
 | `make bist-mutant` | planted-fault BIST on a copy of the RTL with the read-enable mutant |
