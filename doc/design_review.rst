@@ -121,7 +121,9 @@ top-level testbench's ``+test=`` argument.
        alias file rewrites both polarities' unions in one cycle and has three
        255-way read ports (about 18,700 cells). ``SCALES`` is set to 2, and
        run r02 places 77,904 cells, about 2.4 times the planned 32,000
-       (implementation plan, sections 6 and 7.1). The size stays open.
+       (implementation plan, sections 6 and 7.1). The size stayed open
+       until the sign-off size check, which run r11 passes with 60,379
+       synthesized cells against 96,000.
      - runs r01 and r02
    * - 10
      - The macro enables need up to 0.85 ns of setup and the write data
