@@ -787,10 +787,10 @@ In the two beside a VSS stack the wire had crossed the rail next to the
 landing and jogged toward the pin less than 0.44 um above it, so the cause
 lies in the route more than in the pin's place.
 
-A new full run would keep the trunk clear of the stacks in two steps. These
-are a plan for that run and are not applied to this release, since either
-step changes the placement or the route stage and so rebuilds the whole
-layout.
+The steps are a plan for a new full run and are not applied to this
+release, since either of them changes the placement or the route stage and
+so rebuilds the whole layout. A new run would keep the trunk clear of the
+stacks in the two steps below.
 
 =============================  ===========================================================
 Step                           Action
