@@ -66,7 +66,7 @@ wires of every other net, the four trunk nets that kept a tapered stub
 DRC rules are not run, as the tool leaves them out above 10,000 cells.
 
 The test command (`.ci/run`) passed on a clean clone with an empty HOME at
-4a63e60 in 17 min 9 s. Later commits change only documents and `runs/`.
+4a63e60 in 17 min 9 s. Later commits change only documents, `runs/` and own scripts that it does not run.
 
 [Release records](doc/releases.rst) give releases 1.2, 1.1 and 1.0, and
 [Verification](doc/verification.rst) the testbench, own scripts, the four
