@@ -76,13 +76,14 @@ stubs are widened as in the ECO and the final stage. The stage fails if a
 net routed again has no guide, misses one of its pins, or the router leaves
 a marker, then extracts the result and reports the nets routed again.
 
-Three other forms were tried on scratch copies of r10's final database:
+Three forms were tried on scratch copies of r10's final database:
 
-* Incremental global routing, as in the ECO, routed only the nets on moved
-  cells (GRT-0009, rerouting 0 nets) and gave the others no guide. The
-  detailed router then left four trunk nets unrouted without an error, and
-  the stage's stub count read zero. The pin check above was added for this
-  case and fails on it.
+* Incremental global routing, as in the ECO, gave a guide to one of five
+  nets with two cells moved and to none without a move (GRT-0009,
+  rerouting 0 nets). The detailed router left the nets without a guide
+  unrouted, with no error, and the stage's stub count read zero. The guide
+  check was added for this case and stopped the next trial of it
+  (``global routing gave clknet_0_clock_register_tap4_0_regs no guide``).
 * With the whole-design global route, moving
   ``clkbuf_4_15__f_clock_register_tap5_0_regs`` one site left and
   ``clkbuf_0_clock_register_tap4_0_regs`` one site right cleared their
