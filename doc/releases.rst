@@ -25,15 +25,17 @@ The releases so far are listed below, newest first.
 =======  =======  =======  ===  ===============================  ========================  ==========
 Release  Commit   Flow     Run  Clean rebuild                    Release run               Signed off
 =======  =======  =======  ===  ===============================  ========================  ==========
+1.2      35bbabf  9235f22  r11  SIGNOFF PASS (30 checks), every  SIGNOFF PASS (31 checks)  yes
+                                own script passes
 1.1      4b52914  d47e43f  r10  SIGNOFF PASS (30 checks), trunk  SIGNOFF PASS (31 checks)  no
                                 fails on 4 of 940 nets
 1.0      3ebfde7  d3d27e7  r09  SIGNOFF PASS (30 checks), trunk  SIGNOFF PASS (31 checks)  no
                                 fails on 28 of 940 nets
 =======  =======  =======  ===  ===============================  ========================  ==========
 
-Neither release is signed off, because the trunk script fails in both. The
-kit's extra DRC rules are not run in either, since the tool leaves them out
-of a release above 10,000 cells.
+Release 1.2 is signed off. Releases 1.1 and 1.0 are not, because the trunk
+script fails in both. The kit's extra DRC rules are not run in any of them,
+since the tool leaves them out of a release above 10,000 cells.
 
 2 Release records
 =================
@@ -41,13 +43,75 @@ of a release above 10,000 cells.
 The records below are kept newest first. The section of a new release is
 added at the top of this section, ahead of the one it follows.
 
-2.1 Release 1.1
+2.1 Release 1.2
+---------------
+
+Release 1.2 is commit 35bbabf, with the flow of 9235f22, the design of run
+r11 and the views of 35bbabf. Run r11 takes run r10's ECO database through
+a reroute stage, which routes again the four trunk nets that kept a tapered
+stub (runs/r11_reroute/record.rst).
+
+2.1.1 Clean rebuild
+~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran once in a clean clone of 35bbabf with an empty
+``build/`` and an empty HOME, and rebuilt every stage from synthesis. The
+clone's route report, ECO marker report and reroute log equal those of the
+project's checkout, and its final report, final netlist, final DEF and
+Liberty views equal run r11's byte for byte. The route took 4,781 s, the ECO
+3,759 s and the reroute 517 s there, with the release run and the test
+command beside the route.
+
+The results of the clean rebuild are listed below.
+
+====================================  ==============================================================
+Item                                  Result
+====================================  ==============================================================
+whole sign-off run                    ``SIGNOFF PASS hurghada_wid: 30 passed; not applicable: lock,
+                                      frozen, levels, faults``
+setup, slow corner                    +0.038355 ns
+hold, fast corner                     +0.058764 ns
+power                                 68.086 mW
+record                                25 of 25
+rebuilt views                         3 of 3
+final report, netlist, DEF, views     equal to run r11's, byte for byte
+GDS                                   differs from run r11's only in its header date
+static drop under BIST activity       passes, 0.53267% VSS, 0.53033% VDD
+own scripts                           pass, the trunk script on all 940 trunk nets
+BIST on the final netlist             passes
+====================================  ==============================================================
+
+The own scripts are the four-state simulation, scan shift, insertion delay,
+electromigration, TopMetal2 spacing, the tap report, the read-enable mutant
+against the planted-fault BIST run and the trunk script. ``make signoff``
+exited 0 after 258 minutes. The lock check does not apply in the clone,
+which stands outside the project's working folder. In the project's
+checkout it passes.
+
+2.1.2 Release run
+~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/hurghada_wid.toml --release -j 6`` on run r11's
+database and views in the project's checkout took about 2,540 s and ended
+``SIGNOFF PASS hurghada_wid: 31 passed; not applicable: frozen, levels,
+faults``, with rebuilt 3 of 3, record 25 of 25, setup +0.038355 ns and hold
++0.058764 ns. Its DRC ran the kit's main decks. The tool leaves the extra
+rules out of a release above 10,000 cells.
+
+2.1.3 State
+~~~~~~~~~~~
+
+Release 1.2 is signed off. Every check of the release run passes, every own
+script passes on run r11's final database, and ``signoff/pending`` is
+empty. The kit's extra DRC rules are not run.
+
+2.2 Release 1.1
 ---------------
 
 Release 1.1 is commit 4b52914, with the flow of d47e43f, the design of run
 r10 and the views of c410800.
 
-2.1.1 Clean rebuild
+2.2.1 Clean rebuild
 ~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` ran once in a clean clone with an empty ``build/`` and an
@@ -86,7 +150,7 @@ trunk script failed, ``make signoff`` exits with an error. The lock check
 does not apply in the clone, which stands outside the project's working
 folder. In the project's checkout it passes.
 
-2.1.2 Release run
+2.2.2 Release run
 ~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/hurghada_wid.toml --release -j 6`` on run r10's views
@@ -95,7 +159,7 @@ hurghada_wid: 31 passed; not applicable: frozen, levels, faults``. Its DRC
 ran the kit's main decks. The tool leaves the extra rules out of a release
 above 10,000 cells.
 
-2.1.3 State
+2.2.3 State
 ~~~~~~~~~~~
 
 Release 1.1 is not signed off. The trunk script is the one miss, and it
@@ -103,13 +167,13 @@ stands in ``signoff/pending`` with its figure. After three attempts, 4 of
 940 trunk nets keep a tapered Metal2 pin stub beside a VSS via stack or a
 corner of their own net. The kit's extra DRC rules are not run.
 
-2.2 Release 1.0
+2.3 Release 1.0
 ---------------
 
 Release 1.0 is commit 3ebfde7, with the flow of d3d27e7 and the design of
 run r09.
 
-2.2.1 Clean rebuild
+2.3.1 Clean rebuild
 ~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` ran once in a clean clone with an empty ``build/`` and an
@@ -144,7 +208,7 @@ Because the trunk script failed, ``make signoff`` exits with an error. The
 lock check does not apply in the clone, which stands outside the project's
 working folder. In the project's checkout it passes.
 
-2.2.2 Release run
+2.3.2 Release run
 ~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/hurghada_wid.toml --release`` on the same views in
@@ -152,7 +216,7 @@ the project's checkout ended ``SIGNOFF PASS hurghada_wid: 31 passed; not
 applicable: frozen, levels, faults``. Its DRC ran the kit's main decks. The
 tool leaves the extra rules out of a release above 10,000 cells.
 
-2.2.3 State
+2.3.3 State
 ~~~~~~~~~~~
 
 Release 1.0 is not signed off, and the trunk script is the one miss. The

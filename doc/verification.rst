@@ -236,7 +236,8 @@ scan shift                      8 chains of 1,454 to 1,455 and 356 flip-flops   
 insertion delay                 2.696 ns, macro clock lead 1.165 ns                            passes
 electromigration                68.9% of the limit at most (a Metal5 strap beside a VSS tap)   passes
 TopMetal2 spacing               7.92 um at least                                               passes
-supply taps                     56.73 mA per rail, 29.0% of VSS through the busiest tap        report
+supply taps                     56.73 mA on VDD and 56.74 mA on VSS, 29.0% of VSS through      report
+                                the busiest tap
 read-enable mutant              caught by the planted-fault BIST run                           passes
 clock trunk                     940 of 940 trunk nets at twice minimum width, and the          passes
                                 highest average current is 15.1% of the derated limit

@@ -197,7 +197,7 @@ it:
    PASS: BIST fault test
 
 The drop under BIST activity is 0.53267% on VSS and 0.53033% on VDD, as in
-r10. The tap report gives 56.73 mA a rail, 29.0% of VSS through the busiest
+r10. The tap report gives 56.73 mA on VDD and 56.74 mA on VSS, 29.0% of VSS through the busiest
 tap. runs/r11_reroute/ir_em.txt holds the excerpts, and
 runs/r11_reroute/trunk_pins.txt the pin counts of both runs.
 
@@ -215,6 +215,21 @@ r11    the nets left routed again alone, every other net held          0 of 940
 =====  ==============================================================  ==========================
 
 The trunk row leaves signoff/pending.
+
+Clean rebuild
+=============
+
+``make signoff`` in a clean clone of 35bbabf with an empty build folder and
+HOME rebuilt every stage from synthesis in 258 minutes and exited 0. Its
+route marker report, ECO marker report and reroute log, and its final
+report, final netlist, final DEF and Liberty views, equal this run's; the
+GDS differs only in its header date. The clone ran the ECO from the
+committed flow/eco.tcl and flow/held_wires.tcl, and its ECO marker report
+equals that of the ECO database that r10 and r11 start from. Its whole run ended
+``SIGNOFF PASS hurghada_wid: 30 passed; not applicable: lock, frozen,
+levels, faults`` with setup +0.038355 ns, hold +0.058764 ns and record 25
+of 25. The BIST-activity drop (0.53267% VSS, 0.53033% VDD), every own
+script, the trunk script with it, and BIST on the final netlist passed.
 
 Release run
 ===========

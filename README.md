@@ -58,15 +58,17 @@ of 35bbabf. Bench, mutant and coverage figures are for the RTL of 2309f38
 
 ## Status
 
-The design is **signed off** at run r11. `signoff run --release` on it
-ended SIGNOFF PASS (31 checks), and every own script passes, the trunk
-script on all 940 trunk nets. Run r11 routes again, alone among the held
-wires of every other net, the four trunk nets that kept a tapered stub
+The design is **signed off** at run r11, as release 1.2 (commit 35bbabf).
+`signoff run --release` ended SIGNOFF PASS (31 checks), a clean
+`make signoff` from an empty `build/` and HOME passed with equal figures,
+and every own script passes, the trunk script on all 940 trunk nets. Run
+r11 routes again the four trunk nets that kept a tapered stub
 (runs/r11_reroute/record.rst). `signoff/pending` is empty. The kit's extra
 DRC rules are not run, as the tool leaves them out above 10,000 cells.
 
 The test command (`.ci/run`) passed on a clean clone with an empty HOME at
-4a63e60 in 17 min 9 s. Later commits change only documents, `runs/` and own scripts that it does not run.
+4a63e60 in 17 min 9 s; later commits change only documents, `runs/`
+and own scripts outside it.
 
 [Release records](doc/releases.rst) give releases 1.2, 1.1 and 1.0, and
 [Verification](doc/verification.rst) the testbench, own scripts, the four
@@ -90,8 +92,7 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `tests/bist/run_bist_fault.sh` | BIST with one macro model carrying a stuck bit |
 | `make own-faults`, `handoff-faults`, `make -f flow/flow.mk flow-faults` | each check failing on a planted fault |
 
-RTL is in `rtl/`, the testbench in `tb/`, the model in `model/`, test inputs
-in `tests/`, constraints in `constraints/`, the Tcl flow in `flow/`, own
-scripts in `scripts/`, sign-off files in `signoff/`, integration views in
-`views/` and run records in `runs/`. `build/` is a link to a folder outside
-the repository; every result is rebuilt from the committed files.
+Folders: `rtl/`, `tb/`, `model/`, `tests/`, `constraints/`, `flow/`,
+`scripts/` (own scripts), `signoff/`, `views/` (integration views) and
+`runs/` (run records). Every result in `build/` is rebuilt from the
+committed files.
