@@ -11,8 +11,8 @@ Hurghada-WID implementation plan
 
 Hurghada-WID is built flat as one level, ``hurghada_wid``, in IHP SG13G2. It
 runs ``pix_clk`` at 116.48 MHz at the slow corner (1.08 V, 125 C) with 5% OCV,
-holds twelve single-port SRAM macros and, with ``SCALES`` = 2, 81,744 placed
-cells on its final layout (run r06, section 6), and has full scan, clock
+holds twelve single-port SRAM macros and, with ``SCALES`` = 2, 82,270 placed
+cells on its final layout (run r11, section 6), and has full scan, clock
 gating and memory BIST. The function is given in the specification and the
 ports and registers in the interface specification.
 The floorplan, clock tree and power grid below follow the data flow from the
@@ -383,95 +383,114 @@ buffers and 9 tie cells.
 6.2 Placed cells
 ----------------
 
-The table gives where the 81,744 placed cells of run r06 go. They were
-counted on the final database of that run (``6_final.odb``, written by the
-flow of commit b7efaac) by a script kept outside the repository. The script
-sorts the instances by master and by the name prefix that each step of the
-flow gives the cells it adds. Fill cells are left out of the count. The
-synthesized column repeats run r06's synthesis from section 6.1, with the
+The table gives where the 82,270 placed cells of run r11 (release 1.2) go.
+They were counted on the final database of that run by ``make cells
+CELLS_ODB=build/flow/6_final.odb``, which writes its tables to
+``build/own/cells/cells.txt``. The script sorts the instances by master and
+by the name prefix that each step of the flow gives the cells it adds, and it
+fails on a cell whose name no step gives. Fill cells (541,546) and the twelve
+macros are left out of the count. The cell area is the sum of the masters'
+width times height over the same cells, 1,344,048 um2, as in the flow's final
+report. The synthesized column gives the units of run r11's synthesis,
+counted as in section 6.1 with buffers and tie cells left out, and the
 netlist's 9 tie cells.
 
 ==============================================  ============  ============
 Group                                           Synthesized   Placed
 ==============================================  ============  ============
-grower, label alias file (``u_alias``)                        24,216
-grower, merge queue (``u_merge``)                             1,897
-grower, region table, scan, work and free list                18,190
-grower, total                                   44,366        44,303
-filter                                          6,471         6,433
-intake, tracker, packer, ring, BIST, top        9,364         9,363
-**unit logic**                                  **60,201**    **60,099**
-tie cells                                       9             6,088
-repair buffers and delay cells                                12,426
-clock tree buffers                                            2,672
+grower, label alias file (``u_alias``)                        23,942
+grower, merge queue (``u_merge``)                             2,160
+grower, region table, scan, work and free list                18,556
+grower, total                                   44,392        44,658
+filter                                          6,627         6,396
+intake, tracker, packer, ring, BIST, top        9,452         9,325
+**unit logic**                                  **60,471**    **60,379**
+tie cells                                       9             6,115
+repair buffers and delay cells                                12,718
+clock tree buffers                                            2,606
 scan-out gates                                                8
-antenna diodes                                                451
-**placed cells**                                              **81,744**
-fill cells, not counted                                       543,884
+antenna diodes                                                444
+**placed cells**                                              **82,270**
+fill cells, not counted                                       541,546
 ==============================================  ============  ============
 
-The logic cells keep their synthesized function. The placed database holds the
-synthesized netlist's 60,141 cells less the 42 delay cells that the
-floorplan's buffer removal takes out ("Removed 51349 buffers", which counts
-them with ABC's 51,307 buffers). Every other cell family has the same count in
-both, so repair resized logic cells but added or removed none. Flattening left
-most cells with anonymous names but kept many public net names, so the script
-shares the logic out between the units by connectivity: a cell takes the unit
-of its own name or of the net that it drives, and every other cell the unit
-held by most of its neighbours on nets of 40 pins or fewer. This placed column
-agrees with synthesis within 0.2% for the grower and within 450 cells for each
-smaller unit. The alias file's share is checked against its RTL, which gives
-it 2,550 flip-flops and 255 clock gates: the script finds 2,615 flip-flops and
-all 255 gates there.
+The logic cells keep their synthesized function. Flattening removes 60 of
+the 60,471 cells of the units and the top level (30 of them flip-flops), and
+the floorplan's buffer removal takes out the netlist's 32 delay cells with its
+51,332 buffers. The
+placed database therefore holds 60,379 logic cells, the count of the
+sign-off size check. Every logic cell family keeps its synthesized count,
+with the flip-flops turned into scan flip-flops, so repair resized logic
+cells but added or removed none.
 
-The alias file is the largest single item, 24,216 cells and 28% of the
+Flattening left the logic gates with anonymous names, while the flip-flops,
+clock gates and many nets keep their hierarchical names. The script therefore
+shares the logic out between the units by connectivity: a cell takes the
+unit of its own name or of the net that it drives, and every other cell the
+unit held by most of its neighbours on nets of 40 pins or fewer. Every unit
+holds exactly its flip-flops from synthesis, less the 30 that flattening
+removes. The gates between units are shared less exactly. The grower agrees
+with synthesis within 0.6% and the filter within 231 cells, but BIST shows
+946 cells fewer and the intake 761 more. BIST compares the read registers of
+the other units (``lb_rdata`` and the others), and its compare logic takes
+the unit of the registers that it reads, so the smaller units are given
+together. The alias file's share is checked against its RTL, which gives its
+255 entries 2,550 flip-flops and 255 clock gates, and its work lookup and
+union inputs 10 flip-flops more. The script finds exactly these 2,560
+flip-flops and 255 gates there.
+
+The alias file is the largest single item, 23,942 cells and 27% of the
 placed cell area. Each of its 255 entries compares its label with the
 absorbed labels of both polarities and takes the surviving label in the
 same cycle, and three 255-way read ports serve the scan and the fold. The
-grower also draws most of the repair. By the same connectivity, about 9,600
-of the 12,426 repair buffers and delay cells sit on its nets, and its
-synthesis carried 50,429 of the 51,307 buffers.
+grower also draws most of the repair. By the same connectivity, about 9,900
+of the 12,718 repair buffers and delay cells sit on its nets, and its
+synthesis carried 50,469 of the 51,332 buffers.
 
-The tie cells follow from one tie per tied pin. Of the 6,088, 4,795 tie the
+The tie cells follow from one tie per tied pin. Of the 6,115, 4,821 tie the
 reset pins of flip-flops without a reset high, because every flip-flop of
 the kit has a reset pin. A further 1,288 tie macro pins (the bit masks of
-the functional and BIST ports, ``A_DLY`` and 28 data inputs) and 3 tie
-flip-flop data inputs. The last 2 drive two pins each.
+the functional and BIST ports, ``A_DLY`` and 28 data inputs) and 6 tie
+flip-flop data inputs.
 
-The repair buffers and delay cells are listed below by kind and stage.
+The repair buffers and delay cells are listed below by kind and stage. The
+stages come from the same count on the run's stage databases (``make cells``
+with ``CELLS_ODB`` set to ``4_place.odb`` and each later one).
 
 ==============================  ===========================  ==========================================  ========
 Kind                            Name prefix                  Stage                                       Cells
 ==============================  ===========================  ==========================================  ========
-timing-driven global placement  ``place``                    placement                                   9,087
-slew, load, fanout, long wires  ``fanout``, ``wire``,        placement 2,226, scan 35, clock tree 1,     2,375
-                                ``load_slew``, ``max_cap``,  global route 49, ECO 64
-                                ``max_length``
-setup                           ``rebuffer``                 global route 13, ECO 9                      22
-hold (delay cells)              ``hold``                     clock tree 706, global route 128            834
+timing-driven global placement  ``place``                    placement                                   9,139
+slew, load, fanout, long wires  ``fanout``, ``wire``,        placement 2,304, scan 54, global route      2,656
+                                ``load_slew``, ``max_cap``,  249, ECO 49
+                                ``max_length``,
+                                ``long_net_buf_``
+setup                           ``rebuffer``                 clock tree 11, global route 13              24
+hold (delay cells)              ``hold``                     clock tree 608, global route 183            791
 port buffers                    ``input``, ``output``        scan                                        107
 reset release delay             ``pix_rst_n_release_delay``  ECO                                         1
-total                                                                                                    12,426
+total                                                                                                    12,718
 ==============================  ===========================  ==========================================  ========
 
-The clock tree holds the trunk, its taps and one far-sink buffer (35
-cells), the tree builder's buffers (2,362), its dummy loads (273) and its
-delay buffers (2). Scan adds no cell of its own beyond the eight gates on
-``scan_out``, because the scan multiplexer is inside each of the 10,470
-scan flip-flops. It adds area instead. The scan flip-flops take 151,974 um2
-more than plain flip-flops of the same drive would (63.50 against 48.99 um2
-each for ``sg13g2_sdfrbpq_1`` and ``sg13g2_dfrbpq_1``), which is 11.4% of
-the 1,335,057 um2 of placed cells.
+The clock tree holds the trunk, its taps and their splits (44 cells), the
+tree builder's buffers (2,303), its dummy loads (257) and its delay buffers
+(2). Scan adds no cell of its own beyond the eight gates on ``scan_out``,
+because the scan multiplexer is inside each of the 10,535 scan flip-flops.
+It adds area instead. The scan flip-flops take 152,918 um2 more than plain
+flip-flops of the same drive would (63.50 against 48.99 um2 each for
+``sg13g2_sdfrbpq_1`` and ``sg13g2_dfrbpq_1``), which is 11.4% of the
+1,344,048 um2 of placed cells.
 
 6.3 Against the limits
 ----------------------
 
 The sign-off limits plan 64,000 cells and accept a synthesized netlist of
-up to 1.5 times that, 96,000 cells. The 60,141 synthesized cells meet it.
-The block measures 81,744 placed cells (run r06), 2.6 times the estimate of
-32,000 and 2.3 times this plan's 35,000. The unit logic alone is 60,099
-cells. Tie cells, repair buffers and the clock tree add 21,186, and the
-scan-out gates and antenna diodes 459. Nothing was cut to move the count.
+up to 1.5 times that, 96,000 cells. The 60,379 synthesized cells of run r11
+meet it. The block measures 82,270 placed cells (run r11), 2.6 times the
+estimate of 32,000 and 2.4 times this plan's 35,000. The unit logic alone is
+60,379 cells. Tie cells, repair buffers and the clock tree add 21,439, and
+the scan-out gates and antenna diodes 452. Nothing was cut to move the
+count.
 
 7 Floorplan
 ===========

@@ -16,12 +16,18 @@ EM_IR          ?= build/signoff/hurghada_wid/ir
 EM_ODB         ?= build/flow/6_final.odb
 TRUNK_ODB      ?= build/flow/6_final.odb
 TM2_ODB        ?= build/flow/6_final.odb
+CELLS_ODB      ?= build/flow/6_final.odb
+CELLS_REPORT   ?= $(OWN_BUILD)/cells/cells.txt
+POWER_ODB      ?= build/flow/6_final.odb
+POWER_RUN      ?= build/signoff/hurghada_wid
+POWER_OUT      ?= $(OWN_BUILD)/power_levers
+POWER_REPORT   ?= $(POWER_OUT)/levers.txt
 
-.PHONY: own xprop scan-shift insertion em trunk tm2-spacing taps bist-mutant own-faults
+.PHONY: own xprop scan-shift insertion em trunk tm2-spacing taps bist-mutant cells power-levers own-faults
 .PHONY: own-fault-xprop own-fault-scan own-fault-insertion own-fault-em own-fault-trunk own-fault-tm2
-.PHONY: own-fault-bist-mutant
+.PHONY: own-fault-bist-mutant own-fault-cells
 
-own: xprop scan-shift insertion em tm2-spacing taps bist-mutant trunk
+own: xprop scan-shift insertion em tm2-spacing taps bist-mutant trunk cells
 
 # $(call own_check,NAME,COMMAND) keeps the log, and a check that stops or
 # times out without its own FAIL line gets one
@@ -65,6 +71,18 @@ bist-mutant:
 taps:
 	@mkdir -p $(OWN_BUILD); set -o pipefail; python3 scripts/tap_currents.py --ir $(EM_IR) | tee $(OWN_BUILD)/taps.log
 
+# The placed cells by kind, prefix and unit. A cell whose name no flow
+# step gives fails it.
+cells:
+	$(call own_check,cells,CELLS_ODB=$(CELLS_ODB) CELLS_REPORT=$(CELLS_REPORT) $(OWN_OPENROAD) scripts/cell_breakdown.tcl)
+
+# A report, not a check: clock gates and idle registers against the
+# power of the sign-off run POWER_RUN, which must be of POWER_ODB
+power-levers:
+	$(call own_check,power_levers,POWER_ODB=$(POWER_ODB) POWER_OUT=$(POWER_OUT) $(OWN_OPENROAD) scripts/power_levers.tcl)
+	$(call own_check,power_levers,python3 scripts/power_levers.py --walk $(POWER_OUT)/clock_walk.tsv \
+		--activity $(POWER_RUN)/activity/activity.tcl --power $(POWER_RUN)/power --out $(POWER_REPORT))
+
 # ---------------------------------------------------------------
 # Planted faults
 # ---------------------------------------------------------------
@@ -93,7 +111,7 @@ own_fault = @mkdir -p $(OWN_FAULTS); \
 	fi
 
 own-faults: own-fault-xprop own-fault-scan own-fault-insertion own-fault-em own-fault-trunk own-fault-tm2 \
-	own-fault-bist-mutant
+	own-fault-bist-mutant own-fault-cells
 
 own-fault-xprop:
 	@mkdir -p $(OWN_FAULTS)
@@ -174,3 +192,18 @@ own-fault-bist-mutant:
 		-e 's/bist_ren  <= ~is_write;/bist_ren  <= ~is_write ;/',^FAIL bist_mutant: the planted-fault run passes)
 	$(call own_fault,bist_mutant_unmatched,tests/bist/run_bist_mutant.sh -o $(OWN_FAULTS)/bist_mutant_unmatched \
 		-e 's/no_such_signal/x/',^FAIL bist_mutant: .* changes 0 lines)
+
+# One synthesized cell renamed to a name that no flow step gives
+CELLS_UNKNOWN  := ^FAIL cells: unknown prefix for 1 instances, first: unlisted_cell$$
+
+own-fault-cells:
+	@mkdir -p $(OWN_FAULTS)
+	@printf '%s\n' 'read_db $(FAULT_ODB)' 'set renamed 0' \
+		'foreach inst [[ord::get_db_block] getInsts] { if {[regexp {^_[0-9]+_$$} [$$inst getName]]} { set renamed [$$inst rename unlisted_cell]; break } }' \
+		'if {!$$renamed} { error "no synthesized cell to rename in $(FAULT_ODB)" }' 'write_db $(OWN_FAULTS)/cells_renamed.odb' \
+		> $(OWN_FAULTS)/cells_plant.tcl
+	@$(OWN_OPENROAD) $(OWN_FAULTS)/cells_plant.tcl > $(OWN_FAULTS)/cells_plant.log 2>&1 || { tail -5 $(OWN_FAULTS)/cells_plant.log; exit 1; }
+	$(call own_fault,cells_renamed,CELLS_ODB=$(OWN_FAULTS)/cells_renamed.odb CELLS_REPORT=$(OWN_FAULTS)/cells_renamed.txt \
+		$(OWN_OPENROAD) scripts/cell_breakdown.tcl,$(CELLS_UNKNOWN))
+	$(call own_fault,cells_missing,CELLS_ODB=$(OWN_FAULTS)/missing.odb CELLS_REPORT=$(OWN_FAULTS)/cells_missing.txt \
+		$(OWN_OPENROAD) scripts/cell_breakdown.tcl,^FAIL cells: missing database)
