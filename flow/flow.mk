@@ -149,6 +149,7 @@ $(FLOW_BUILD)/3_pdn.odb: $(FLOW_STAMPS)/pdn
 	$(call flow_run,3_pdn,$(OPENROAD) $(FLOW_DIR)/pdn.tcl)
 
 PLACE_INPUTS := $(FLOW_BUILD)/3_pdn.odb $(SETUP_FILES) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/channels.tcl $(FLOW_DIR)/report.tcl \
+                $(FLOW_DIR)/planned_nets.tcl \
                 $(FUNC_SDC) $(FLOW_DIR)/layout_shapes.tcl $(FLOW_DIR)/layout_image.py
 
 $(FLOW_STAMPS)/place: $(FLOW_BUILD)/3_pdn.odb FORCE

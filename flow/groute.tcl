@@ -104,6 +104,15 @@ incremental_legalize
 # Repair reroutes each net that it touches; with overflow left over
 # the macros the incremental router needs -allow_congestion.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10 -allow_congestion
+
+# A net that antenna repair routes again can detour round a crowded
+# patch: one such net went 800 um for 230 um and took setup to -1.26 ns
+# (run r12, first global route). Setup is repaired once more on the new
+# routes, and any net that this touches is checked for antennas again.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
+incremental_legalize
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10 -allow_congestion
 check_antennas -report_file $reports/${tag}_antenna.rpt
 
 # ---------------------------------------------------------------

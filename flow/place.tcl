@@ -23,15 +23,88 @@ set density 0.60
 
 # Routability-driven placement waits for the routing stage, which sets
 # the layer adjustments that its congestion estimate needs.
+#
+# The timing-driven iterations keep their repairs, and the second one
+# rebuilds every buffer tree for timing (the place buffers). The reset
+# net gets a planned tree below instead, so repair leaves it alone here.
 set placement_args [list -density $density]
 if {$::env(PLACE_TIMING_DRIVEN)} {
     lappend placement_args -timing_driven
 }
+set reset_net [get_nets pix_rst_sync_n]
+set_dont_touch $reset_net
 set blockages [channel_blockages]
 global_placement {*}$placement_args
 foreach blockage $blockages {
     odb::dbBlockage_destroy $blockage
 }
+unset_dont_touch $reset_net
+
+# ---------------------------------------------------------------
+# Placement buffers on small nets
+# ---------------------------------------------------------------
+
+# A placement buffer tree whose root has no more sinks than the fanout
+# limit mends only slew or delay. Where its root holds 1 ns of slack or
+# more the tree goes, and repair below puts back what slew needs on the
+# final spread. remove_buffers takes names; given objects, or matching
+# none, it strips every buffer, so the count is checked.
+set tree_slack_ns 1.0
+estimate_parasitics -placement
+set removed {}
+foreach net [$block getNets] {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "" || [string match place* [[$driver getInst] getName]]} continue
+    set buffers {}
+    set sinks 0
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue branch]
+        foreach iterm [$branch getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match place* [$inst getName]]} {
+                lappend buffers [$inst getName]
+                lappend queue [[$inst findITerm X] getNet]
+            } else {
+                incr sinks
+            }
+        }
+        incr sinks [llength [$branch getBTerms]]
+    }
+    if {![llength $buffers] || $sinks > 8} continue
+    set slack [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] slack_max]
+    if {$slack ne "" && $slack < $tree_slack_ns} continue
+    lappend removed {*}$buffers
+}
+set before [llength [$block getInsts]]
+if {[llength $removed]} {
+    remove_buffers {*}$removed
+}
+if {$before - [llength [$block getInsts]] != [llength $removed]} {
+    error "flow: removing [llength $removed] placement buffers took [expr {$before - [llength [$block getInsts]]}] cells"
+}
+puts "flow: removed [llength $removed] placement buffers on small nets"
+
+# ---------------------------------------------------------------
+# Shared tie cells and the reset tree
+# ---------------------------------------------------------------
+
+# A tie net spans at most 100 um, so that it stays within a few routing
+# cells. The reset tree aims at 0.35 ns transitions at the slow corner.
+source $::env(FLOW_DIR)/planned_nets.tcl
+set tie_span_um      100.0
+set reset_transition 0.35
+set reset_load_share 0.8
+set planned [open $reports/${tag}_planned_nets.txt w]
+planned_nets::share_ties sg13g2_tiehi L_HI hi $tie_span_um $planned
+planned_nets::share_ties sg13g2_tielo L_LO lo $tie_span_um $planned
+planned_nets::build_reset_tree pix_rst_sync_n $reset_transition $reset_load_share $planned
+close $planned
+puts [read [open $reports/${tag}_planned_nets.txt]]
 
 # ---------------------------------------------------------------
 # Electrical repair and legal placement

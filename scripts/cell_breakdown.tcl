@@ -30,7 +30,6 @@ set flow_prefixes {
     delaybuf_                clock      "clock tree, delay buffers"
     pix_rst_n_release_delay  reset      "reset release delay, ECO"
     reset_tree               reset      "reset buffer tree"
-    net_tree                 repair     "planned fanout trees"
     scan_out_gate_           scan       "scan-out gates, ECO"
     ANTENNA_                 antenna    "repair_antennas"
     tie_shared               tie        "shared tie cells"
