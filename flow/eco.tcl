@@ -58,6 +58,22 @@ foreach inst [$block getInsts] {
         [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 
+# The net on each pin, since a pin swap of the resizer changes only the
+# nets and left the routed wires on the old pins (run r12, nine cells)
+proc pin_nets {} {
+    set nets [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL"} {
+                dict set nets "[$inst getName]/[[$iterm getMTerm] getName]" [$net getName]
+            }
+        }
+    }
+    return $nets
+}
+set nets_before [pin_nets]
+
 # The trunk's pin stubs, which the route stage's router tapered to the
 # minimum width, are drawn at the rule's width first, while the nets still
 # carry their rules. Signal nets in a widened stub's way lose their wires
@@ -172,6 +188,18 @@ foreach inst [$block getInsts] {
         dict set touched [$net getName] $net
     }
 }
+set swapped 0
+dict for {pin name} [pin_nets] {
+    if {![dict exists $nets_before $pin] || [dict get $nets_before $pin] eq $name} continue
+    incr swapped
+    foreach net_name [list $name [dict get $nets_before $pin]] {
+        set net [$block findNet $net_name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched $net_name $net
+        }
+    }
+}
+puts "flow: $swapped pins of kept cells changed net"
 dict for {id flag} $stub_neighbours {
     set net [odb::dbNet_getNet $block $id]
     dict set touched [$net getName] $net

@@ -172,7 +172,7 @@ $(FLOW_BUILD)/4_place_ci.odb: $(FLOW_STAMPS)/place_ci
 # Stages after placement
 # ---------------------------------------------------------------
 
-.PHONY: scan cts grt route eco reroute final
+.PHONY: scan cts grt route eco reroute timing final
 
 scan: $(FLOW_BUILD)/5_1_scan.odb
 cts: $(FLOW_BUILD)/5_2_cts.odb
@@ -180,6 +180,7 @@ grt: $(FLOW_BUILD)/5_3_grt.odb
 route: $(FLOW_BUILD)/5_4_route.odb
 eco: $(FLOW_BUILD)/5_5_eco.odb
 reroute: $(FLOW_BUILD)/5_6_reroute.odb
+timing: $(FLOW_BUILD)/5_7_timing.odb
 final: $(FLOW_BUILD)/6_final.gds $(FLOW_REPORTS)/6_final.png
 
 POST_PLACE_INPUTS := $(SETUP_FILES) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/report.tcl $(FUNC_SDC)
@@ -266,11 +267,21 @@ $(FLOW_BUILD)/5_6_reroute.odb: $(FLOW_STAMPS)/reroute
 	$(call flow_run,5_6_reroute,STAGE_INPUT=$(FLOW_BUILD)/5_5_eco.odb STAGE_OUTPUT=$@ \
 		DRT_END_ITERATION=$(ECO_DRT_END_ITERATION) $(OPENROAD) $(FLOW_DIR)/trunk_reroute.tcl)
 
-$(FLOW_STAMPS)/final: $(FLOW_BUILD)/5_6_reroute.odb FORCE
+# Setup misses that the routes of the ECO and the reroute left, resized
+# on the extracted wires, with the nets of the resized cells routed again
+# among the held wires of every other net
+$(FLOW_STAMPS)/timing: $(FLOW_BUILD)/5_6_reroute.odb FORCE
+	$(call flow_stamp,timing,$< $(FLOW_DIR)/timing_eco.tcl $(FLOW_DIR)/held_wires.tcl $(FLOW_DIR)/trunk_stubs.tcl $(FLOW_DIR)/routing.tcl $(FLOW_DIR)/rcx.tcl $(POST_PLACE_INPUTS),$(GRT_ADJUSTMENT) $(ECO_DRT_END_ITERATION) $(FLOW_ROUTE_THREADS))
+
+$(FLOW_BUILD)/5_7_timing.odb: $(FLOW_STAMPS)/timing
+	$(call flow_run,5_7_timing,STAGE_INPUT=$(FLOW_BUILD)/5_6_reroute.odb SPEF_BASE=$(FLOW_BUILD)/5_6_reroute STAGE_OUTPUT=$@ \
+		DRT_END_ITERATION=$(ECO_DRT_END_ITERATION) $(OPENROAD) $(FLOW_DIR)/timing_eco.tcl)
+
+$(FLOW_STAMPS)/final: $(FLOW_BUILD)/5_7_timing.odb FORCE
 	$(call flow_stamp,final,$< $(FLOW_DIR)/final.tcl $(FLOW_DIR)/trunk_stubs.tcl $(FLOW_DIR)/trunk_sides.tcl $(FLOW_DIR)/top_grid.tcl $(FLOW_DIR)/rcx.tcl $(POST_PLACE_INPUTS),)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_STAMPS)/final
-	$(call flow_stage,6_final,$(FLOW_BUILD)/5_6_reroute.odb,$@,$(FLOW_DIR)/final.tcl)
+	$(call flow_stage,6_final,$(FLOW_BUILD)/5_7_timing.odb,$@,$(FLOW_DIR)/final.tcl)
 
 # GDS from the final DEF, the cells' and the SRAMs' layouts
 STREAM_LEFS := $(TECH_LEF) $(STD_LEF) $(MACRO_LEFS)

@@ -193,3 +193,19 @@ Its worst net, ``_067759_`` of a ``sg13g2_nor4_1``, ran 800 um round a
 crowded patch for a 230 um span after antenna repair had routed it again,
 and was driven at 4.2 ns of transition. The global-route stage now repairs
 setup once more after antenna repair, and checks antennas again.
+
+2.5 ECO and the last setup misses
+---------------------------------
+
+The ECO repaired setup to +0.056 ns on the extracted wires, as in release
+1.2 (+0.046 ns), and swapped the inputs of nine cells. Its route set a net
+loose only where a cell was new, resized or moved, so the nine cells kept
+their wires on the old pins. The ECO now also routes again both nets of
+every pin whose net changed (115 pins in r12, the rest from the long-net
+cuts). After the ECO's and the reroute stage's routes the extraction read
+-0.037 ns, because the ECO judges the nets that it routes again without
+wire. A new stage, flow/timing_eco.tcl (``5_7_timing``, ``make timing``),
+resizes the last misses on the extracted wires without pin swaps, holds
+the trunk nets, routes the whole design globally and the resized cells'
+nets in detail, and fails on a net without guide or wire, a router
+marker or an antenna violation.

@@ -1,0 +1,167 @@
+# ---------------------------------------------------------------
+# timing_eco.tcl: last setup misses resized on the routed database
+# ---------------------------------------------------------------
+
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/routing.tcl
+source $::env(FLOW_DIR)/held_wires.tcl
+source $::env(FLOW_DIR)/trunk_stubs.tcl
+source $::env(FLOW_DIR)/rcx.tcl
+
+load_corner_design $::env(STAGE_INPUT)
+set_cell_limits
+set ::clock_tree_built 1
+load_constraints
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set tag [file rootname [file tail $::env(STAGE_OUTPUT)]]
+
+read_corner_spefs $::env(SPEF_BASE)
+write_corner_report ${tag}_input
+
+proc worst_slacks {} {
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    return [list $setup $hold]
+}
+lassign [worst_slacks] setup hold
+puts [format "flow: routed slack setup %.3f ns, hold %.3f ns" $setup $hold]
+
+# ---------------------------------------------------------------
+# Resizing
+# ---------------------------------------------------------------
+
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] \
+        [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
+# Gates are resized only, on the extracted wires, and keep their pins:
+# a pin swap leaves the routed wires on the old pins. Incremental global
+# routing follows the resized cells, as in the ECO; without it the
+# resizer's first swap crashed in the router's callback.
+# Only buffers and inverters change size here. Resized gates
+# (sg13g2_nor4_2, then sg13g2_nor2_2) left the router 6 and then 2
+# markers at their pins among the routed wires, with 12 passes or 40
+# (run r12).
+foreach cell [get_lib_cells *] {
+    set name [get_name $cell]
+    if {![string match sg13g2_buf_* $name] && ![string match sg13g2_inv_* $name]} {
+        set_dont_use $cell
+    }
+}
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+lassign [worst_slacks] setup hold
+puts [format "flow: resized slack setup %.3f ns, hold %.3f ns (extracted wires)" $setup $hold]
+
+# Cells that kept their master are locked while the resized ones are
+# legalized
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    if {[[$inst getMaster] getName] ne [lindex [dict get $before $name] 3]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# ---------------------------------------------------------------
+# Nets routed again
+# ---------------------------------------------------------------
+
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        error "flow: $name is new, but this stage only resizes"
+    }
+    set now [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    if {[dict get $before $name] eq $now} continue
+    incr changed
+    puts "flow: resized $name [lindex [dict get $before $name] 3] to [lindex $now 3]"
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            error "flow: [$inst getName] moved on the ruled net [$net getName]"
+        }
+        dict set touched [$net getName] $net
+    }
+}
+puts "flow: resized $changed cells, routes [dict size $touched] nets again"
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental -allow_congestion
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+if {![dict size $touched]} {
+    close [open $reports/${tag}_drc.rpt w]
+    write_db $::env(STAGE_OUTPUT)
+    write_corner_spefs $build/$tag
+    read_corner_spefs $build/$tag
+    write_corner_report $tag
+    exit
+}
+# Only the trunk's ruled nets are held, and the whole design is routed
+# globally around them, as in the trunk reroute stage: the incremental
+# route gave some of the resized cells' nets no guide (GRT-0009). Other
+# nets stay free for the router to move. With every net held, a resized
+# cell's new pins met held wires in 6 markers, and 3 were left with the
+# neighbours' nets routed again as well (run r12).
+set kept {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getNonDefaultRule] eq "NULL"} continue
+    lappend kept [$net getName]
+}
+set held [hold_wires $kept]
+foreach {layer adjustment} $::env(GRT_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -congestion_report_file $reports/${tag}_congestion.rpt
+dict for {name net} $touched {
+    if {![llength [$net getGuides]]} {
+        error "flow: global routing gave $name no guide"
+    }
+}
+route_all $tag
+release_wires $held
+dict for {name net} $touched {
+    if {[$net getWire] eq "NULL"} {
+        error "flow: the detailed route left $name without a wire"
+    }
+}
+set markers [llength [trunk_stubs::read_markers $reports/${tag}_drc.rpt]]
+if {$markers} {
+    error "flow: the detailed route left $markers markers, see $reports/${tag}_drc.rpt"
+}
+if {[check_antennas -report_file $reports/${tag}_antenna.rpt] > 0} {
+    error "flow: antenna violations after the route, see $reports/${tag}_antenna.rpt"
+}
+write_db $::env(STAGE_OUTPUT)
+
+# ---------------------------------------------------------------
+# Extracted timing
+# ---------------------------------------------------------------
+
+write_corner_spefs $build/$tag
+read_corner_spefs $build/$tag
+write_corner_report $tag
+lassign [worst_slacks] setup hold
+puts [format "flow: extracted slack setup %.3f ns, hold %.3f ns" $setup $hold]
