@@ -481,7 +481,39 @@ flip-flops of the same drive would (63.50 against 48.99 um2 each for
 ``sg13g2_sdfrbpq_1`` and ``sg13g2_dfrbpq_1``), which is 11.4% of the
 1,344,048 um2 of placed cells.
 
-6.3 Against the limits
+6.3 Area recovery
+-----------------
+
+Run r12 keeps the RTL, the synthesized netlist, the die, the macros, the
+pins, the grid and the clock trunk of release 1.2 and changes the
+placement stage. Tie cells are shared, at most 8 pins and 100 um a net
+(the Liberty's fanout limit binds a tie cell, which has no timing arcs).
+The reset ``pix_rst_sync_n`` gets a planned tree of 851 buffers sized from
+the slow Liberty's transition tables. Placement buffer trees on roots of 8
+sinks or fewer go where the root holds 1 ns of setup slack (758 buffers).
+The table gives the result on the final database (``make cells``), and
+the run record (runs/r12_area/record.rst) gives it by stage.
+
+=======================  ==========  ==========
+Group                    Run r11     Run r12
+=======================  ==========  ==========
+unit logic               60,379      60,379
+tie cells                6,115       951
+repair buffers, delay    12,718      11,220
+clock tree               2,606       2,575
+scan-out gates           8           8
+antenna diodes           444         436
+reset tree                           851
+placed cells             82,270      76,420
+cell area (um2)          1,344,048   1,300,302
+=======================  ==========  ==========
+
+The placed count misses the aim of 75,000 by 1,420 cells. The Liberty's
+fanout limit of 8 sets most of what remains: at release 1.2's spread the
+placement buffer trees on roots of 9 sinks or more need at least 6,781
+buffers.
+
+6.4 Against the limits
 ----------------------
 
 The sign-off limits plan 64,000 cells and accept a synthesized netlist of

@@ -354,13 +354,15 @@ Figure                                     Cells         Source
 planned, ``SCALES`` = 3                    about 32,000  estimate before synthesis
 synthesized, buffers and ties apart        60,379        run r11, sign-off size check
 placed, fill cells apart                   82,270        run r11, final database
+placed, fill cells apart, area recovery    76,420        run r12, final database
 planned cells of the sign-off limits       64,000        sign-off limits
 =========================================  ============  ============================
 
-The block measures 82,270 placed cells, 2.6 times the estimate. The
-sign-off limits plan 64,000 cells and accept a synthesized netlist of up to
-1.5 times that (96,000 cells), which the 60,379 synthesized cells meet.
-In run r06, most of the cells beyond the estimate lay in the grower's label
-alias file (about 24,200 cells), in tie cells (6,088) and in repair buffers
-(12,426).
-The implementation plan, section 6, gives where the cells go.
+Release 1.2 measures 82,270 placed cells (run r11), 2.6 times the
+estimate. The sign-off limits plan 64,000 cells and accept a synthesized
+netlist of up to 1.5 times that (96,000 cells), which the 60,379
+synthesized cells meet. In run r11, most of the cells beyond the estimate
+lay in the grower's label alias file (23,942 cells), in tie cells (6,115)
+and in repair buffers and delay cells (12,718). Run r12 shares the tie
+cells and takes buffers off small nets, for 76,420 placed cells. The
+implementation plan, section 6, gives where the cells go.

@@ -209,3 +209,102 @@ resizes the last misses on the extracted wires without pin swaps, holds
 the trunk nets, routes the whole design globally and the resized cells'
 nets in detail, and fails on a net without guide or wire, a router
 marker or an antenna violation.
+
+The stage took five tries on r12's databases, and each failure is kept in
+its comments and here:
+
+- Without incremental global routing in the session, the resizer's first
+  swap crashed in the router's callback (signal 11 in ``addDirtyNet``).
+- With incremental global routing alone, one resized cell's net had no
+  guide (the GRT-0009 case of the reroute stage), so the whole design is
+  routed globally.
+- With every other net held as special wiring, the router left 6 markers
+  at the pins of two cells resized to ``sg13g2_nor4_2``, and 3 with the
+  neighbours' nets routed again. Holding only the trunk nets left the
+  same 6.
+- Without ``sg13g2_nor4_2``, two cells went to ``sg13g2_nor2_2`` and left
+  2 markers after 12 passes and 9 after 40.
+- With buffers and inverters alone, seven cells were resized (two
+  inverters to ``sg13g2_inv_2``, five ``place`` buffers to
+  ``sg13g2_buf_2``), the router ended with no marker after 12 passes, and
+  the extraction read +0.089 ns setup and +0.063 ns hold.
+
+.. code-block:: text
+
+   flow: routed slack setup -0.037 ns, hold 0.063 ns
+   flow: resized slack setup 0.089 ns, hold 0.063 ns (extracted wires)
+   flow: resized 7 cells, routes 13 nets again
+   flow: extracted slack setup 0.089 ns, hold 0.063 ns
+
+3 Run r12
+=========
+
+3.1 Cells by stage
+------------------
+
+Run r12 ran from the placement stage (the floorplan and grid of release 1.2
+were unchanged, so their stages kept release 1.2's databases) through the
+ECO, the reroute, the new timing stage and the final stage. ``make cells``
+on each stage's database gives the main groups of cells that the flow
+adds. The whole
+final report is in r12_cells.txt.
+
+=====================  =========  =====  ==========  ============  =====  =====  =========
+Prefix                 placement  scan   clock tree  global route  ECO    final  r11 final
+=====================  =========  =====  ==========  ============  =====  =====  =========
+``place``              7,488      7,488  7,488       7,488         7,488  7,488  9,139
+``fanout``             2,077      2,090  2,090       2,090         2,090  2,090  2,105
+slew, load, long nets  602        626    626         770           835    835    551
+``reset_tree``         851        851    851         851           851    851    0
+tie cells              959        951    951         951           951    951    6,115
+``hold``               0          0      580         619           619    619    791
+``rebuffer``           1          1      15          80            80     80     24
+clock tree             0          0      2,575       2,575         2,575  2,575  2,606
+antenna diodes         0          0      0           364           436    436    444
+=====================  =========  =====  ==========  ============  =====  =====  =========
+
+The slew, load and long-net row holds the ``wire``, ``load_slew``,
+``max_cap`` and ``long_net_buf_`` buffers, and the tie cells' row the 8 ties
+on ``scan_out`` until the scan stage.
+
+The final netlist of the first pass through the final stage could not be
+read by Icarus Verilog or Verilator (the four-state reset check, the scan
+shift and the BIST fault run stopped at the build): the placement stage
+names each shared tie net and reset-tree net after its cell, and Verilog
+rejects an instance and a net of one name in one module. The final stage
+now renames such nets with a ``_net`` suffix before it writes the views.
+
+The reroute and timing stages add no cell. The timing stage resized seven
+buffers and inverters (``_122620_`` and ``_147109_`` to ``sg13g2_inv_2``,
+five ``place`` buffers to ``sg13g2_buf_2``).
+
+3.2 Against release 1.2
+-----------------------
+
+The figures come from the flow's final report (runs/r12_area/6_final.txt)
+and the cell count above, against run r11.
+
+==============================  ============  ============  ==================
+Figure                          Run r11       Run r12       Aim
+==============================  ============  ============  ==================
+placed cells                    82,270        76,420        at most 75,000
+cell area (um2)                 1,344,048     1,300,302     at most 1,303,727
+tie cells                       6,115         951
+buffers                         14,349        13,845
+delay cells                     792           620
+setup, slow (ns)                +0.038        +0.084        at least +0.038
+hold, fast (ns)                 +0.059        +0.063        at least +0.050
+utilization                     56.7%         55.8%
+==============================  ============  ============  ==================
+
+The cell area is 3.25% below release 1.2 and meets its aim. The count is
+7.1% lower and misses its aim by 1,420 cells. What limits it is the fanout
+limit of 8: the trees of the placement buffers on roots of 9 sinks or more
+need at least 6,781 buffers at release 1.2's spread (section 1.2), the scan
+enable's tree about 1,500 and the reset's 795, and the clock tree holds
+2,575 cells. Planned trees on every large net came nearest the bound but
+lost setup (section 2.4), and the clock tree is left for the power
+release.
+
+The trunk reroute stage found one tapered trunk stub on the new layout and
+routed its net again, which left none.
