@@ -308,3 +308,44 @@ release.
 
 The trunk reroute stage found one tapered trunk stub on the new layout and
 routed its net again, which left none.
+
+3.3 Sign-off run
+----------------
+
+The whole ``signoff`` run on r12 (``signoff run signoff/hurghada_wid.toml
+--record -j 8``) had reported these groups when this record was written,
+and had not finished. The lock applies, and ``rebuilt`` compared the views
+rebuilt from r12.
+
+=====================================================================  ========
+Checks                                                                 Result
+=====================================================================  ========
+lock, rebuilt, design, size, structure, bench, equiv, crossings        pass
+placement, coverage, antenna, rtl, parasitics, grid, slack, gatesim    pass
+corners, power, constrained, exceptions, clocks, sdc, routing, macros  pass
+ir                                                                     pass
+electrical                                                             fail
+=====================================================================  ========
+
+The electrical check fails on one net. ``_070007_``, driven by the
+``sg13g2_nand2_1`` ``_167192_`` at (1345.0, 1818.2) to four ``o21ai`` inputs
+200 to 700 um away, loads the driver with 391 fF in the shift and capture
+modes (limit 300 fF) and its loads see 3.66 ns of transition (limit
+2.51 ns) in all three modes. Release 1.2 had the same unbuffered net
+within the limits. The ECO's long-net repair saw it and left it
+(``left: _070007_: 0.404 pF on 743 um, no cut found``), so no buffer site
+lay along its routed wire. The next run must repair it, by a stronger
+driver or a buffer beside the driver.
+
+The own scripts on r12's final netlist and database passed: the
+four-state reset check (RTL and netlist), the scan shift (chains of 1,454
+and 1,455 flip-flops and 356 on ``ring_clk``), insertion (2.485 ns at
+most, against r11's 2.696, and a macro lead of 1.183 ns), the trunk script
+(914 nets at twice the minimum width, 15.1% of the current limit), the
+TopMetal2 spacing (7.92 um), the BIST mutant and the BIST planted-fault
+run on the final netlist. The drop under BIST activity,
+EM and the tap currents were not run. The hand-off views rebuilt from
+r12 move the Liberty port timing by up to 0.91 ns at the slow corner
+(``ring_shift`` setup 2.22 to 3.12 ns, ``rec_tdata`` clock-to-output 2.48
+to 3.18 ns), so they stay uncommitted until the run is signed off, and
+the integration notes keep release 1.2's figures.
