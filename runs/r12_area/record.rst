@@ -313,19 +313,29 @@ routed its net again, which left none.
 ----------------
 
 The whole ``signoff`` run on r12 (``signoff run signoff/hurghada_wid.toml
---record -j 8``) had reported these groups when this record was written,
-and had not finished. The lock applies, and ``rebuilt`` compared the views
-rebuilt from r12.
+--record -j 8``) ended ``SIGNOFF FAIL hurghada_wid (not signed off): 29
+passed; failed: electrical``, with the lock applying and ``rebuilt``
+comparing the views rebuilt from r12. DRC (main rules) and LVS passed.
+Its figures are given below beside release 1.2's. runs/signoff.csv keeps
+release 1.2's figures, since r12 is not signed off.
 
-=====================================================================  ========
-Checks                                                                 Result
-=====================================================================  ========
-lock, rebuilt, design, size, structure, bench, equiv, crossings        pass
-placement, coverage, antenna, rtl, parasitics, grid, slack, gatesim    pass
-corners, power, constrained, exceptions, clocks, sdc, routing, macros  pass
-ir                                                                     pass
-electrical                                                             fail
-=====================================================================  ========
+=================================  ============  ============
+Figure (sign-off run)              Release 1.2   Run r12
+=================================  ============  ============
+setup, slow, OCV and 0.26 ns       +0.038 ns     +0.084 ns
+hold, fast                         +0.059 ns     +0.063 ns
+power, typical                     68.086 mW     67.646 mW
+  clock                            21.702        21.344
+  registers                        32.330        32.388
+  combinational                    4.392         4.251
+  macros                           9.663         9.662
+IR drop, worst                     0.571%        0.575%
+wire length                        5,598,288 um  5,542,460 um
+=================================  ============  ============
+
+The power aim (68.09 mW at most) is met. As section 1.3 expected, area
+recovery moves little of the power: the clock group drops by 0.36 mW and
+the logic by 0.14 mW.
 
 The electrical check fails on one net. ``_070007_``, driven by the
 ``sg13g2_nand2_1`` ``_167192_`` at (1345.0, 1818.2) to four ``o21ai`` inputs

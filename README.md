@@ -70,6 +70,7 @@ the flow's final report and `make cells`.
 | Cell area | <= 1,303,727 um2 | 1,344,048 um2 | 1,300,302 um2 | met, -3.25% |
 | Setup, slow | >= +0.038 ns | +0.038 ns | +0.084 ns | met |
 | Hold, fast | >= +0.050 ns | +0.059 ns | +0.063 ns | met |
+| Power, typical | <= 68.09 mW | 68.086 mW | 67.646 mW | met |
 
 ## Status
 
@@ -78,13 +79,12 @@ SIGNOFF PASS (31 checks), as did a clean `make signoff`. `signoff/pending`
 is empty. The kit's extra DRC rules are not run (the tool leaves them out
 above 10,000 cells).
 
-Run r12 is **not signed off**. Its whole `signoff` run had passed every
-group reported so far but `electrical`: one net, `_070007_`, loads its
+Run r12 is **not signed off**. Its whole `signoff` run ended SIGNOFF FAIL,
+29 passed, on `electrical` alone: one net, `_070007_`, loads its
 `sg13g2_nand2_1` with 391 fF (300) and gives 3.66 ns (2.51) at its loads,
-which the ECO's long-net repair found no cut for. Power, DRC, LVS and the
-remaining groups had not reported when this landed, so the power aim is
-unjudged. The views in `views/` stay release 1.2's. Release 1.3 waits for
-that fix, the whole run, a clean `make signoff` and the release run.
+which the ECO's long-net repair found no cut for. Its power is 67.646 mW,
+which meets the aim. The views in `views/` stay release 1.2's. Release 1.3
+waits for that fix, a clean `make signoff` and the release run.
 
 The test command (`.ci/run`) passed on a clean clone at 2e70ee2 (10 min 42 s);
 later commits change stages that it does not run.
