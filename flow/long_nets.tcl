@@ -18,7 +18,9 @@
 #   routed wire, with a buffer at each cut, so that no part carries more
 #   than part_target;
 # - a lighter net gets a stronger driver of the same function, tried size
-#   by size on the extracted load until its pins meet the target.
+#   by size on the extracted load until its pins meet the target; where
+#   none does, the driver keeps its cell and the net is cut with no part
+#   over half of its wire.
 # The margins cover the new wires that the cuts and moved cells bring.
 
 namespace eval long_nets {
@@ -129,7 +131,13 @@ proc long_nets::wire_cap {net file} {
 # ---------------------------------------------------------------
 
 # Nodes are points "x y" in database units; edges join consecutive
-# points of a path, and a via joins two layers at one node.
+# points of a path, and a via joins two layers at one node. A path that
+# branches part-way along another path's wire starts at a point inside
+# that wire's segment, which is no end point of it: each segment is cut
+# at every point of the wire that lies inside it, or the branch hangs
+# apart from the driver. On run r12 net _070007_ branched so, its four
+# loads lay on the part that the driver did not reach, and no cut was
+# found for it (0.404 pF on 743 um).
 proc long_nets::wire_graph {net} {
     set graph [dict create]
     set wire [$net getWire]
@@ -137,21 +145,43 @@ proc long_nets::wire_graph {net} {
     set paths [odb::dbWirePathItr]
     set path  [odb::dbWirePath]
     set item  [odb::dbWirePathShape]
+    set segments {}
+    set points [dict create]
     $paths begin $wire
     while {[$paths getNextPath $path]} {
         set point [$path cget -point]
         set previous [list [$point getX] [$point getY]]
-        if {![dict exists $graph $previous]} { dict set graph $previous {} }
+        dict set points $previous 1
         while {[$paths getNextShape $item]} {
             set point [$item cget -point]
             set current [list [$point getX] [$point getY]]
-            if {$current ne $previous} {
-                add_edge graph $previous $current
-            } elseif {![dict exists $graph $current]} {
-                dict set graph $current {}
-            }
+            dict set points $current 1
+            if {$current ne $previous} { lappend segments [list $previous $current] }
             set previous $current
         }
+    }
+    set points [dict keys $points]
+    foreach point $points { dict set graph $point {} }
+    foreach segment $segments {
+        lassign $segment from to
+        lassign $from x0 y0
+        lassign $to x1 y1
+        set inside {}
+        foreach point $points {
+            lassign $point x y
+            if {$x0 == $x1 && $x == $x0 && $y > min($y0, $y1) && $y < max($y0, $y1)} {
+                lappend inside [list [expr {abs($y - $y0)}] $point]
+            } elseif {$y0 == $y1 && $y == $y0 && $x > min($x0, $x1) && $x < max($x0, $x1)} {
+                lappend inside [list [expr {abs($x - $x0)}] $point]
+            }
+        }
+        set previous $from
+        foreach entry [lsort -integer -index 0 $inside] {
+            set point [lindex $entry 1]
+            add_edge graph $previous $point
+            set previous $point
+        }
+        add_edge graph $previous $to
     }
     return $graph
 }
@@ -359,8 +389,7 @@ proc long_nets::length_of {edge nodes} {
 # Repairs
 # ---------------------------------------------------------------
 
-proc long_nets::split_net {net wire_cap} {
-    variable part_target
+proc long_nets::split_net {net wire_cap part_target} {
     variable buffer_cell
     variable macro_buffer_cell
     variable split
@@ -377,6 +406,10 @@ proc long_nets::split_net {net wire_cap} {
     set root [nearest $graph $x $y]
     lassign [tree $graph $root] distance parent edge
     set total [length_of $edge [dict keys $parent]]
+    set apart [expr {[dict size $graph] - [dict size $parent]}]
+    if {$apart > 0} {
+        puts "flow: net $name: $apart wire nodes that the driver does not reach"
+    }
     if {$total == 0} {
         lappend unmet "$name: wire of no length"
         return
@@ -490,17 +523,22 @@ proc long_nets::size_driver {net} {
             puts [format "flow: %s %s -> %s, slew margin %.3f -> %.3f ns" \
                 [$inst getName] $original $cell $before $margin]
             incr sized
-            return
+            return 1
         }
     }
-    lappend unmet [format "%s: %s at its strongest, slew margin %.3f ns" \
-        [$net getName] [[$inst getMaster] getName] [worst_slew_margin $net]]
+    # none meets the target: the original cell goes back, and the caller
+    # cuts the net
+    replace_cell [sta_cell $inst] [lindex [get_lib_cells */$original] 0]
+    puts [format "flow: %s %s at its strongest leaves a slew margin of %.3f ns" \
+        [$inst getName] $original [worst_slew_margin $net]]
+    return 0
 }
 
 proc long_nets::repair {scratch} {
     variable slew_target
     variable macro_slew_target
     variable cap_target
+    variable part_target
     variable unmet
     set block [ord::get_db_block]
 
@@ -556,9 +594,11 @@ proc long_nets::repair {scratch} {
     dict for {name net} $nets {
         set cap [wire_cap $net $scratch.net]
         if {$cap > $cap_target} {
-            split_net $net $cap
-        } else {
-            size_driver $net
+            split_net $net $cap $part_target
+        } elseif {![size_driver $net]} {
+            # a net that no size of its driver mends is cut in two at
+            # least, so that a buffer takes half of its wire
+            split_net $net $cap [expr {min($part_target, $cap / 2.0)}]
         }
     }
     variable split
