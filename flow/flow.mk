@@ -104,11 +104,12 @@ flow_stamp = @mkdir -p $(FLOW_STAMPS); \
 	rm -f $(FLOW_STAMPS)/$(1).new
 
 # run a stage with its log, keeping the tool's exit status
-flow_run = @mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS); \
+flow_run_sh = mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS); \
 	echo "flow: $(1)"; start=$$(date +%s); \
 	{ $(2); } > $(FLOW_LOGS)/$(1).log 2>&1; status=$$?; \
 	echo "flow: $(1) took $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(FLOW_LOGS)/times.log; \
 	exit $$status
+flow_run = @$(call flow_run_sh,$(1),$(2))
 
 .PHONY: FORCE synth floorplan pdn place ci-place flow-clean
 FORCE:
@@ -273,9 +274,17 @@ $(FLOW_BUILD)/5_6_reroute.odb: $(FLOW_STAMPS)/reroute
 $(FLOW_STAMPS)/timing: $(FLOW_BUILD)/5_6_reroute.odb FORCE
 	$(call flow_stamp,timing,$< $(FLOW_DIR)/timing_eco.tcl $(FLOW_DIR)/held_wires.tcl $(FLOW_DIR)/trunk_stubs.tcl $(FLOW_DIR)/routing.tcl $(FLOW_DIR)/rcx.tcl $(POST_PLACE_INPUTS),$(GRT_ADJUSTMENT) $(ECO_DRT_END_ITERATION) $(FLOW_ROUTE_THREADS))
 
+# A session whose route leaves markers beside resized cells lists them
+# in the keep list and fails; a second session in a new process keeps
+# them at their size. A second failure stops the flow.
+TIMING_KEEP_FILE := $(FLOW_BUILD)/5_7_timing_keep.txt
+TIMING_STAGE = STAGE_INPUT=$(FLOW_BUILD)/5_6_reroute.odb SPEF_BASE=$(FLOW_BUILD)/5_6_reroute STAGE_OUTPUT=$@ \
+	TIMING_KEEP=$(TIMING_KEEP_FILE) DRT_END_ITERATION=$(ECO_DRT_END_ITERATION) $(OPENROAD) $(FLOW_DIR)/timing_eco.tcl
+
 $(FLOW_BUILD)/5_7_timing.odb: $(FLOW_STAMPS)/timing
-	$(call flow_run,5_7_timing,STAGE_INPUT=$(FLOW_BUILD)/5_6_reroute.odb SPEF_BASE=$(FLOW_BUILD)/5_6_reroute STAGE_OUTPUT=$@ \
-		DRT_END_ITERATION=$(ECO_DRT_END_ITERATION) $(OPENROAD) $(FLOW_DIR)/timing_eco.tcl)
+	@rm -f $@ $(TIMING_KEEP_FILE)
+	-$(call flow_run,5_7_timing,$(TIMING_STAGE))
+	@test -f $@ || { test -s $(TIMING_KEEP_FILE) && ( $(call flow_run_sh,5_7_timing_kept,$(TIMING_STAGE)) ); }
 
 $(FLOW_STAMPS)/final: $(FLOW_BUILD)/5_7_timing.odb FORCE
 	$(call flow_stamp,final,$< $(FLOW_DIR)/final.tcl $(FLOW_DIR)/trunk_stubs.tcl $(FLOW_DIR)/trunk_sides.tcl $(FLOW_DIR)/top_grid.tcl $(FLOW_DIR)/rcx.tcl $(POST_PLACE_INPUTS),)

@@ -53,6 +53,20 @@ foreach cell [get_lib_cells *] {
         set_dont_use $cell
     }
 }
+# Cells of the keep list, written by an earlier session of this stage on
+# the same input, keep their size
+set keep {}
+if {[file exists $::env(TIMING_KEEP)]} {
+    set handle [open $::env(TIMING_KEEP)]
+    set keep [lsort -unique [split [string trim [read $handle]] "\n"]]
+    close $handle
+    foreach name $keep {
+        set cell [get_cells -quiet $name]
+        if {[llength $cell] != 1} { error "flow: keep list names no single cell $name" }
+        set_dont_touch $cell
+    }
+    puts "flow: [llength $keep] cells kept at their size: [join $keep]"
+}
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 \
@@ -82,6 +96,7 @@ foreach inst $locked {
 
 set touched [dict create]
 set changed 0
+set resized {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} {
@@ -90,6 +105,7 @@ foreach inst [$block getInsts] {
     set now [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
     if {[dict get $before $name] eq $now} continue
     incr changed
+    lappend resized $inst
     puts "flow: resized $name [lindex [dict get $before $name] 3] to [lindex $now 3]"
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -130,16 +146,19 @@ foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getNonDefaultRule] eq "NULL"} continue
     lappend kept [$net getName]
 }
+proc route_globally {touched} {
+    global_route -allow_congestion -congestion_report_file $::reports/${::tag}_congestion.rpt
+    dict for {name net} $touched {
+        if {![llength [$net getGuides]]} {
+            error "flow: global routing gave $name no guide"
+        }
+    }
+}
 set held [hold_wires $kept]
 foreach {layer adjustment} $::env(GRT_ADJUSTMENT) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -allow_congestion -congestion_report_file $reports/${tag}_congestion.rpt
-dict for {name net} $touched {
-    if {![llength [$net getGuides]]} {
-        error "flow: global routing gave $name no guide"
-    }
-}
+route_globally $touched
 route_all $tag
 release_wires $held
 dict for {name net} $touched {
@@ -147,9 +166,36 @@ dict for {name net} $touched {
         error "flow: the detailed route left $name without a wire"
     }
 }
-set markers [llength [trunk_stubs::read_markers $reports/${tag}_drc.rpt]]
-if {$markers} {
-    error "flow: the detailed route left $markers markers, see $reports/${tag}_drc.rpt"
+# Markers beside a resized cell name that cell in the keep list, and the
+# flow runs the stage once more in a new session, with the listed cells
+# kept at their size. On run r13 the route left 2 shorts on Metal2 beside
+# place29378, resized to sg13g2_buf_2, for 11 passes; routing both nets
+# of the markers again from scratch, and then with place29378 back at its
+# old cell and place, left the same 2 in the same session, where the
+# written database held no Metal2 of either net at the marker.
+set markers [trunk_stubs::read_markers $reports/${tag}_drc.rpt]
+if {[llength $markers]} {
+    set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+    set beside {}
+    foreach inst $resized {
+        set box [$inst getBBox]
+        foreach marker $markers {
+            lassign $marker layer names x0 y0 x1 y1
+            if {[$box xMin] - $reach <= $x1 && [$box xMax] + $reach >= $x0 &&
+                [$box yMin] - $reach <= $y1 && [$box yMax] + $reach >= $y0} {
+                lappend beside [$inst getName]
+                break
+            }
+        }
+    }
+    if {[llength $beside]} {
+        set handle [open $::env(TIMING_KEEP) a]
+        foreach name $beside { puts $handle $name }
+        close $handle
+        puts "flow: markers beside the resized cells [join $beside], listed in $::env(TIMING_KEEP)"
+    }
+    write_db $build/${tag}_failed.odb
+    error "flow: the detailed route left [llength $markers] markers, see $reports/${tag}_drc.rpt and ${tag}_failed.odb"
 }
 if {[check_antennas -report_file $reports/${tag}_antenna.rpt] > 0} {
     error "flow: antenna violations after the route, see $reports/${tag}_antenna.rpt"

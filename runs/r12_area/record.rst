@@ -343,9 +343,11 @@ The electrical check fails on one net. ``_070007_``, driven by the
 modes (limit 300 fF) and its loads see 3.66 ns of transition (limit
 2.51 ns) in all three modes. Release 1.2 had the same unbuffered net
 within the limits. The ECO's long-net repair saw it and left it
-(``left: _070007_: 0.404 pF on 743 um, no cut found``), so no buffer site
-lay along its routed wire. The next run must repair it, by a stronger
-driver or a buffer beside the driver.
+(``left: _070007_: 0.404 pF on 743 um, no cut found``). The cause was in
+the repair's reading of the routed wire: the net's wire branches part-way
+along another of its segments, the repair's graph joined segments only at
+their end points, and so the driver reached 743 um of the net's 2,285 um
+and none of its loads. Run r13 (runs/r13_signoff/record.rst) has the fix.
 
 The own scripts on r12's final netlist and database passed: the
 four-state reset check (RTL and netlist), the scan shift (chains of 1,454
