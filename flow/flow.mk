@@ -275,16 +275,20 @@ $(FLOW_STAMPS)/timing: $(FLOW_BUILD)/5_6_reroute.odb FORCE
 	$(call flow_stamp,timing,$< $(FLOW_DIR)/timing_eco.tcl $(FLOW_DIR)/held_wires.tcl $(FLOW_DIR)/trunk_stubs.tcl $(FLOW_DIR)/routing.tcl $(FLOW_DIR)/rcx.tcl $(POST_PLACE_INPUTS),$(GRT_ADJUSTMENT) $(ECO_DRT_END_ITERATION) $(FLOW_ROUTE_THREADS))
 
 # A session whose route leaves markers beside resized cells lists them
-# in the keep list and fails; a second session in a new process keeps
-# them at their size. A second failure stops the flow.
+# in the keep list and fails; the next session, in a new process, keeps
+# them at their size. Three sessions at most; a failure that lists no new
+# cell stops the flow.
 TIMING_KEEP_FILE := $(FLOW_BUILD)/5_7_timing_keep.txt
 TIMING_STAGE = STAGE_INPUT=$(FLOW_BUILD)/5_6_reroute.odb SPEF_BASE=$(FLOW_BUILD)/5_6_reroute STAGE_OUTPUT=$@ \
 	TIMING_KEEP=$(TIMING_KEEP_FILE) DRT_END_ITERATION=$(ECO_DRT_END_ITERATION) $(OPENROAD) $(FLOW_DIR)/timing_eco.tcl
 
 $(FLOW_BUILD)/5_7_timing.odb: $(FLOW_STAMPS)/timing
-	@rm -f $@ $(TIMING_KEEP_FILE)
-	-$(call flow_run,5_7_timing,$(TIMING_STAGE))
-	@test -f $@ || { test -s $(TIMING_KEEP_FILE) && ( $(call flow_run_sh,5_7_timing_kept,$(TIMING_STAGE)) ); }
+	@rm -f $@ $(TIMING_KEEP_FILE); listed=0; \
+	for session in "" _2 _3; do \
+		( $(call flow_run_sh,5_7_timing$$session,$(TIMING_STAGE)) ) && break; \
+		now=$$(cat $(TIMING_KEEP_FILE) 2>/dev/null | wc -l); \
+		[ $$now -gt $$listed ] || exit 1; listed=$$now; \
+	done; test -f $@
 
 $(FLOW_STAMPS)/final: $(FLOW_BUILD)/5_7_timing.odb FORCE
 	$(call flow_stamp,final,$< $(FLOW_DIR)/final.tcl $(FLOW_DIR)/trunk_stubs.tcl $(FLOW_DIR)/trunk_sides.tcl $(FLOW_DIR)/top_grid.tcl $(FLOW_DIR)/rcx.tcl $(POST_PLACE_INPUTS),)

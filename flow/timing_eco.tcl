@@ -116,7 +116,56 @@ foreach inst [$block getInsts] {
         dict set touched [$net getName] $net
     }
 }
-puts "flow: resized $changed cells, routes [dict size $touched] nets again"
+# The nets whose Metal1 or Metal2 wires or vias cross a resized cell lose
+# their wires too, so that the router can take them round the new pins.
+# On run r13, with those nets kept, three resized buffers' output nets met
+# a passing net's Metal2 at the new pin in a short that 11 passes left.
+proc lower_shapes_cross {wire boxes} {
+    set paths [odb::dbWirePathItr]
+    set path  [odb::dbWirePath]
+    set item  [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $item]} {
+            set shape [$item cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                set layer [[$via getBottomLayer] getName]
+            } else {
+                set layer [[$shape getTechLayer] getName]
+            }
+            if {$layer ne "Metal1" && $layer ne "Metal2"} continue
+            set x0 [$shape xMin]
+            set y0 [$shape yMin]
+            set x1 [$shape xMax]
+            set y1 [$shape yMax]
+            foreach box $boxes {
+                lassign $box bx0 by0 bx1 by1
+                if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} { return 1 }
+            }
+        }
+    }
+    return 0
+}
+set boxes {}
+foreach inst $resized {
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set crossing 0
+if {[llength $boxes]} {
+    foreach net [$block getNets] {
+        if {[dict exists $touched [$net getName]] || [$net isSpecial] || [$net getNonDefaultRule] ne "NULL"} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        if {[lower_shapes_cross $wire $boxes]} {
+            dict set touched [$net getName] $net
+            incr crossing
+        }
+    }
+}
+puts "flow: resized $changed cells, routes [dict size $touched] nets again, $crossing of them crossing the resized cells"
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
