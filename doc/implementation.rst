@@ -494,21 +494,25 @@ sinks or fewer go where the root holds 1 ns of setup slack (758 buffers).
 The table gives the result on the final database (``make cells``), and
 the run record (runs/r12_area/record.rst) gives it by stage.
 
-=======================  ==========  ==========
-Group                    Run r11     Run r12
-=======================  ==========  ==========
-unit logic               60,379      60,379
-tie cells                6,115       951
-repair buffers, delay    12,718      11,220
-clock tree               2,606       2,575
-scan-out gates           8           8
-antenna diodes           444         436
-reset tree                           851
-placed cells             82,270      76,420
-cell area (um2)          1,344,048   1,300,302
-=======================  ==========  ==========
+=======================  ==========  ==========  ==========
+Group                    Run r11     Run r12     Run r13
+=======================  ==========  ==========  ==========
+unit logic               60,379      60,379      60,379
+tie cells                6,115       951         951
+repair buffers, delay    12,718      11,220      11,226
+clock tree               2,606       2,575       2,575
+scan-out gates           8           8           8
+antenna diodes           444         436         431
+reset tree                           851         851
+placed cells             82,270      76,420      76,421
+cell area (um2)          1,344,048   1,300,302   1,300,364
+=======================  ==========  ==========  ==========
 
-The placed count misses the aim of 75,000 by 1,420 cells. The Liberty's
+Run r13 (runs/r13_signoff/record.rst) takes run r12's routed database
+through the mended ECO and timing stages. Its ECO cuts six more long nets
+with buffers, and the final database holds five antenna diodes fewer.
+
+The placed count of run r13 misses the aim of 75,000 by 1,421 cells. The Liberty's
 fanout limit of 8 sets most of what remains: at release 1.2's spread the
 placement buffer trees on roots of 9 sinks or more need at least 6,781
 buffers.
@@ -517,12 +521,12 @@ buffers.
 ----------------------
 
 The sign-off limits plan 64,000 cells and accept a synthesized netlist of
-up to 1.5 times that, 96,000 cells. The 60,379 synthesized cells of run r11
-meet it. The block measures 82,270 placed cells (run r11), 2.6 times the
-estimate of 32,000 and 2.4 times this plan's 35,000. The unit logic alone is
-60,379 cells. Tie cells, repair buffers and the clock tree add 21,439, and
-the scan-out gates and antenna diodes 452. Nothing was cut to move the
-count.
+up to 1.5 times that, 96,000 cells. The 60,379 synthesized cells of runs
+r11 to r13 meet it. Release 1.3 measures 76,421 placed cells (run r13),
+2.4 times the estimate of 32,000 and 2.2 times this plan's 35,000. The unit
+logic alone is 60,379 cells. Tie cells, the reset tree, repair buffers and
+the clock tree add 15,603, and the scan-out gates and antenna diodes 439.
+Release 1.2 measured 82,270 (run r11). Nothing was cut to move the count.
 
 7 Floorplan
 ===========

@@ -13,20 +13,18 @@ Hurghada-WID is a hardened block of the web inspection chip, built flat in
 IHP SG13G2. It takes two 8-bit pixels per cycle of ``pix_clk`` at 116.48 MHz
 from the sensor interface block, which sits in the block's notch, and sends
 64-bit defect records to the host interface from its left edge. It holds
-twelve SRAM macros and 82,270 placed cells and has one supply pair. The
+twelve SRAM macros and 76,421 placed cells and has one supply pair. The
 function is given in the specification and the ports and registers in the
 interface specification.
 
-The figures in these notes come from the final database of run r09, which
-the flow of commit d3d27e7 made, and from the hand-off views that
-``make handoff`` built from it (commit 515654e), unless a figure names an
-earlier run. Runs r10 and r11 change only the clock trunk's wiring: r10
-draws more of its pin stubs at the rule's width, and r11 routes four trunk
-nets again. Their pin table and abstract equal run r09's, and the sign-off
-figures given here equal r09's except hold at the fast corner, which is
-+0.059 ns in r11. The Liberty models of r11 (commit 35bbabf) differ from
-r10's by 8.8 ps at most (a ``ring_sdi`` constraint). The README gives the state of
-each sign-off check.
+The figures in these notes come from the final database of run r13
+(release 1.3), which the flow of commit 7c70f43 made, and from the hand-off
+views that ``make handoff`` built from it (commit ff86532), unless a figure
+names an earlier run. Run r13 keeps the die, pins, macro places, grid and
+clock trunk of release 1.2 and changes the cells and wires inside: its
+abstract and pin table are byte for byte those of release 1.2's clean
+rebuild, which equal run r09's, so the pin figures of run r09 still hold.
+The README gives the state of each sign-off check.
 
 2 Placement
 ===========
@@ -35,9 +33,9 @@ The outline is a 2,725.44 um by 1,950.48 um rectangle less a notch of
 817.44 um by 684.18 um at its lower-right corner. With the origin at the
 lower-left corner, the notch spans x from 1,908.00 um to 2,725.44 um and y
 from 0 to 684.18 um. The sensor interface block is placed in the notch. The
-abstract of run r09 puts no pin or obstruction over the notch, and its check
-finds every cell, supply shape and routed wire of the layout inside the
-outline. The whole notch is free for that block.
+abstract of run r09, which run r13 keeps, puts no pin or obstruction over
+the notch, and its check on run r13's layout finds every cell, supply shape
+and routed wire inside the outline. The whole notch is free for that block.
 
 The block uses Metal1 to Metal5 for signals and Metal5, TopMetal1 and
 TopMetal2 for its grid, and the chip routes no signal over it. The pixel
@@ -139,17 +137,18 @@ static drop run. No strap of the block runs over the notch, and the chip
 brings none there either.
 
 The current through each tap is listed below (``make taps``). It is the sum
-over the grid's resistors that leave the tap, taken from run r09's sign-off
-static drop at the workload's peak power. Each rail carries 56.73 mA in all.
+over the grid's resistors that leave the tap, taken from run r13's sign-off
+static drop at the workload's peak power. Each rail carries 56.36 mA (VDD)
+or 56.37 mA (VSS) in all; run r09's rails carried 56.73 mA.
 
 =========================  ======  ===================  ===================
 Strap pair, centre x (um)  Edge    VSS (mA)             VDD (mA)
 =========================  ======  ===================  ===================
-470.96 and 486.08          bottom  8.74 (15.4%)         11.09 (19.5%)
-470.96 and 486.08          top     9.00 (15.9%)         11.39 (20.1%)
-1,378.16 and 1,393.28      bottom  10.48 (18.5%)        8.90 (15.7%)
-1,378.16 and 1,393.28      top     12.03 (21.2%)        12.82 (22.6%)
-2,285.36 and 2,300.48      top     16.48 (29.0%)        12.53 (22.1%)
+470.96 and 486.08          bottom  8.74 (15.5%)         11.02 (19.6%)
+470.96 and 486.08          top     8.95 (15.9%)         11.33 (20.1%)
+1,378.16 and 1,393.28      bottom  10.38 (18.4%)        8.85 (15.7%)
+1,378.16 and 1,393.28      top     11.92 (21.2%)        12.71 (22.6%)
+2,285.36 and 2,300.48      top     16.38 (29.1%)        12.45 (22.1%)
 =========================  ======  ===================  ===================
 
 The chip's TopMetal2 straps land on these pins at the same positions. Each
@@ -158,25 +157,25 @@ block's strap. The two straps of a pair stand 15.12 um apart centre to
 centre, which leaves 7.92 um between them. TopMetal2 lines wider than 5 um
 must keep 5 um apart where they run side by side for more than 50 um (the
 kit's TM2.bR), and chip straps that continue a pair must keep that gap too.
-The block itself measures 7.92 um at least (runs r06 and r09, TopMetal2 spacing script).
+The block itself measures 7.92 um at least (runs r06, r09 and r13, TopMetal2 spacing script).
 
 The supply figures are listed below. The drop counts from the block's taps
 down to every cell and macro pin, and in a hierarchy the drops of the levels
 add. The chip keeps the drop from its pads to the taps within the rest of its
-own budget. The measured figures are those of run r09's whole sign-off
+own budget. The measured figures are those of run r13's whole sign-off
 run and its own scripts. The drop with BIST activity has a sign-off
 configuration of its own (signoff/hurghada_wid_bist.toml).
 
 =======================================  ==================================  ====================================
 Figure                                   Limit                               Measured
 =======================================  ==================================  ====================================
-static drop at peak power, VDD           1.6% (2% at 1.25 times peak)        0.39% (4.73 mV), run r09
-static drop at peak power, VSS           1.6% (2% at 1.25 times peak)        0.57% (6.85 mV), run r09
-static drop with BIST activity           1.6%                                0.53% on each rail, run r09
-supply segments and vias                 70% of the LEF DC limit derated     68.9% of it at most (a Metal5
-                                         to 50%                              strap beside a VSS tap), run r09
-power with the workload's activity                                           68.08 mW over the classified
-                                                                             lines, run r09
+static drop at peak power, VDD           1.6% (2% at 1.25 times peak)        0.39% (4.67 mV), run r13
+static drop at peak power, VSS           1.6% (2% at 1.25 times peak)        0.58% (6.90 mV), run r13
+static drop with BIST activity           1.6%                                0.52% VDD, 0.53% VSS, run r13
+supply segments and vias                 70% of the LEF DC limit derated     68.4% of it at most (a Metal5
+                                         to 50%                              strap beside a VSS tap), run r13
+power with the workload's activity                                           67.65 mW over the classified
+                                                                             lines, run r13
 =======================================  ==================================  ====================================
 
 The IR and electromigration reports come from the sign-off run and from
@@ -204,7 +203,7 @@ the block, through two-stage synchronizers. The chip times nothing between
 them at the block's ports.
 
 The insertion delays below were measured by ``make handoff`` on the
-extracted final layout of run r09 and are written into the functional SDC
+extracted final layout of run r13 and are written into the functional SDC
 (build/handoff/sdc/func.sdc). Each is the rising edge from the clock port to
 a register clock pin, with the port's budget driver (``sg13g2_buf_4``)
 included and the derates left out. The macros' clock pins
@@ -215,29 +214,29 @@ nothing from the chip.
 Clock         Corner  Registers  Min (ns)  Mean      Max       Macro clock
                                            (ns)      (ns)      pins (ns)
 ============  ======  =========  ========  ========  ========  ================
-``pix_clk``   slow    10,179     1.609     1.997     2.696     0.690 to 0.834
-``pix_clk``   fast    10,179     0.737     0.891     1.223     0.341 to 0.439
-``ring_clk``  slow    356        1.150     1.185     1.225     none
-``ring_clk``  fast    356        0.456     0.483     0.503     none
+``pix_clk``   slow    10,179     1.630     2.001     2.485     0.652 to 0.818
+``pix_clk``   fast    10,179     0.732     0.890     1.085     0.316 to 0.429
+``ring_clk``  slow    356        1.043     1.149     1.264     none
+``ring_clk``  fast    356        0.418     0.473     0.524     none
 ============  ======  =========  ========  ========  ========  ================
 
 The chip's clock tree balances its own registers against the block by taking
 the mean as the insertion delay behind the block's clock pin, at each corner.
 The limits apply to ``pix_clk`` at the slow corner, as listed below. The
-macro lead is the register mean less the latest macro clock pin. Run r09's
+macro lead is the register mean less the latest macro clock pin. Run r13's
 figures come from the table above and from ``make insertion``, which
-reported 2.696 ns, 2.831 ns with the derate and a lead of 1.165 ns on the
+reported 2.485 ns, 2.609 ns with the derate and a lead of 1.184 ns on the
 same database. Its lead differs from the table's because it takes the later
-of the two edges at each pin. Run r06's come from ``make insertion``.
+of the two edges at each pin. Run r09's come from the same two sources.
 
 ==============================================  ================  ==========  ==========
-Figure                                          Limit             Run r09     Run r06
+Figure                                          Limit             Run r13     Run r09
 ==============================================  ================  ==========  ==========
-latest register clock pin                       3.0 ns            2.696 ns    2.783 ns
-the same with the 5% late derate                                  2.831 ns    2.922 ns
-mean of the register clock pins                                   1.997 ns    2.064 ns
-latest macro clock pin                                            0.834 ns    0.907 ns
-macro lead, register mean less latest macro     at least 1.1 ns   1.163 ns    1.158 ns
+latest register clock pin                       3.0 ns            2.485 ns    2.696 ns
+the same with the 5% late derate                                  2.609 ns    2.831 ns
+mean of the register clock pins                                   2.001 ns    1.997 ns
+latest macro clock pin                                            0.818 ns    0.834 ns
+macro lead, register mean less latest macro     at least 1.1 ns   1.183 ns    1.163 ns
 ==============================================  ================  ==========  ==========
 
 6 Resets
@@ -341,7 +340,7 @@ periods (implementation plan, section 5.3). While it runs, beats are
 accepted and discarded, the FIFO's records are discarded and counted, and
 the output buffer keeps offering its records. After it, the pipeline
 restarts, and lines 0 to 5 after the restart are not classified. On the
-final netlist of run r11 BIST finds a planted stuck bit in one macro alone
+final netlist of run r13 BIST finds a planted stuck bit in one macro alone
 and runs its groups in order (BIST planted-fault script).
 
 9 Scan and test mode
@@ -350,7 +349,7 @@ and runs its groups in order (BIST planted-fault script).
 For scan the tester holds ``test_mode`` high and drives both clock ports at
 25 MHz. ``scan_en`` is high to shift and low to capture. Chain k runs from
 ``scan_in[k]`` to ``scan_out[k]``, and no chain crosses between the clocks.
-The chain lengths of run r11 are listed below.
+The chain lengths of run r13 are listed below.
 
 =====================  ============  ============
 Chains                 Clock         Flip-flops
@@ -361,7 +360,7 @@ Chains                 Clock         Flip-flops
 =====================  ============  ============
 
 A full load takes 1,455 shift cycles, 58.2 us at 40 ns. The scan shift
-simulation passes through all eight chains on the final netlist of run r11.
+simulation passes through all eight chains on the final netlist of run r13.
 
 In test mode the reset synchronizers are bypassed and every clock gate is
 open. The SRAM wrappers hold the macros' enables low and pass their write
@@ -410,8 +409,9 @@ pin table             every port by edge, layer and position (``hurghada_wid_pin
 10.2 Timing model
 -----------------
 
-The Liberty files of run r09 (commit 515654e) give the figures below; those
-of run r10 differ from them by 0.33 ps at most. Each
+The Liberty files of run r13 (commit ff86532) give the figures below, as
+``python3 scripts/liberty_ports.py views/hurghada_wid_slow.lib
+views/hurghada_wid_fast.lib`` prints them. Each
 port's arcs refer to its budget clock, and setup and hold count from an
 ideal edge at the clock pin. Clock-to-output is read at the 10 fF budget
 load. The range covers the rising and falling values of every port in the
@@ -420,23 +420,23 @@ row.
 =================================  ====================  ====================  ====================
 Ports                              Figure                Slow (ns)             Fast (ns)
 =================================  ====================  ====================  ====================
-``pix_clk``                        clock tree path       0.635 to 2.641        0.321 to 1.203
-``ring_clk``                       clock tree path       0.889 to 0.972        0.386 to 0.435
-``pix_tdata``, ``pix_tvalid``,     setup                 -0.987 to -0.872      -0.472 to -0.425
-``pix_tuser``, ``pix_tlast``       hold                  0.956 to 1.073        0.454 to 0.509
-``rec_tready``                     setup                 0.869 to 1.039        0.218 to 0.285
-                                   hold                  0.769 to 0.843        0.412 to 0.424
-``ring_sdi``, ``ring_shift``,      setup                 0.051 to 3.146        -0.027 to 1.150
-``ring_capture``, ``ring_update``  hold                  -0.246 to 0.063       -0.058 to 0.066
-``scan_in[0..6]``                  setup                 -1.121 to -0.604      -0.569 to -0.311
-                                   hold                  0.683 to 1.232        0.339 to 0.608
-``scan_in[7]``                     setup                 -0.075 to -0.003      -0.084 to -0.060
-                                   hold                  0.082 to 0.187        0.089 to 0.123
-``pix_rst_n``                      recovery              -0.927                -0.452
-``ring_rst_n``                     recovery              -0.263                -0.152
-``pix_tready``                     clock-to-output       2.936 to 3.047        1.236 to 1.278
-``rec_tdata``, ``rec_tvalid``      clock-to-output       2.461 to 3.207        1.075 to 1.377
-``ring_sdo``                       clock-to-output       2.423 to 2.625        0.935 to 1.010
+``pix_clk``                        clock tree path       0.595 to 2.428        0.296 to 1.064
+``ring_clk``                       clock tree path       0.809 to 1.036        0.355 to 0.463
+``pix_tdata``, ``pix_tvalid``,     setup                 -1.032 to -0.923      -0.499 to -0.463
+``pix_tuser``, ``pix_tlast``       hold                  1.012 to 1.118        0.492 to 0.535
+``rec_tready``                     setup                 0.791 to 0.976        0.185 to 0.265
+                                   hold                  0.845 to 0.948        0.437 to 0.471
+``ring_sdi``, ``ring_shift``,      setup                 0.128 to 3.791        0.003 to 1.396
+``ring_capture``, ``ring_update``  hold                  -0.340 to -0.015      -0.094 to 0.036
+``scan_in[0..6]``                  setup                 -1.202 to -0.457      -0.575 to -0.256
+                                   hold                  0.535 to 1.313        0.284 to 0.614
+``scan_in[7]``                     setup                 -0.273 to -0.224      -0.159 to -0.142
+                                   hold                  0.303 to 0.384        0.171 to 0.199
+``pix_rst_n``                      recovery              -0.899                -0.452
+``ring_rst_n``                     recovery              -0.228                -0.145
+``pix_tready``                     clock-to-output       2.838 to 2.921        1.220 to 1.251
+``rec_tdata``, ``rec_tvalid``      clock-to-output       2.443 to 3.216        1.073 to 1.385
+``ring_sdo``                       clock-to-output       2.318 to 2.563        0.903 to 0.993
 =================================  ====================  ====================  ====================
 
 The pin capacitances are listed below. ``ring_capture`` loads the
@@ -445,14 +445,21 @@ chip's driver far more than the other ring inputs.
 =============================================  ====================  ====================
 Ports                                          Slow (fF)             Fast (fF)
 =============================================  ====================  ====================
-``pix_clk``                                    19.8                  21.4
-``ring_clk``                                   156.7                 130.1
-``ring_capture``                               234.0                 187.7
-``test_mode``                                  102.1                 89.6
-``scan_en``                                    80.9                  65.8
-other inputs                                   2.9 to 6.6            2.7 to 6.5
-outputs                                        0.7 to 3.0            0.5 to 2.3
+``pix_clk``                                    20.3                  21.8
+``ring_clk``                                   143.2                 118.9
+``ring_capture``                               230.4                 184.9
+``test_mode``                                  36.0                  36.6
+``scan_en``                                    7.7                   6.9
+other inputs                                   3.0 to 6.4            2.9 to 6.3
+outputs                                        0.5 to 2.6            0.4 to 2.0
 =============================================  ====================  ====================
+
+Against the views of release 1.2 (run r11), the largest move is the ring
+inputs' latest setup at the slow corner, 3.145 ns then and 3.791 ns now,
+which with the chip's 22.5 ns outside budget still fits the 50 ns period
+of ``ring_clk``. The ``scan_en`` and ``test_mode``
+pins load the chip's drivers with 7.7 fF and 36.0 fF at the slow corner,
+where release 1.2's loaded them with 80.9 fF and 102.1 fF.
 
 10.3 What the views leave out
 -----------------------------

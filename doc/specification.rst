@@ -355,6 +355,7 @@ planned, ``SCALES`` = 3                    about 32,000  estimate before synthes
 synthesized, buffers and ties apart        60,379        run r11, sign-off size check
 placed, fill cells apart                   82,270        run r11, final database
 placed, fill cells apart, area recovery    76,420        run r12, final database
+placed, fill cells apart, release 1.3      76,421        run r13, final database
 planned cells of the sign-off limits       64,000        sign-off limits
 =========================================  ============  ============================
 
@@ -364,5 +365,6 @@ netlist of up to 1.5 times that (96,000 cells), which the 60,379
 synthesized cells meet. In run r11, most of the cells beyond the estimate
 lay in the grower's label alias file (23,942 cells), in tie cells (6,115)
 and in repair buffers and delay cells (12,718). Run r12 shares the tie
-cells and takes buffers off small nets, for 76,420 placed cells. The
-implementation plan, section 6, gives where the cells go.
+cells and takes buffers off small nets, for 76,420 placed cells, and
+release 1.3 (run r13) measures 76,421. The implementation plan, section 6,
+gives where the cells go.

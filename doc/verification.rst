@@ -22,7 +22,7 @@ planted memory fault on the final netlist.
 
 The bench, mutant and coverage figures below are for the RTL of 2309f38
 (the freeze) with the bench of d0e084e. The layout figures come from run
-r11.
+r13 (release 1.3).
 
 2 Reference model and cases
 ===========================
@@ -159,7 +159,7 @@ with the RTL. The testbench may not reach inside the
 design, which is a rule of the command's bench. The test command
 (``make ci``) runs the lock, design, bench, mutants and coverage checks.
 
-The results of run r11's whole sign-off run are listed below.
+The results of run r13's whole sign-off run are listed below.
 
 =======================================  ===============================  ========================================
 Check                                    Limit                            Measured
@@ -226,27 +226,29 @@ them a stuck bit (by default bit 13 of address 77 in u_label_ram2, stuck at
 5.2 Results
 -----------
 
-The results of run r11's ``make signoff`` are listed below.
+The results of the own scripts on run r13's final database and netlist
+are listed below.
 
 ==============================  =============================================================  =========
 Script                          Measured                                                       State
 ==============================  =============================================================  =========
 four-state simulation           passes on the RTL and on the final netlist                     passes
 scan shift                      8 chains of 1,454 to 1,455 and 356 flip-flops                  passes
-insertion delay                 2.696 ns, macro clock lead 1.165 ns                            passes
-electromigration                68.9% of the limit at most (a Metal5 strap beside a VSS tap)   passes
+insertion delay                 2.485 ns, macro clock lead 1.184 ns                            passes
+electromigration                68.4% of the limit at most (a Metal5 strap beside a VSS tap)   passes
 TopMetal2 spacing               7.92 um at least                                               passes
-supply taps                     56.73 mA on VDD and 56.74 mA on VSS, 29.0% of VSS through      report
+supply taps                     56.36 mA on VDD and 56.37 mA on VSS, 29.1% of VSS through      report
                                 the busiest tap
 read-enable mutant              caught by the planted-fault BIST run                           passes
-clock trunk                     940 of 940 trunk nets at twice minimum width, and the          passes
+clock trunk                     914 of 914 trunk nets at twice minimum width, and the          passes
                                 highest average current is 15.1% of the derated limit
 BIST on the final netlist       fault found alone, groups in order                             passes
-static drop under BIST          0.53267% VSS, 0.53033% VDD against 1.6%                        passes
+static drop under BIST          0.5275% VSS, 0.52008% VDD against 1.6%                         passes
 ==============================  =============================================================  =========
 
 Runs r08 to r10 failed the trunk script on 28, 28 and 4 of 940 trunk nets.
-Run r11 routes the last four again (runs/r11_reroute/record.rst).
+Run r11 routes the last four again (runs/r11_reroute/record.rst). The
+placement of runs r12 and r13 gives the clock tree 914 trunk nets.
 
 5.3 Planted faults
 ------------------
@@ -322,8 +324,13 @@ clock trunk                     The trunk script counts every wire segment of a 
                                 slew at the slow corner at the inputs of its leaf buffers.
 parasitics                      The fitted layer RC still leaves 0.26 ns of spread between global
                                 route and extraction on the worst 200 endpoints.
-setup                           Setup closes with 0.038 ns to spare, on the grower's alias paths
-                                of 28 logic levels.
+setup                           Setup closes with 0.069 ns to spare in run r13 (0.038 ns in release
+                                1.2), on the grower's paths into ``u_grower.u_scan.held_root``.
+timing stage                    Two router markers in run r13's first try stayed through two more
+                                routes in the same session while the written database showed no
+                                wire of either net at them. The cause was not found. The stage
+                                now routes again the nets that cross resized cells, and keeps a
+                                cell at its size in a new session if a marker stays beside it.
 ECO                             The ECO judges its hold buffers and the new nets of its cuts
                                 without wire, and only the final extraction and the sign-off run
                                 judge them. The cut nets are untimed in the functional mode or had

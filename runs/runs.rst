@@ -33,6 +33,8 @@ r08    bd0f4f2, held trunk    final   -0.503    -7.696    +0.054     --        0
 r09    d3d27e7, ECO on ext.   final   +0.038    0.000     +0.054     --        0      82,270  4.76
 r10    d47e43f, stub shapes   final   +0.038    0.000     +0.054     --        0      82,270  4.76
 r11    9235f22, reroute       final   +0.038    0.000     +0.059     --        0      82,270  4.76
+r12    02c8544, area          final   +0.084    0.000     +0.063     --        0      76,420  4.76
+r13    7c70f43, repairs       final   +0.069    0.000     +0.063     --        0      76,421  4.76
 =====  =====================  ======  ========  ========  =========  ========  =====  ======  ============
 
 The die area is the notched outline's bounding box less the notch. From r03
@@ -77,3 +79,11 @@ The r11 row is run r10's ECO database through the reroute stage, which
 routes again the four trunk nets that kept a tapered stub, and the final
 stage (runs/r11_reroute/record.rst). Its figures are the whole sign-off
 run's; the trunk script passes on all 940 trunk nets.
+
+The r12 row shares tie cells, plans the reset tree and takes placement
+buffers off small nets (runs/r12_area/record.rst). Its final report reads
++0.084 ns, but its whole sign-off run failed the electrical check on one
+net that the ECO's long-net repair had left. The r13 row takes r12's routed
+database through the mended ECO and timing stages
+(runs/r13_signoff/record.rst). Its figures are the whole sign-off run's,
+which ended SIGNOFF PASS.

@@ -9,19 +9,17 @@ each region with a seed. It is one flat block, `hurghada_wid`, in IHP SG13G2
 with twelve SRAM macros, full scan, clock gating and memory BIST, configured
 over a register ring.
 
-![Routed layout, run r11](runs/r11_reroute/6_final.png)
+![Routed layout, run r13](runs/r13_signoff/6_final.png)
 
-Final GDS of run r11: the macros stand as upright strips in an L along the
-top and left edges with their read registers and collars in the channels,
-the logic fills the band inside the L, and the lower-right notch is left for
-the sensor interface block.
+Final GDS of run r13: the macros stand in an L along the top and left
+edges, the logic fills the band inside the L, and the lower-right notch is
+left for the sensor interface block.
 
 ## Targets
 
-The table gives release 1.2: the flow of commit 9235f22 (run r11) with the
-views of 35bbabf, from the whole `signoff` run unless a command is named.
-Bench, mutant and coverage figures are for the RTL of 2309f38 (the freeze)
-with the bench of d0e084e.
+Release 1.3: the flow of 7c70f43 (run r13) with the views of ff86532, from
+the whole `signoff` run unless a command is named. Bench, mutant and
+coverage figures are for the RTL of 2309f38 with the bench of d0e084e.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
@@ -32,62 +30,55 @@ with the bench of d0e084e.
 | Line, branch coverage | 90% each | 99.43%, 98.43% | closed |
 | Final vs synthesized netlist | equivalent | 6 of 6 | closed |
 | Final netlist vs RTL | equivalent | 6 of 6, 10,763 registers | closed |
-| Setup, slow, 5% OCV, 0.26 ns | WNS >= 0 | +0.038 ns | closed |
-| Hold, all corners and modes | >= 0 | +0.059 ns (fast) | closed |
+| Setup, slow, 5% OCV, 0.26 ns | WNS >= 0 | +0.069 ns | closed |
+| Hold, all corners and modes | >= 0 | +0.063 ns (fast) | closed |
 | Port budgets 3.0, 4.3, 22.5 ns; test 25% | in the SDC | 30 of 30 | closed |
-| Clock insertion, slow | <= 3.0 ns | 2.696 ns (`make insertion`) | closed |
-| Clock-pin slew, typical | 150 ps | 106.2 ps | closed |
-| Macro clock lead | >= 1.1 ns | 1.165 ns (`make insertion`) | closed |
+| Clock insertion, slow | <= 3.0 ns | 2.485 ns (`make insertion`) | closed |
+| Clock-pin slew, typical | 150 ps | 116.6 ps | closed |
+| Macro clock lead | >= 1.1 ns | 1.184 ns (`make insertion`) | closed |
 | Die outline | <= 5,316,000 um2 | 5,315,916 um2 | closed |
-| Synthesized cells | <= 1.5 x 64,000 | 60,379; 82,270 placed | closed |
+| Synthesized cells | <= 1.5 x 64,000 | 60,379; 76,421 placed | closed |
 | Routing | no marker, no open | 6 of 6 | closed |
 | LVS | every pin on its net | 13 of 13 | closed |
 | Parasitics | every loaded net | 3 of 3 | closed |
 | Antennas | none | passes | closed |
 | Crossings, structure, placement, macros, grid, power, corners, gate sim | pass | pass | closed |
-| Slew, load, fanout | Liberty limits | 0.461 ns (0.595), 275.1 fF (300) | closed |
-| Scan chains | 0-6 within 10%, 7 on ring_clk | 1,454-1,455 and 356; shift passes (`make scan-shift`) | closed |
-| IR drop, peak 68.08 mW | 1.6% | 0.39% VDD, 0.57% VSS | closed |
-| IR drop, BIST | 1.6% | 0.53% each (`hurghada_wid_bist.toml`) | closed |
-| Supply EM | 70% of derated | 68.9% (`make em`) | closed |
-| Clock trunk | 2x min width, derated current | 940 of 940 nets at 2x; current 15.1% (`make trunk`) | closed |
+| Slew, load, fanout | Liberty limits | 0.453 ns (0.595), 277.7 fF (300) | closed |
+| Scan chains | within 10%, 7 on ring_clk | 1,454-1,455 and 356; shift passes | closed |
+| IR drop, peak 67.65 mW | 1.6% | 0.39% VDD, 0.58% VSS | closed |
+| IR drop, BIST | 1.6% | 0.52% VDD, 0.53% VSS (`hurghada_wid_bist.toml`) | closed |
+| Supply EM | 70% of derated | 68.4% (`make em`) | closed |
+| Clock trunk | 2x min width, derated current | 914 of 914 nets at 2x; current 15.1% (`make trunk`) | closed |
 | TopMetal2 spacing | 5 um | 7.92 um (`make tm2-spacing`) | closed |
 | Four-state reset | no unknown output | RTL and netlist pass (`make xprop`) | closed |
 | BIST, planted fault | found alone | passes on netlist (`run_bist_fault.sh -n`) | closed |
 | DRC | no violation | 3 of 3, main rules | closed for main rules |
 | Hand-off views | equal rebuilt | 3 of 3 | closed |
 
-## Area recovery, run r12
+## Area recovery
 
-Run r12 (flow of 02c8544) shares tie cells, plans the reset tree,
-removes placement buffers from small nets and resizes the last setup misses
-on the routed database ([record](runs/r12_area/record.rst)). Figures from
-the flow's final report and `make cells`.
+Release 1.3 shares tie cells, plans the reset tree and takes placement
+buffers off small nets (run r12, [record](runs/r12_area/record.rst)); run
+r13 mends the ECO's long-net repair and the timing stage
+([record](runs/r13_signoff/record.rst)). Figures from the final report and
+the sign-off run.
 
-| Figure | Aim | Release 1.2 | Run r12 | State |
+| Figure | Aim | Release 1.2 | Release 1.3 | State |
 |---|---|---|---|---|
-| Placed cells | <= 75,000 | 82,270 | 76,420 | missed, fanout-bound trees |
-| Cell area | <= 1,303,727 um2 | 1,344,048 um2 | 1,300,302 um2 | met, -3.25% |
-| Setup, slow | >= +0.038 ns | +0.038 ns | +0.084 ns | met |
+| Placed cells | <= 75,000 | 82,270 | 76,421 | missed, fanout-bound trees |
+| Cell area | <= 1,303,727 um2 | 1,344,048 um2 | 1,300,364 um2 | met, -3.25% |
+| Setup, slow | >= +0.038 ns | +0.038 ns | +0.069 ns | met |
 | Hold, fast | >= +0.050 ns | +0.059 ns | +0.063 ns | met |
-| Power, typical | <= 68.09 mW | 68.086 mW | 67.646 mW | met |
+| Power, typical | <= 68.09 mW | 68.086 mW | 67.649 mW | met |
 
 ## Status
 
-Release 1.2 (commit 35bbabf) is signed off: `signoff run --release` ended
-SIGNOFF PASS (31 checks), as did a clean `make signoff`. `signoff/pending`
-is empty. The kit's extra DRC rules are not run (the tool leaves them out
-above 10,000 cells).
-
-Run r12 is **not signed off**. Its whole `signoff` run ended SIGNOFF FAIL,
-29 passed, on `electrical` alone: one net, `_070007_`, loads its
-`sg13g2_nand2_1` with 391 fF (300) and gives 3.66 ns (2.51) at its loads,
-which the ECO's long-net repair found no cut for. Its power is 67.646 mW,
-which meets the aim. The views in `views/` stay release 1.2's. Release 1.3
-waits for that fix, a clean `make signoff` and the release run.
-
-The test command (`.ci/run`) passed on a clean clone at 2e70ee2 (10 min 42 s);
-later commits change stages that it does not run.
+Run r13 is signed off in the project's checkout: its whole `signoff` run
+ended SIGNOFF PASS (30 checks), and every own script and BIST on the final
+netlist pass. Release 1.3 waits for the clean `make signoff` and the
+release run. Release 1.2 (commit 35bbabf) stays signed off.
+`signoff/pending` is empty. The kit's extra DRC rules are not run (the
+tool leaves them out above 10,000 cells). The placed-cell aim is missed.
 
 [Releases](doc/releases.rst), [verification](doc/verification.rst) and
 every other document are listed in [doc/index.rst](doc/index.rst).
@@ -102,12 +93,11 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 |---|---|
 | `make ci` | the test command: function checks, placement, `signoff run --early` |
 | `make bench`, `cases` | the testbench through `signoff`; cases from the model |
-| `make place` ... `reroute`, `timing`, `final` | flow stages into `build/flow/` |
+| `make place` ... `timing`, `final` | flow stages into `build/flow/` |
 | `make signoff` | every stage, views, the whole `signoff` run, own scripts |
 | `make handoff` | GDS, netlists, LEF, Liberty, SPEF, SDC, pin table |
 | `make own-faults`, `handoff-faults`, `make -f flow/flow.mk flow-faults` | each check failing on a planted fault |
 
 Folders: `rtl/`, `tb/`, `model/`, `tests/`, `constraints/`, `flow/`,
-`scripts/` (own scripts), `signoff/`, `views/` (integration views) and
-`runs/` (run records). Every result in `build/` is rebuilt from the
-committed files.
+`scripts/`, `signoff/`, `views/` and `runs/` (run records). Every result
+in `build/` is rebuilt from the committed files.
