@@ -25,6 +25,8 @@ The releases so far are listed below, newest first.
 =======  =======  =======  ===  ===============================  ========================  ==========
 Release  Commit   Flow     Run  Clean rebuild                    Release run               Signed off
 =======  =======  =======  ===  ===============================  ========================  ==========
+1.3      33fb97b  7c70f43  r13  SIGNOFF PASS (30 checks), every  SIGNOFF PASS (31 checks)  yes
+                                own script passes
 1.2      35bbabf  9235f22  r11  SIGNOFF PASS (30 checks), every  SIGNOFF PASS (31 checks)  yes
                                 own script passes
 1.1      4b52914  d47e43f  r10  SIGNOFF PASS (30 checks), trunk  SIGNOFF PASS (31 checks)  no
@@ -33,8 +35,8 @@ Release  Commit   Flow     Run  Clean rebuild                    Release run    
                                 fails on 28 of 940 nets
 =======  =======  =======  ===  ===============================  ========================  ==========
 
-Release 1.2 is signed off. Releases 1.1 and 1.0 are not, because the trunk
-script fails in both. The kit's extra DRC rules are not run in any of them,
+Releases 1.3 and 1.2 are signed off. Releases 1.1 and 1.0 are not, because
+the trunk script fails in both. The kit's extra DRC rules are not run in any of them,
 since the tool leaves them out of a release above 10,000 cells.
 
 2 Release records
@@ -43,7 +45,84 @@ since the tool leaves them out of a release above 10,000 cells.
 The records below are kept newest first. The section of a new release is
 added at the top of this section, ahead of the one it follows.
 
-2.1 Release 1.2
+2.1 Release 1.3
+---------------
+
+Release 1.3 is commit 33fb97b, with the flow of 7c70f43, the design of run
+r13 and the views of ff86532. It keeps release 1.2's RTL, die, pins, macro
+places, grid and clock trunk and recovers 3.25% of the cell area: run r12
+shares tie cells, plans the reset tree and takes placement buffers off
+small nets (runs/r12_area/record.rst), and run r13 mends the ECO's
+long-net repair and the timing stage (runs/r13_signoff/record.rst). It has
+76,421 placed cells in 1,300,364 um2, against release 1.2's 82,270 in
+1,344,048 um2, and misses the aim of 75,000 cells.
+
+2.1.1 Clean rebuild
+~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran in a clean clone of b6f663a with an empty ``build/``
+and an empty HOME, and rebuilt every stage from synthesis. Its timing
+stage stopped on two router markers, as the same commit's did in the
+project's checkout. The clone was then fast-forwarded to ff86532, which
+holds the timing stage of 7c70f43 and the views of run r13, and ``make
+signoff`` ran again in it. The stage stamps hash each stage's inputs, and
+no input of a stage before the timing stage changed, so the second run
+started at the timing stage. Commit 33fb97b (runs/signoff.csv alone) was
+fast-forwarded into the clone while its whole sign-off run ran, before
+that run's record check. The clone's synthesized netlist and its
+placement, route, ECO, reroute and timing databases, final report, final
+netlist, final DEF and Liberty and LEF views equal those of the project's
+checkout byte for byte. The route took 4,603 s and the ECO 2,813 s there,
+with the project's own runs beside it.
+
+The results of the clean rebuild are listed below.
+
+====================================  ==============================================================
+Item                                  Result
+====================================  ==============================================================
+whole sign-off run                    ``SIGNOFF PASS hurghada_wid: 30 passed; not applicable: lock,
+                                      frozen, levels, faults``
+setup, slow corner                    +0.068616 ns
+hold, fast corner                     +0.063376 ns
+power                                 67.649 mW
+record                                25 of 25
+rebuilt views                         3 of 3
+final report, netlist, DEF, views     equal to the project's checkout's, byte for byte
+GDS                                   differs from the checkout's only in its header date
+static drop under BIST activity       passes, 0.5275% VSS, 0.52008% VDD
+own scripts                           pass, the trunk script on all 914 trunk nets
+BIST on the final netlist             passes
+====================================  ==============================================================
+
+The own scripts are the four-state simulation, scan shift, insertion delay,
+electromigration, TopMetal2 spacing, the tap report, the read-enable mutant
+against the planted-fault BIST run, the trunk script and the cell report.
+The first ``make signoff`` exited 2 at the timing stage after 181 minutes,
+and the second exited 0 after 79 minutes. The lock check does not apply in
+the clone, which stands outside the project's working folder. In the
+project's checkout it passes.
+
+2.1.2 Release run
+~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/hurghada_wid.toml --release -j 6 --out
+build/signoff/release_r13`` on run r13's database and views in the
+project's checkout took about 2,110 s and ended ``SIGNOFF PASS
+hurghada_wid: 31 passed; not applicable: frozen, levels, faults``, with
+lock 3 of 3, rebuilt 3 of 3 and record 25 of 25. Its DRC ran the kit's
+main decks. The tool leaves the extra rules out of a release above 10,000
+cells.
+
+2.1.3 State
+~~~~~~~~~~~
+
+Release 1.3 is signed off. Every check of the release run passes, every own
+script passes on run r13's final database, and ``signoff/pending`` is
+empty. The kit's extra DRC rules are not run. Of the area aims, the cell
+area, power, setup and hold aims are met and the placed-cell aim is missed
+by 1,421 cells.
+
+2.2 Release 1.2
 ---------------
 
 Release 1.2 is commit 35bbabf, with the flow of 9235f22, the design of run
@@ -51,7 +130,7 @@ r11 and the views of 35bbabf. Run r11 takes run r10's ECO database through
 a reroute stage, which routes again the four trunk nets that kept a tapered
 stub (runs/r11_reroute/record.rst).
 
-2.1.1 Clean rebuild
+2.2.1 Clean rebuild
 ~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` ran once in a clean clone of 35bbabf with an empty
@@ -88,7 +167,7 @@ exited 0 after 258 minutes. The lock check does not apply in the clone,
 which stands outside the project's working folder. In the project's
 checkout it passes.
 
-2.1.2 Release run
+2.2.2 Release run
 ~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/hurghada_wid.toml --release -j 6`` on run r11's
@@ -98,20 +177,20 @@ faults``, with rebuilt 3 of 3, record 25 of 25, setup +0.038355 ns and hold
 +0.058764 ns. Its DRC ran the kit's main decks. The tool leaves the extra
 rules out of a release above 10,000 cells.
 
-2.1.3 State
+2.2.3 State
 ~~~~~~~~~~~
 
 Release 1.2 is signed off. Every check of the release run passes, every own
 script passes on run r11's final database, and ``signoff/pending`` is
 empty. The kit's extra DRC rules are not run.
 
-2.2 Release 1.1
+2.3 Release 1.1
 ---------------
 
 Release 1.1 is commit 4b52914, with the flow of d47e43f, the design of run
 r10 and the views of c410800.
 
-2.2.1 Clean rebuild
+2.3.1 Clean rebuild
 ~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` ran once in a clean clone with an empty ``build/`` and an
@@ -150,7 +229,7 @@ trunk script failed, ``make signoff`` exits with an error. The lock check
 does not apply in the clone, which stands outside the project's working
 folder. In the project's checkout it passes.
 
-2.2.2 Release run
+2.3.2 Release run
 ~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/hurghada_wid.toml --release -j 6`` on run r10's views
@@ -159,7 +238,7 @@ hurghada_wid: 31 passed; not applicable: frozen, levels, faults``. Its DRC
 ran the kit's main decks. The tool leaves the extra rules out of a release
 above 10,000 cells.
 
-2.2.3 State
+2.3.3 State
 ~~~~~~~~~~~
 
 Release 1.1 is not signed off. The trunk script is the one miss, and it
@@ -167,13 +246,13 @@ stands in ``signoff/pending`` with its figure. After three attempts, 4 of
 940 trunk nets keep a tapered Metal2 pin stub beside a VSS via stack or a
 corner of their own net. The kit's extra DRC rules are not run.
 
-2.3 Release 1.0
+2.4 Release 1.0
 ---------------
 
 Release 1.0 is commit 3ebfde7, with the flow of d3d27e7 and the design of
 run r09.
 
-2.3.1 Clean rebuild
+2.4.1 Clean rebuild
 ~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` ran once in a clean clone with an empty ``build/`` and an
@@ -208,7 +287,7 @@ Because the trunk script failed, ``make signoff`` exits with an error. The
 lock check does not apply in the clone, which stands outside the project's
 working folder. In the project's checkout it passes.
 
-2.3.2 Release run
+2.4.2 Release run
 ~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/hurghada_wid.toml --release`` on the same views in
@@ -216,7 +295,7 @@ the project's checkout ended ``SIGNOFF PASS hurghada_wid: 31 passed; not
 applicable: frozen, levels, faults``. Its DRC ran the kit's main decks. The
 tool leaves the extra rules out of a release above 10,000 cells.
 
-2.3.3 State
+2.4.3 State
 ~~~~~~~~~~~
 
 Release 1.0 is not signed off, and the trunk script is the one miss. The

@@ -204,3 +204,16 @@ most on the ring inputs' setup (3.145 to 3.791 ns), and the ``scan_en`` and
 release 1.2's views gave 80.9 fF and 102.1 fF. They are committed in
 views/ (commit ff86532), and the integration notes give the new tables,
 printed by scripts/liberty_ports.py.
+
+8 Release
+=========
+
+Release 1.3 is commit 33fb97b with run r13. A clean ``make signoff``
+(a clone of b6f663a, fast-forwarded to ff86532 after its timing stage
+stopped, and to 33fb97b during its sign-off run) rebuilt every database
+of r13 byte for byte and ended ``SIGNOFF PASS hurghada_wid: 30 passed``,
+with every own script and BIST on the final netlist passing, and the
+release run in the project's checkout ended ``SIGNOFF PASS hurghada_wid:
+31 passed``. The release records (doc/releases.rst, section 2.1) give both;
+signoff_record.txt and signoff_release.txt in this folder hold the check
+lines of the whole run and of the release run.

@@ -17,9 +17,10 @@ left for the sensor interface block.
 
 ## Targets
 
-Release 1.3: the flow of 7c70f43 (run r13) with the views of ff86532, from
-the whole `signoff` run unless a command is named. Bench, mutant and
-coverage figures are for the RTL of 2309f38 with the bench of d0e084e.
+Release 1.3 (commit 33fb97b): the flow of 7c70f43 (run r13) with the
+views of ff86532, from the whole `signoff` run unless a command is named.
+Bench, mutant and coverage figures are for the RTL of 2309f38 with the
+bench of d0e084e.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
@@ -73,12 +74,15 @@ the sign-off run.
 
 ## Status
 
-Run r13 is signed off in the project's checkout: its whole `signoff` run
-ended SIGNOFF PASS (30 checks), and every own script and BIST on the final
-netlist pass. Release 1.3 waits for the clean `make signoff` and the
-release run. Release 1.2 (commit 35bbabf) stays signed off.
-`signoff/pending` is empty. The kit's extra DRC rules are not run (the
-tool leaves them out above 10,000 cells). The placed-cell aim is missed.
+Release 1.3 (commit 33fb97b) is signed off: `signoff run --release` ended
+SIGNOFF PASS (31 checks), and a clean `make signoff` (a clone
+fast-forwarded past the timing-stage fix, [releases](doc/releases.rst)
+2.1.1) ended SIGNOFF PASS (30 checks) with every own script and BIST on
+the final netlist passing. `signoff/pending` is empty. Open: the
+placed-cell aim (76,421 against 75,000), and the kit's extra DRC rules,
+which the tool leaves out above 10,000 cells. The figures above come from
+commit 33fb97b. The test command (`.ci/run`) passed on a clean clone of
+fec8e8d in 17 min 34 s.
 
 [Releases](doc/releases.rst), [verification](doc/verification.rst) and
 every other document are listed in [doc/index.rst](doc/index.rst).
