@@ -19,5 +19,6 @@ Document                                                  Content
 `Hurghada-WID integration notes <integration.rst>`_       hand-off views, clocks, ring and BIST use, power, pins
 `Hurghada-WID design review <design_review.rst>`_         review findings, fixes and the runs that cover them
 `Hurghada-WID verification <verification.rst>`_           testbench, cases, sign-off checks, own scripts, survivors
-`Hurghada-WID release records <releases.rst>`_            releases 1.1 and 1.0, clean rebuilds and release runs
+`Hurghada-WID release records <releases.rst>`_            releases 1.3 to 1.0, clean rebuilds and release runs
+`Hurghada-WID runs <../runs/runs.rst>`_                    every flow run, with a record in its folder
 ========================================================  =========================================================
