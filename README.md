@@ -82,7 +82,7 @@ the final netlist passing. `signoff/pending` is empty. Open: the
 placed-cell aim (76,421 against 75,000), and the kit's extra DRC rules,
 which the tool leaves out above 10,000 cells. The figures above come from
 commit 33fb97b. The test command (`.ci/run`) passed on a clean clone of
-fec8e8d in 17 min 34 s.
+a184243 in 14 min 26 s; later commits change only the README.
 
 [Releases](doc/releases.rst), [verification](doc/verification.rst) and
 every other document are listed in [doc/index.rst](doc/index.rst).
