@@ -9,7 +9,7 @@ CONFIG     := signoff/hurghada_wid.toml
 THREADS    ?= 4
 export TMPDIR := /tmp
 
-.PHONY: all cases bench mutants coverage ci ci-function ci-flow early signoff clean
+.PHONY: all cases bench mutants coverage ci ci-function ci-flow early signoff extra-drc clean
 
 all: place
 
@@ -69,6 +69,13 @@ signoff: final handoff
 	$(MAKE) own XPROP_NETLIST=build/flow/6_final.v || status=1 ; \
 	tests/bist/run_bist_fault.sh -n build/flow/6_final.v -s build/flow/6_final.sdf || status=1 ; \
 	exit $$status
+
+# The kit's extra DRC rules on a copy of the final layout, which stays
+# under check while the flow rebuilds build/flow
+extra-drc: final
+	mkdir -p build/extra
+	cp build/flow/1_synth.v build/flow/6_final.odb build/flow/6_final.gds build/extra/
+	$(SIGNOFF) run signoff/hurghada_wid_extra.toml --only drc -j 8 --out build/signoff/extra
 
 clean:
 	rm -rf build/*

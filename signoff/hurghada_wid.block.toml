@@ -2,13 +2,7 @@
 # hurghada_wid.block.toml: block settings shared by both configurations
 # ---------------------------------------------------------------------------
 
-design   = "design.json"
-patience = 4
-
-[files]
-synth = "build/flow/1_synth.v"
-odb   = "build/flow/6_final.odb"
-gds   = "build/flow/6_final.gds"
+design = "design.json"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -120,16 +114,6 @@ sources.VDD = [["TopMetal2", 486.08, 1.0], ["TopMetal2", 486.08, 1949.48],
 sources.VSS = [["TopMetal2", 470.96, 1.0], ["TopMetal2", 470.96, 1949.48],
                ["TopMetal2", 1378.16, 1.0], ["TopMetal2", 1378.16, 1949.48],
                ["TopMetal2", 2285.36, 1949.48]]
-
-# ---------------------------------------------------------------------------
-# Decks
-# ---------------------------------------------------------------------------
-
-# The kit's main rules run in full. Its extra rules run one thread each on
-# the flat layout and had not ended after 95 minutes on this core (run r05),
-# so they are left out, as a release leaves them out above 10,000 cells.
-[decks]
-extra_rules = false
 
 # ---------------------------------------------------------------------------
 # Committed views
