@@ -56,6 +56,7 @@ module wid_filter #(
     logic                    classify;
     logic [7:0]              margin;
     logic [7:0]              zone_last;
+    logic                    line_clk;
 
     // box sums
     logic                    box_valid;
@@ -82,6 +83,7 @@ module wid_filter #(
     logic [11:0]             zone_hi     [4];
     logic [12:0]             zone_bright [4];
     logic signed [13:0]      zone_dark   [4];
+    logic                    zone_clk;
 
     logic [7:0]              zone;
     logic                    zone_used;
@@ -93,9 +95,16 @@ module wid_filter #(
     // Line state
     // -----------------------------------------------------------------------
 
+    wid_clock_gate u_line_gate (
+        .clk         (clk),
+        .enable      (col_valid & col_first),
+        .test_enable (test_mode),
+        .gclk        (line_clk)
+    );
+
     // Taken with the first beat and held through the line's padding, so a
     // configuration applied at the next line start does not reach it.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge line_clk or negedge rst_n) begin
         if (!rst_n) begin
             classify  <= 1'b0;
             margin    <= 8'd0;
@@ -182,7 +191,14 @@ module wid_filter #(
     // Zone thresholds
     // -----------------------------------------------------------------------
 
-    always_ff @(posedge clk) begin
+    wid_clock_gate u_zone_gate (
+        .clk         (clk),
+        .enable      (thr_valid),
+        .test_enable (test_mode),
+        .gclk        (zone_clk)
+    );
+
+    always_ff @(posedge zone_clk) begin
         if (thr_valid) begin
             zone_lo[thr_zone[1:0]]     <= thr_lo;
             zone_hi[thr_zone[1:0]]     <= thr_hi;

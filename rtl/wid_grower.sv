@@ -61,6 +61,7 @@ module wid_grower (
     logic [1:0]  s0_pol;
     logic [15:0] s0_peak;
     logic [31:0] line_number;
+    logic        number_clk;
 
     assign take_beat = cls_valid & (cls_first | in_line);
     assign feed_beat = take_beat & (skip_lines == 2'd0);
@@ -88,12 +89,25 @@ module wid_grower (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            s0_beat     <= 11'd0;
-            line_number <= 32'd0;
+            s0_beat <= 11'd0;
         end else begin
             if (take_beat) begin
                 s0_beat <= next_beat;
             end
+        end
+    end
+
+    wid_clock_gate u_number_gate (
+        .clk         (clk),
+        .enable      (cls_valid & cls_first),
+        .test_enable (test_mode),
+        .gclk        (number_clk)
+    );
+
+    always_ff @(posedge number_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            line_number <= 32'd0;
+        end else begin
             if (feed_beat && cls_first) begin
                 line_number <= cls_line;
             end
@@ -120,8 +134,16 @@ module wid_grower (
     logic        above_valid;
     logic [31:0] line_done;
     logic        pass_due;
+    logic        end_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    wid_clock_gate u_end_gate (
+        .clk         (clk),
+        .enable      (restart | line_end | (since_end != 3'd7)),
+        .test_enable (test_mode),
+        .gclk        (end_clk)
+    );
+
+    always_ff @(posedge end_clk or negedge rst_n) begin
         if (!rst_n) begin
             since_end   <= 3'd7;
             parity      <= 1'b0;
@@ -429,6 +451,7 @@ module wid_grower (
     logic         free_have2;
     logic         free_search_empty;
     logic [1:0]   free_take;
+    logic         free_wanted;
     logic         work_waiting;
     logic         work_step;
     logic [1:0]   s3_seed;
@@ -468,6 +491,7 @@ module wid_grower (
         .free_have2         (free_have2),
         .free_search_empty  (free_search_empty),
         .free_take          (free_take),
+        .free_wanted        (free_wanted),
         .work_waiting       (work_waiting),
         .work_step          (work_step),
         .union_valid        (union_valid),
@@ -508,6 +532,7 @@ module wid_grower (
         .test_mode    (test_mode),
         .restart      (restart),
         .take         (free_take),
+        .wanted       (free_wanted),
         .label0       (free_label0),
         .label1       (free_label1),
         .have1        (free_have1),
@@ -564,6 +589,7 @@ module wid_grower (
     wid_grower_merge u_merge (
         .clk        (clk),
         .rst_n      (rst_n),
+        .test_mode  (test_mode),
         .restart    (restart),
         .s3_valid   (s3_valid),
         .s3_last    (s3_last),
@@ -613,6 +639,7 @@ module wid_grower (
     wid_grower_table u_table (
         .clk          (clk),
         .rst_n        (rst_n),
+        .test_mode    (test_mode),
         .restart      (restart),
         .op_valid     (op_valid),
         .op_kind      (op_kind),
@@ -691,6 +718,7 @@ module wid_grower (
     logic [15:0] marker_high;
     logic [15:0] pass_line;
     logic        marker_now;
+    logic        record_clk;
 
     assign marker_now = s3_valid & s3_first & pass_due & (line_done[31:16] != marker_high);
 
@@ -700,7 +728,6 @@ module wid_grower (
             pass_line   <= 16'd0;
             rec_valid   <= 1'b0;
             rec_marker  <= 1'b0;
-            rec_data    <= 64'd0;
         end else begin
             if (marker_now) begin
                 marker_high <= line_done[31:16];
@@ -710,6 +737,21 @@ module wid_grower (
             end
             rec_valid  <= ~restart & (marker_now | retire_valid);
             rec_marker <= marker_now;
+        end
+    end
+
+    // a marker needs the first beat of a line
+    wid_clock_gate u_record_gate (
+        .clk         (clk),
+        .enable      ((s3_valid & s3_first) | retire_valid),
+        .test_enable (test_mode),
+        .gclk        (record_clk)
+    );
+
+    always_ff @(posedge record_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rec_data <= 64'd0;
+        end else begin
             if (marker_now) begin
                 rec_data <= {line_done[15:0], line_done[27:16], 8'd0, line_done[31:28], 24'd0};
             end else if (retire_valid) begin

@@ -10,6 +10,7 @@ module wid_grower_free (
 
     // allocation by the scan, 0 to 2 labels a cycle
     input  logic [1:0]   take,
+    input  logic         wanted,
     output logic [7:0]   label0,
     output logic [7:0]   label1,
     output logic         have1,
@@ -83,6 +84,7 @@ module wid_grower_free (
     logic [7:0]   found_label;
     logic [3:0]   count;
     logic         push;
+    logic         search_clk;
 
     wid_grower_lowest u_lowest (
         .bits   (search_q),
@@ -94,7 +96,14 @@ module wid_grower_free (
     assign push         = found & (count < 4'(DEPTH));
     assign search_empty = ~found;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    wid_clock_gate u_search_gate (
+        .clk         (clk),
+        .enable      (restart | line_end | push),
+        .test_enable (test_mode),
+        .gclk        (search_clk)
+    );
+
+    always_ff @(posedge search_clk or negedge rst_n) begin
         if (!rst_n) begin
             search_q <= {{255{1'b1}}, 1'b0};
         end else if (restart) begin
@@ -113,6 +122,7 @@ module wid_grower_free (
     logic [7:0] buffer [DEPTH];
     logic [7:0] buffer_next [DEPTH];
     logic [3:0] count_after;
+    logic       buffer_clk;
 
     assign count_after = count - 4'(take);
 
@@ -131,7 +141,15 @@ module wid_grower_free (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // wanted is an early superset of take
+    wid_clock_gate u_buffer_gate (
+        .clk         (clk),
+        .enable      (wanted | push),
+        .test_enable (test_mode),
+        .gclk        (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
         for (int i = 0; i < DEPTH; i++) begin
             buffer[i] <= buffer_next[i];
         end
@@ -172,5 +190,8 @@ module wid_grower_free (
 
     no_take_at_line_end : assert property (@(posedge clk) disable iff (!rst_n || restart)
         !line_end || (take == 2'd0));
+
+    take_was_wanted : assert property (@(posedge clk) disable iff (!rst_n)
+        (take == 2'd0) || wanted);
 
 endmodule

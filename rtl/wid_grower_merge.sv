@@ -5,6 +5,7 @@
 module wid_grower_merge (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode,
     input  logic        restart,
 
     // decided beat
@@ -107,6 +108,7 @@ module wid_grower_merge (
     logic [2:0]  used;
     logic        pop;
     logic [1:0]  second_tail;
+    logic        entry_clk;
 
     // -----------------------------------------------------------------------
     // Line end flush
@@ -154,7 +156,14 @@ module wid_grower_merge (
     assign pop         = (s3_valid & s3_serve) | (flush_open & (used != 3'd0));
     assign second_tail = tail + 2'(s3_push[0]);
 
-    always_ff @(posedge clk) begin
+    wid_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (s3_valid & (s3_push[0] | s3_push[1])),
+        .test_enable (test_mode),
+        .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
         for (int p = 0; p < 2; p++) begin
             if (s3_valid && s3_push[p]) begin
                 entry_label[p == 0 ? tail : second_tail] <= open_label[p];

@@ -35,6 +35,7 @@ module wid_grower_scan (
     input  logic        free_have2,
     input  logic        free_search_empty,
     output logic [1:0]  free_take,
+    output logic        free_wanted,
 
     // fold and retire work
     input  logic        work_waiting,
@@ -364,6 +365,10 @@ module wid_grower_scan (
     end
 
     assign free_take = 2'(s2_valid & got_new[0]) + 2'(s2_valid & got_new[1]);
+
+    // A superset of the takes that settles before the queue and free-count
+    // terms of free_take, for the clock gate of the allocation buffer.
+    assign free_wanted = s2_valid & (need_new[0] | need_new[1]);
 
     // -----------------------------------------------------------------------
     // State update

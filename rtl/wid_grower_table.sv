@@ -5,6 +5,7 @@
 module wid_grower_table (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         test_mode,
     input  logic         restart,
 
     // request
@@ -121,6 +122,8 @@ module wid_grower_table (
     logic         write_copy;
     logic         t1_written;
     logic [255:0] write_onehot;
+    logic         live_clk;
+    logic         written_clk;
 
     assign read_copy  = live_q[t1_label];
     assign write_copy = t1_valid ? ~read_copy : 1'b0;
@@ -130,7 +133,22 @@ module wid_grower_table (
         assign write_onehot[e] = write_valid & (write_label == 8'(e));
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // write_onehot is zero while write_valid is low
+    wid_clock_gate u_live_gate (
+        .clk         (clk),
+        .enable      (write_valid),
+        .test_enable (test_mode),
+        .gclk        (live_clk)
+    );
+
+    wid_clock_gate u_written_gate (
+        .clk         (clk),
+        .enable      (restart | line_end | write_valid),
+        .test_enable (test_mode),
+        .gclk        (written_clk)
+    );
+
+    always_ff @(posedge live_clk or negedge rst_n) begin
         if (!rst_n) begin
             live_q <= '0;
         end else begin
@@ -138,7 +156,7 @@ module wid_grower_table (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge written_clk or negedge rst_n) begin
         if (!rst_n) begin
             written_q <= '0;
         end else if (restart) begin
@@ -280,6 +298,7 @@ module wid_grower_table (
     entry_t t4_entry;
     entry_t fold_entry;
     entry_t merged;
+    logic   fold_clk;
 
     assign t4_entry = t4_behind ? write_entry : t4_stored;
     assign merged   = combine(t4_entry, (t4_kind == FOLD_MERGE) ? fold_entry : t4_change);
@@ -297,6 +316,16 @@ module wid_grower_table (
     always_ff @(posedge clk) begin
         write_label <= t4_label;
         write_entry <= merged;
+    end
+
+    wid_clock_gate u_fold_gate (
+        .clk         (clk),
+        .enable      (t4_valid & (t4_kind == FOLD_READ)),
+        .test_enable (test_mode),
+        .gclk        (fold_clk)
+    );
+
+    always_ff @(posedge fold_clk) begin
         if (t4_valid && t4_kind == FOLD_READ) begin
             fold_entry <= t4_entry;
         end

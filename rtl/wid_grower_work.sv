@@ -47,6 +47,7 @@ module wid_grower_work (
     logic [15:0]  low0;
     logic [15:0]  high1;
     logic [15:0]  low1;
+    logic         seen_clk;
 
     always_comb begin
         for (int k = 0; k < 16; k++) begin
@@ -63,7 +64,15 @@ module wid_grower_work (
 
     assign seen_mark = {seen_hit[255:1], 1'b0};
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // seen_mark is zero while both seen_valid bits are low
+    wid_clock_gate u_seen_gate (
+        .clk         (clk),
+        .enable      (restart | line_end | seen_valid[0] | seen_valid[1]),
+        .test_enable (test_mode),
+        .gclk        (seen_clk)
+    );
+
+    always_ff @(posedge seen_clk or negedge rst_n) begin
         if (!rst_n) begin
             seen_q <= '0;
         end else if (restart || line_end) begin
@@ -121,6 +130,7 @@ module wid_grower_work (
     logic         ahead_valid;
     logic [7:0]   ahead_label;
     logic [1:0]   queued;
+    logic         todo_clk;
 
     wid_grower_lowest u_lowest (
         .bits   (todo_q),
@@ -131,7 +141,14 @@ module wid_grower_work (
 
     assign take = found & ~line_end & ((queued + 2'(ahead_valid)) <= 2'd2);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    wid_clock_gate u_todo_gate (
+        .clk         (clk),
+        .enable      (restart | line_end | take),
+        .test_enable (test_mode),
+        .gclk        (todo_clk)
+    );
+
+    always_ff @(posedge todo_clk or negedge rst_n) begin
         if (!rst_n) begin
             todo_q <= '0;
         end else if (restart) begin
@@ -247,5 +264,8 @@ module wid_grower_work (
 
     work_done_by_line_end : assert property (@(posedge clk) disable iff (!rst_n || restart)
         !line_end || (!found && !ahead_valid && queued == 2'd0));
+
+    seen_mark_needs_valid : assert property (@(posedge clk) disable iff (!rst_n)
+        (seen_valid != 2'b00) || (seen_mark == '0));
 
 endmodule

@@ -75,6 +75,7 @@ module wid_intake (
     logic [31:0] number_last;
     logic [31:0] number_before;
     logic        number_gclk;
+    logic        count_gclk;
     logic        line_opens;
 
     // access stage
@@ -209,16 +210,29 @@ module wid_intake (
         if (!rst_n) begin
             line_end_q     <= 1'b0;
             frame_error_q  <= 1'b0;
-            line_count     <= 32'd0;
             framing_errors <= 16'd0;
         end else begin
             line_end_q    <= line_end;
             frame_error_q <= frame_error;
-            if (cfg_line_load || line_end_q) begin
-                line_count <= (cfg_line_load ? cfg_line_base : line_count) + {31'd0, line_end_q};
-            end
             if (frame_error_q && framing_errors != 16'hffff) begin
                 framing_errors <= framing_errors + 16'd1;
+            end
+        end
+    end
+
+    wid_clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (cfg_line_load | line_end_q),
+        .test_enable (test_mode),
+        .gclk        (count_gclk)
+    );
+
+    always_ff @(posedge count_gclk or negedge rst_n) begin
+        if (!rst_n) begin
+            line_count <= 32'd0;
+        end else begin
+            if (cfg_line_load || line_end_q) begin
+                line_count <= (cfg_line_load ? cfg_line_base : line_count) + {31'd0, line_end_q};
             end
         end
     end

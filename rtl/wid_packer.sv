@@ -34,6 +34,7 @@ module wid_packer (
     logic        hold_valid;
     logic        hold_marker;
     logic [63:0] hold_data;
+    logic        hold_clk;
 
     logic [9:0]  write_pointer;
     logic [9:0]  read_pointer;
@@ -138,9 +139,16 @@ module wid_packer (
         end
     end
 
+    wid_clock_gate u_hold_gate (
+        .clk         (clk),
+        .enable      (in_valid),
+        .test_enable (test_mode),
+        .gclk        (hold_clk)
+    );
+
     // A later marker replaces a waiting one, since it carries the newer
     // upper line bits and every record in between has been dropped.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge hold_clk) begin
         if (input_take) begin
             hold_data <= in_data;
         end
@@ -293,6 +301,7 @@ module wid_packer (
     wid_packer_output u_output (
         .clk          (clk),
         .rst_n        (rst_n),
+        .test_mode    (test_mode),
         .land         (land),
         .land_data    (fifo_rdata),
         .head_valid   (head_valid),

@@ -5,6 +5,7 @@
 module wid_packer_output (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode,
 
     // record from the FIFO read register
     input  logic        land,
@@ -28,6 +29,7 @@ module wid_packer_output (
     (* keep *) logic skid_load;
     logic        skid_load_ready;
     logic        skid_load_stalled;
+    logic        skid_clk;
 
     // rec_tready goes straight to the enables to meet its input budget. A
     // record that lands on a full, stalled buffer is dropped here and read
@@ -56,7 +58,15 @@ module wid_packer_output (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // land covers both arms of skid_load and keeps rec_tready off the gate
+    wid_clock_gate u_skid_gate (
+        .clk         (clk),
+        .enable      (land),
+        .test_enable (test_mode),
+        .gclk        (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
         if (skid_load) begin
             skid_data <= land_data;
         end
