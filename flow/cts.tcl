@@ -331,6 +331,91 @@ foreach root {pix_clk ring_clk} {
 }
 
 # ---------------------------------------------------------------
+# Clock buffer sizes
+# ---------------------------------------------------------------
+
+# The tree builder drives every level with sg13g2_buf_8, which drew 95%
+# of the clock network's power at run r13. Every buffer below the taps
+# starts at sg13g2_buf_2 and goes up a size while the slew at one of its
+# loads passes its limit at the slow corner: leaf_slew on register and
+# macro clock pins, which leaves room under 0.18 ns for the routed
+# wires, and upper_slew above them, which keeps the insertion delay near
+# that of the tree as built. The buffers below clock gates are sized
+# alike.
+set buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set leaf_slew    0.15
+set upper_slew   0.12
+
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return "NULL"
+}
+
+proc is_released_buffer {inst} {
+    return [regexp {^clock_(trunk|register_tap|macro)} [$inst getName]]
+}
+
+# The tree builder's dummy loads (clkload*) drive nothing and count as sinks
+proc drives_sinks_only {net} {
+    foreach iterm [clock_loads $net] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [$inst findITerm SCD] ne "NULL"} continue
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"
+                && [llength [clock_loads [$output getNet]]] > 0} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+proc worst_load_slew {net} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+        if {[get_property $pin direction] ne "input"} continue
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+set sized_buffers {}
+foreach root {pix_clk ring_clk} {
+    foreach net [clock_tree_nets [[$block findBTerm $root] getNet]] {
+        set driver [clock_driver $net]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {[[$inst getMaster] getName] in $buffer_sizes && ![is_released_buffer $inst]} {
+            lappend sized_buffers $inst
+            $inst swapMaster [$db findMaster [lindex $buffer_sizes 0]]
+        }
+    }
+}
+
+for {set pass 1} {$pass <= 8} {incr pass} {
+    estimate_parasitics -placement
+    set raised 0
+    foreach inst $sized_buffers {
+        set net [[$inst findITerm X] getNet]
+        set limit [expr {[drives_sinks_only $net] ? $leaf_slew : $upper_slew}]
+        set size [lsearch $buffer_sizes [[$inst getMaster] getName]]
+        if {$size < [llength $buffer_sizes] - 1 && [worst_load_slew $net] > $limit} {
+            $inst swapMaster [$db findMaster [lindex $buffer_sizes [expr {$size + 1}]]]
+            incr raised
+        }
+    }
+    puts "flow: clock sizing pass $pass, $raised buffers raised"
+    if {$raised == 0} break
+}
+set size_counts [dict create]
+foreach inst $sized_buffers {
+    dict incr size_counts [[$inst getMaster] getName]
+}
+puts "flow: clock buffer sizes $size_counts"
+
+# ---------------------------------------------------------------
 # Trunk width
 # ---------------------------------------------------------------
 

@@ -19,11 +19,12 @@
 #   (run r05: 162 ps at the typical corner, against 150 ps, on a register
 #   380 um from its buffer). Each register clock pin whose slew passes
 #   0.18 ns at the slow corner gets a buffer of its own halfway along.
+#   The buffer drives one clock pin, so it is the tree's smallest size.
 
 namespace eval eco_edits {
     variable scan_gate_cell   sg13g2_and2_1
     variable reset_delay_cell sg13g2_dlygate4sd3_1
-    variable sink_buffer_cell sg13g2_buf_8
+    variable sink_buffer_cell sg13g2_buf_2
     variable chains           8
     variable added            0
 }
