@@ -20,6 +20,7 @@ CELLS_ODB      ?= build/flow/6_final.odb
 CELLS_REPORT   ?= $(OWN_BUILD)/cells/cells.txt
 POWER_ODB      ?= build/flow/6_final.odb
 POWER_RUN      ?= build/signoff/hurghada_wid
+POWER_SPEF     ?= $(POWER_RUN)/parasitics/typ_1p20V_25C.spef
 POWER_OUT      ?= $(OWN_BUILD)/power_levers
 POWER_REPORT   ?= $(POWER_OUT)/levers.txt
 
@@ -76,12 +77,17 @@ taps:
 cells:
 	$(call own_check,cells,CELLS_ODB=$(CELLS_ODB) CELLS_REPORT=$(CELLS_REPORT) $(OWN_OPENROAD) scripts/cell_breakdown.tcl)
 
-# A report, not a check: clock gates and idle registers against the
-# power of the sign-off run POWER_RUN, which must be of POWER_ODB
+POWER_PYTHON = python3 scripts/power_levers.py --walk $(POWER_OUT)/clock_walk.tsv --power $(POWER_RUN)/power \
+	--parasitics $(POWER_SPEF)
+
+# A report, not a check: clock gates, idle registers and clock levels
+# against the power of the sign-off run POWER_RUN, which must be of
+# POWER_ODB, and its typical SPEF
 power-levers:
-	$(call own_check,power_levers,POWER_ODB=$(POWER_ODB) POWER_OUT=$(POWER_OUT) $(OWN_OPENROAD) scripts/power_levers.tcl)
-	$(call own_check,power_levers,python3 scripts/power_levers.py --walk $(POWER_OUT)/clock_walk.tsv \
-		--activity $(POWER_RUN)/activity/activity.tcl --power $(POWER_RUN)/power --out $(POWER_REPORT))
+	$(call own_check,power_levers,POWER_ODB=$(POWER_ODB) POWER_SPEF=$(POWER_SPEF) POWER_OUT=$(POWER_OUT) \
+		$(OWN_OPENROAD) scripts/power_levers.tcl)
+	$(call own_check,power_levers,$(POWER_PYTHON) --activity $(POWER_RUN)/activity/activity.tcl \
+		--nets $(POWER_OUT)/clock_nets.tsv --cones $(POWER_OUT)/enable_cones.tsv --out $(POWER_REPORT))
 
 # ---------------------------------------------------------------
 # Planted faults
@@ -207,3 +213,26 @@ own-fault-cells:
 		$(OWN_OPENROAD) scripts/cell_breakdown.tcl,$(CELLS_UNKNOWN))
 	$(call own_fault,cells_missing,CELLS_ODB=$(OWN_FAULTS)/missing.odb CELLS_REPORT=$(OWN_FAULTS)/cells_missing.txt \
 		$(OWN_OPENROAD) scripts/cell_breakdown.tcl,^FAIL cells: missing database)
+
+# Runs on the tables of the last power-levers run in POWER_OUT. The D pin
+# of a reset synchronizer stage is cut from the activity, the clock net
+# table is cut short, one cone row is garbled and the SPEF is missing.
+POWER_FAULTS   := $(OWN_FAULTS)/power_levers
+POWER_NO_D     := ^FAIL power_levers: no activity for u_pix_rst_sync\.stage1.*\.D$$
+POWER_NO_NETS  := ^FAIL power_levers: [0-9]+ clock cells are missing from
+POWER_GARBLED  := ^FAIL power_levers: .*enable_cones\.tsv line 3 cannot be read
+
+.PHONY: own-fault-power-levers
+own-fault-power-levers:
+	@mkdir -p $(POWER_FAULTS)
+	@sed '/activity(u_pix_rst_sync\.stage1.*\.D)"/d' $(POWER_RUN)/activity/activity.tcl > $(POWER_FAULTS)/activity.tcl
+	@head -n 1000 $(POWER_OUT)/clock_nets.tsv > $(POWER_FAULTS)/clock_nets.tsv
+	@sed '3s/^\([^\t]*\t[^\t]*\t\)[0-9]*/\1deep/' $(POWER_OUT)/enable_cones.tsv > $(POWER_FAULTS)/enable_cones.tsv
+	$(call own_fault,power_levers_d_pin,$(POWER_PYTHON) --activity $(POWER_FAULTS)/activity.tcl \
+		--nets $(POWER_OUT)/clock_nets.tsv --cones $(POWER_OUT)/enable_cones.tsv --out $(POWER_FAULTS)/d_pin.txt,$(POWER_NO_D))
+	$(call own_fault,power_levers_nets,$(POWER_PYTHON) --activity $(POWER_RUN)/activity/activity.tcl \
+		--nets $(POWER_FAULTS)/clock_nets.tsv --cones $(POWER_OUT)/enable_cones.tsv --out $(POWER_FAULTS)/nets.txt,$(POWER_NO_NETS))
+	$(call own_fault,power_levers_cones,$(POWER_PYTHON) --activity $(POWER_RUN)/activity/activity.tcl \
+		--nets $(POWER_OUT)/clock_nets.tsv --cones $(POWER_FAULTS)/enable_cones.tsv --out $(POWER_FAULTS)/cones.txt,$(POWER_GARBLED))
+	$(call own_fault,power_levers_spef,POWER_ODB=$(POWER_ODB) POWER_SPEF=$(POWER_FAULTS)/missing.spef \
+		POWER_OUT=$(POWER_FAULTS) $(OWN_OPENROAD) scripts/power_levers.tcl,^FAIL power_levers: missing parasitics)
