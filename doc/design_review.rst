@@ -11,8 +11,9 @@ Hurghada-WID design review
 
 The plan was reviewed against the requirements and changed as listed below.
 Items 1 to 12 come from the review of the first plan, items 13 to 18 from
-the review of the changed plan, and item 20 from the review of the
-floorplan change that followed run r03. Where a later item replaced an earlier fix,
+the review of the changed plan, item 20 from the review of the
+floorplan change that followed run r03, and items 21 to 25 from the review
+of the power recovery plan of release 1.4. Where a later item replaced an earlier fix,
 the fix column gives the one now specified. Bench runs are named by the
 top-level testbench's ``+test=`` argument.
 
@@ -251,3 +252,71 @@ top-level testbench's ``+test=`` argument.
        (implementation plan, section 7.2.1). The macro via stacks are one
        row of cuts (section 8.1). The port-level behaviour is unchanged.
      - bench, all runs; global route of run r04
+   * - 21
+     - A bank of about 250 idle registers gets a gate at its centre with a
+       subtree of its own. Its registers are clocked a gate and two or three
+       buffer levels after the ungated registers beside them, so setup into
+       those registers and the gate's own enable check lose that skew
+       against 0.069 ns of margin, and a spread bank passes the 3.0 ns
+       insertion limit (3.41 ns was seen for spread gated groups).
+     - serious
+     - Leaf-level gates were tried first: each gate's registers in groups
+       of four, each group behind a copy of the gate on a leaf buffer's
+       input net. Old gates' registers fill most of the grower's area, so
+       the nearest such net was 142 um away from a copy on average, and
+       the copies cost more clock wire and power than they saved. Every
+       gate therefore keeps a subtree of its own, and the tree builder
+       takes its clock pin as a sink of its tap's tree, above the level
+       of the leaf buffers, so that the gate and its subtree take the
+       place of the levels it skips (implementation plan, section 10.3).
+     - ``make insertion`` (insertion and macro lead), the tree stage's
+       clock figures, and setup at the slow corner with the clock-gate
+       checks in the sign-off timing check
+   * - 22
+     - The FIFO and region-table read registers almost never change in the
+       workload and look like held banks. Gated on the functional read,
+       they would never load in BIST, where the functional read is held
+       off, and the collars would compare a stale word so that a good
+       macro fails.
+     - serious
+     - No register that reads a macro output is gated (the line-buffer,
+       label, region, FIFO and zone read registers stay on the ungated
+       tree).
+     - ``tests/bist/run_bist_fault.sh`` on the final netlist (every macro
+       passes with no fault, the planted fault is found alone)
+   * - 23
+     - A leaf driver sized to ``sg13g2_buf_2`` meets 150 ps at the typical
+       corner but passes 0.18 ns at the slow corner on its far pins. The
+       ECO then gives each such register its own ``sg13g2_buf_8``, and the
+       tree's fanout splits add more, after the power estimate was taken.
+     - serious
+     - Leaf drivers are sized for 0.15 ns at the slow corner on the
+       placement estimate, upper levels for 0.12 ns, and the fanout-split
+       and far-sink buffers take the smallest size that meets the same
+       limits. The power estimate is taken on the database after the ECO.
+     - the clock network by level and cell from the final database
+       (``make power-levers``), beside the estimate in the run record
+   * - 24
+     - Ring loading, the restart after BIST or another web turn on banks
+       that are idle in the sign-off window. Drop, EM and the supply
+       current in the integration notes then all come from a window whose
+       draw other operation exceeds.
+     - serious
+     - The sign-off figure stays the specified peak workload's. The run
+       record and the integration notes also give the draw with every gate
+       enabled, bounded bank by bank, and state how drop and EM at that
+       draw are covered.
+     - the bound in the run record beside the sign-off power, drop and EM
+   * - 25
+     - A bank gated a cycle late shows only after a mid-line ring update,
+       the end of BIST or a framing error. It passes the fifteen bench runs
+       and the sign-off equivalence, which compares the final netlist with
+       the new RTL only, and the mutant bar has one to spare.
+     - serious
+     - The new RTL is proved equal to release 1.3's module by module with
+       EQY, every gate modelled as a register enable and ``test_mode`` held
+       at 0. The mutant and coverage checks run on the new RTL before the
+       clock tree is built, and a surviving mutant gets a better test,
+       never a change to the design.
+     - ``make eqy-gating``, seen to fail on a bank enabled a cycle late
+       (``make eqy-gating-fault``), and ``make mutants`` on the new RTL

@@ -897,3 +897,112 @@ their ports in test.
 
 Memory BIST is shown to work in simulation on the final netlist, with a
 planted fault (BIST planted-fault script).
+
+10 Power recovery
+=================
+
+10.1 Where the power goes
+-------------------------
+
+Release 1.3 (run r13) draws 67.649 mW at the typical corner over the
+classified lines of the workload, 70.24% of whose pixels pass the low
+threshold. The power-levers report (``make power-levers``, kept for run r13
+as ``runs/r14_power/r13_power_levers.txt``) splits that figure by cell and
+register. The table gives the groups and what draws most in each.
+
+=============  ======  ====================================================
+Group          mW      Largest share
+=============  ======  ====================================================
+clock network  21.343  2,382 ``sg13g2_buf_8``, 20.3 mW, at every level
+registers      32.388  6,001 ungated ``pix_clk`` registers, 29.7 mW
+combinational  4.256   spread over the filter and grower
+macros         9.662   line buffers, read and written every beat
+=============  ======  ====================================================
+
+An ungated register draws 4.95 uW, most of it in its clock pin, and a
+register behind a closed gate 0.61 uW. Of the ungated registers, 2,554
+change less than once in a thousand cycles and draw 12.3 mW. The ungated
+leaf buffers drive 30 to 50 fF each (typical SPEF), for which
+``sg13g2_buf_8`` has four times the drive needed.
+
+10.2 Gating plan
+----------------
+
+A bank is gated when it holds its value in most cycles and the saving is
+larger than the gate's cost. A closed gate draws about 1.75 uW and its
+subtree is still, while each register behind it saves about 4.3 uW in
+every cycle in which the gate is closed. A bank of 16 registers or more
+whose enable is high in under a tenth of the cycles therefore saves at
+least 0.05 mW, thirty times its gate. No register that reads a macro output
+is gated, since the collars read those registers in BIST while the
+functional read is held off. The table lists the gates of release 1.4, with
+the enable's duty in the workload (RTL simulation of ``+test=workload``),
+the power of the same registers on the ungated tree at run r13, and the
+power expected behind the gate, 0.61 uW plus the duty times 4.34 uW for each
+register.
+
+=====================================  ====  =====  =======  ========
+Gate                                   Bits  Duty   r13 mW   Expected
+=====================================  ====  =====  =======  ========
+``u_grower.u_work.u_todo_gate``        255   1.5%   1.273    0.172
+``u_grower.u_work.u_seen_gate``        255   2.5%   1.151    0.183
+``u_grower.u_table.u_live_gate``       256   3.1%   1.206    0.191
+``u_grower.u_table.u_written_gate``    256   3.2%   1.143    0.192
+``u_grower.u_free.u_search_gate``      255   2.1%   1.162    0.179
+``u_grower.u_merge.u_entry_gate``      220   2.4%   0.896    0.157
+``u_filter.u_zone_gate``               204   8.5%   0.889    0.200
+``u_grower.u_free.u_buffer_gate``      48    3.7%   0.186    0.037
+``u_grower.u_table.u_fold_gate``       50    0.7%   0.211    0.032
+``u_grower.u_record_gate``             64    0.7%   0.277    0.041
+``u_packer.u_hold_gate``               64    0.7%   0.276    0.041
+``u_packer.u_output.u_skid_gate``      64    0.7%   0.322    0.041
+``u_grower.u_end_gate``                38    0.3%   0.185    0.024
+``u_filter.u_line_gate``               49    0.04%  0.243    0.030
+``u_grower.u_number_gate``             32    0.04%  0.155    0.020
+``u_intake.u_count_gate``              32    0.05%  0.155    0.020
+total                                  2142         9.730    1.558
+=====================================  ====  =====  =======  ========
+
+The saving depends on the workload. Several enables are high far more
+often in other operation:
+
+* ``restart`` is high for the whole BIST run, so the seen, todo, written,
+  search and line-end gates are open in 56% of the cycles of
+  ``+test=bist``.
+* The entry, live, written, fold and record gates follow the number of
+  regions, so a web with many defects opens them more often and a clean web
+  less.
+* The zone gate opens on every threshold update, so zones that change
+  often open it more.
+* The configuration and status gates of earlier releases open with each
+  ring transfer.
+
+The bank left out at the highest saving is ``head_data`` in the packer, whose
+load condition holds in every cycle of the workload and which drives
+``rec_tdata``. The open-region registers of the merge unit load in 37% of the
+cycles and stay ungated.
+
+10.3 Clock tree
+---------------
+
+Each gate keeps a subtree of its own, as the gates of release 1.3 do. Leaf
+gates, one copy of the gate for each group of four registers on the input
+net of a leaf buffer, were tried on the tree stage first. The grower's area
+holds mostly gated registers, so the nearest leaf buffer with room lay 142
+um from a copy on average, and the copies' clock wire and pins cost more
+than they saved. The insertion script (``make insertion``) reports every
+gate's registers against the ungated registers of their tap. At run r13 the
+gated registers arrive between 0.27 ns before and 0.67 ns after those of
+their tap, and the timing repair holds setup with those skews.
+
+Every buffer that the tree builder places below the taps starts at
+``sg13g2_buf_2`` and is raised a size while the slew at one of its loads
+passes 0.15 ns at the slow corner on the placement estimate (leaf drivers,
+for 0.18 ns once routed) or 0.12 ns (upper levels, to keep the insertion
+delay near that of the tree as built). The fanout-split buffers are sized
+alike, and the ECO's far-sink buffers, which drive one pin, are
+``sg13g2_buf_2``. The trunk and the register and macro taps stay as
+released. On the release 1.3 netlist this gives 1,391 ``sg13g2_buf_2``,
+675 ``sg13g2_buf_4`` and 227 ``sg13g2_buf_8`` in place of 2,293
+``sg13g2_buf_8``, with setup at the tree stage at +0.082 ns against +0.068 ns,
+and 24,000 um2 less cell area.

@@ -368,3 +368,49 @@ and in repair buffers and delay cells (12,718). Run r12 shares the tie
 cells and takes buffers off small nets, for 76,420 placed cells, and
 release 1.3 (run r13) measures 76,421. The implementation plan, section 6,
 gives where the cells go.
+
+10 Clock gates
+==============
+
+Every clock gate is an ``sg13g2_slgcp_1`` inside the wrapper
+``wid_clock_gate``, with its test enable on ``test_mode``, so every gated
+clock runs in ``shift`` and ``capture``. In functional mode a gated register
+is clocked only in a cycle in which its gate's enable is high. Each enable is
+the bank's own load condition or a superset of it, so the gates change no
+register value and nothing seen at the ports. No register that reads a macro
+output is gated, because the BIST collars compare those registers while the
+functional read is held off. The gates of release 1.4 were added to lower the
+power (implementation plan, section 10). The table lists every gate. In the netlist each gate's cell is named
+after its instance with ``.u_cell`` added.
+
+====================================================  ============  ======================================================  ===================================================  ==============  ===========
+Gate                                                  Clock         Enable                                                  Registers                                            Bits            New
+====================================================  ============  ======================================================  ===================================================  ==============  ===========
+``u_filter.u_boxes.u_shift_gate``                     ``pix_clk``   ``inc_valid``                                           box prefix sums (prefix3_*, prefix5_*)               251             no
+``u_filter.u_line_gate``                              ``pix_clk``   ``col_valid & col_first``                               classify, margin, zone_last, cls_line                49              yes
+``u_filter.u_zone_gate``                              ``pix_clk``   ``thr_valid``                                           zone_lo, zone_hi, zone_bright, zone_dark             204             yes
+``u_intake.g_word[k].u_gate, k = 0 to 3``             ``pix_clk``   ``word_load``                                           line-buffer write words (held)                       64, 64, 64, 48  no
+``u_intake.g_assembly[i].u_gate, i = 0 to 3``         ``pix_clk``   ``beat_valid, beat index i``                            pixel pairs (pair)                                   16 each         no
+``u_intake.u_number_gate``                            ``pix_clk``   ``line_opens``                                          col_line, number_before, number_last                 96              no
+``u_intake.u_count_gate``                             ``pix_clk``   ``cfg_line_load | line_end_q``                          line_count                                           32              yes
+``u_grower.u_alias.g_entry[k].u_gate, k = 0 to 255``  ``pix_clk``   ``the entry's write``                                   entry_q, root_q, polarity_q                          10 each         no
+``u_grower.u_free.u_free_gate``                       ``pix_clk``   ``free_enable``                                         free_q                                               255             no
+``u_grower.u_free.u_search_gate``                     ``pix_clk``   ``restart | line_end | push``                           search_q                                             256             yes
+``u_grower.u_free.u_buffer_gate``                     ``pix_clk``   ``wanted | push``                                       buffer                                               64              yes
+``u_grower.u_work.u_line_gate``                       ``pix_clk``   ``restart | line_end``                                  pending_q, seen_before_q                             510             no
+``u_grower.u_work.u_seen_gate``                       ``pix_clk``   ``restart | line_end | seen_valid[0] | seen_valid[1]``  seen_q                                               256             yes
+``u_grower.u_work.u_todo_gate``                       ``pix_clk``   ``restart | line_end | take``                           todo_q                                               256             yes
+``u_grower.u_table.u_live_gate``                      ``pix_clk``   ``write_valid``                                         live_q                                               256             yes
+``u_grower.u_table.u_written_gate``                   ``pix_clk``   ``restart | line_end | write_valid``                    written_q                                            256             yes
+``u_grower.u_table.u_fold_gate``                      ``pix_clk``   ``t4_valid & (t4_kind == FOLD_READ)``                   fold_entry                                           50              yes
+``u_grower.u_merge.u_entry_gate``                     ``pix_clk``   ``s3_valid & (s3_push[0] | s3_push[1])``                region entries (entry_*)                             220             yes
+``u_grower.u_number_gate``                            ``pix_clk``   ``cls_valid & cls_first``                               line_number                                          32              yes
+``u_grower.u_end_gate``                               ``pix_clk``   ``restart | line_end | (since_end != 7)``               line_done, since_end, parity, above_valid, pass_due  38              yes
+``u_grower.u_record_gate``                            ``pix_clk``   ``(s3_valid & s3_first) | retire_valid``                rec_data                                             64              yes
+``u_packer.u_hold_gate``                              ``pix_clk``   ``in_valid``                                            hold_data                                            64              yes
+``u_packer.u_output.u_skid_gate``                     ``pix_clk``   ``land``                                                skid_data                                            64              yes
+``u_ring.u_config.u_config_gate``                     ``pix_clk``   ``apply``                                               applied configuration (cfg_*)                        99              no
+``u_ring.u_status.u_snapshot_gate``                   ``pix_clk``   ``load``                                                snapshot                                             113             no
+``u_ring.u_port.u_shadow_gate``                       ``ring_clk``  ``update_accept``                                       shadow                                               99              no
+``u_ring.u_port.u_copy_gate``                         ``ring_clk``  ``copy_load``                                           status_copy                                          113             no
+====================================================  ============  ======================================================  ===================================================  ==============  ===========
