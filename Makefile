@@ -9,7 +9,7 @@ CONFIG     := signoff/hurghada_wid.toml
 THREADS    ?= 4
 export TMPDIR := /tmp
 
-.PHONY: all cases bench mutants coverage ci ci-function ci-flow early signoff extra-drc clean
+.PHONY: all cases bench mutants coverage ci ci-function ci-flow early signoff extra-drc power-estimate clean
 
 all: place
 
@@ -76,6 +76,15 @@ extra-drc: final
 	mkdir -p build/extra
 	cp build/flow/1_synth.v build/flow/6_final.odb build/flow/6_final.gds build/extra/
 	$(SIGNOFF) run signoff/hurghada_wid_extra.toml --only drc -j 8 --out build/signoff/extra
+
+# Power of a routed database before the final stage, by default the one
+# after the ECO, with the sign-off workload and window
+ESTIMATE_ODB ?= build/flow/5_5_eco.odb
+power-estimate:
+	mkdir -p build/estimate
+	cp build/flow/1_synth.v build/estimate/
+	cp $(ESTIMATE_ODB) build/estimate/6_final.odb
+	$(SIGNOFF) run signoff/hurghada_wid_estimate.toml --only power -j $(THREADS) --out build/signoff/estimate
 
 clean:
 	rm -rf build/*
