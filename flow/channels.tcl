@@ -413,9 +413,6 @@ proc channel_fences {} {
             set inst [$block findInst $inst_name]
             if {$inst eq "NULL"} continue
             $group addInst $inst
-            if {[$inst getPlacementStatus] eq "FIRM"} {
-                $inst setPlacementStatus PLACED
-            }
             incr count
             set master [$inst getMaster]
             set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
@@ -437,6 +434,26 @@ proc channel_fences {} {
             [um [expr {$x1 - $x0}]] $count $others [expr {100.0 * $area / $box_area}] [join $names " "]]
         incr index
     }
+}
+
+# The channels' own cells stay FIRM through legalization, which places
+# the repair buffers and shared tie cells that landed on them elsewhere.
+# Released before it, they were pushed along the channel, read
+# registers by more than 100 um (run r14's first placement): the middle
+# of the channel between u_lb_ram0 and u_lb_ram1 emptied, and its two
+# ends held most of 562 overflow in global routing, against 32 in run
+# r13.
+proc release_channel_cells {} {
+    set block [ord::get_db_block]
+    set released 0
+    dict for {inst_name home} $::fenced {
+        set inst [$block findInst $inst_name]
+        if {$inst ne "NULL" && [$inst getPlacementStatus] eq "FIRM"} {
+            $inst setPlacementStatus PLACED
+            incr released
+        }
+    }
+    puts "channels: $released cells released after legalization"
 }
 
 # ---------------------------------------------------------------

@@ -130,6 +130,7 @@ if {$::env(PLACE_REPAIR_TIMING)} {
 # move past the macro's full height to reach a free row.
 channel_fences
 detailed_placement -max_displacement {500 900}
+release_channel_cells
 optimize_mirroring
 check_placement -verbose
 
