@@ -40,6 +40,7 @@ coverage:
 include flow/flow.mk
 include flow/handoff.mk
 include scripts/own.mk
+include scripts/eqy.mk
 
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/4_place.odb -j $(THREADS) --out build/signoff/early

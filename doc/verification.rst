@@ -178,6 +178,34 @@ peak activity (``low_share_pct``)        at least 50%                     70.24%
 
 The four mutants that survive are described in section 6.
 
+4.1 Release 1.4 RTL
+-------------------
+
+The clock gates of release 1.4 (commit 591faf6) were checked on the RTL
+before the clock tree was built. Every gated bank keeps its own load
+logic, so the RTL must equal release 1.3's (2309f38) register for register
+once each gate is taken as an enable. ``make eqy-gating`` proves that with
+EQY, module by module. It reads both designs with ``wid_clock_gate`` as a
+black box, moves every register behind a gate onto the gate's clock with
+the gate's enable ANDed into its own, holds ``test_mode`` and ``scan_en`` at
+0, and leaves the SRAM macros as black boxes. Modules whose ports changed
+(a gate's ``test_mode`` input, the free list's early ``wanted``) are
+compared inside their parents. ``make eqy-gating-fault`` delays the enable
+of ``u_grower.u_work.u_line_gate`` by one flip-flop on a copy of the RTL,
+and the check must fail on that bank's registers. The results are listed
+below.
+
+=========================================  ==============================  ==========================================
+Check                                      Limit                           Measured
+=========================================  ==============================  ==========================================
+function against the reference model       every run passes                15 of 15 items
+mutants caught                             26 of 30, and 14 of 20 in       27 of 30, and 18 of 20 in control (one
+                                           control                         equivalent, one set aside), the three
+                                                                           survivors of section 6.1
+line and branch coverage                   90% each                        99.43% of lines, 97.36% of branches
+gates as enables, against 2309f38          every partition proved          2,650 of 2,650 partitions in 66 modules
+=========================================  ==============================  ==========================================
+
 5 Own scripts
 =============
 
