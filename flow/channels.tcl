@@ -331,7 +331,7 @@ foreach row [$block getRows] {
         set left  [expr {max($origin, $origin + (($x0 - $origin + $site - 1) / $site) * $site)}]
         set right [expr {min([$box xMax], $origin + (($x1 - $origin) / $site) * $site)}]
         if {$right - $left < 10 * $site} continue
-        dict lappend rows_by_channel $key [list [$box yMin] $left $right]
+        dict lappend rows_by_channel $key [list [$box yMin] $left $right [$row getOrient]]
     }
 }
 set free [dict create]
@@ -371,6 +371,7 @@ foreach entry [lsort -real -index 2 $order] {
             set x [expr {$x - ($x - [lindex $row 1]) % $site}]
             dict set free "$key $y" [list $left $x]
         }
+        $inst setOrient [lindex $row 3]
         $inst setLocation $x $y
         $inst setPlacementStatus FIRM
         incr placed
@@ -436,13 +437,14 @@ proc channel_fences {} {
     }
 }
 
-# The channels' own cells stay FIRM through legalization, which places
-# the repair buffers and shared tie cells that landed on them elsewhere.
-# Released before it, they were pushed along the channel, read
-# registers by more than 100 um (run r14's first placement): the middle
-# of the channel between u_lb_ram0 and u_lb_ram1 emptied, and its two
-# ends held most of 562 overflow in global routing, against 32 in run
-# r13.
+# The channels' own cells take their row's orientation when they are
+# placed, since the legalizer leaves a FIRM cell as it stands, and they
+# stay FIRM through legalization, which moves the repair buffers and
+# shared tie cells that landed on them. Released before it, they were
+# pushed along the channel, read registers by more than 100 um (run r14's
+# first placement): the middle of the channel between u_lb_ram0 and
+# u_lb_ram1 emptied, and its two ends held most of 562 overflow in global
+# routing, against 32 in run r13.
 proc release_channel_cells {} {
     set block [ord::get_db_block]
     set released 0

@@ -61,8 +61,15 @@ pushed read registers more than 100 um along the channel to make room for
 the repair buffers and shared tie cells that had landed on them
 (``u_intake.lb_rdata[100]`` from 1,735.0 um to 1,848.4 um). They now stay
 FIRM through legalization (flow/channels.tcl, flow/place.tcl). The second
-placement fills the channel as r13 did, and global routing left 31
-overflow outside the macros and 689 over them (r13: 32 and 763).
+placement filled the channel as r13 did, and global routing left 31
+overflow outside the macros and 689 over them (r13: 32 and 763). Its
+detailed route was stopped, because the test command's placement check
+then failed on the supplies (``check_power_grid``, PSM-0069): the
+legalizer had set the row orientation of every channel cell in r13, but
+leaves a FIRM cell as it stands, and 1,528 channel cells stood mirrored
+against their rows. The channel script now gives each cell its row's
+orientation. The third placement has no cell against its row's
+orientation, and its supplies pass the same check.
 
 2 Tree stage and global route
 =============================

@@ -100,7 +100,9 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make place` ... `timing`, `final` | flow stages into `build/flow/` |
 | `make signoff` | every stage, views, the whole `signoff` run, own scripts |
 | `make handoff` | GDS, netlists, LEF, Liberty, SPEF, SDC, pin table |
-| `make own-faults`, `handoff-faults`, `make -f flow/flow.mk flow-faults` | each check failing on a planted fault |
+| `make eqy-gating` | the RTL against release 1.3's, clock gates as enables (EQY) |
+| `make power-estimate`, `extra-drc` | sign-off power after the ECO; the kit's extra DRC rules |
+| `make own-faults`, `handoff-faults`, `eqy-gating-fault`, `make -f flow/flow.mk flow-faults` | each check failing on a planted fault |
 
 Folders: `rtl/`, `tb/`, `model/`, `tests/`, `constraints/`, `flow/`,
 `scripts/`, `signoff/`, `views/` and `runs/` (run records). Every result
