@@ -38,15 +38,11 @@ average, since old gates' registers fill much of the grower's area, so
 every gate keeps a subtree of its own. Every buffer below the taps now
 starts at ``sg13g2_buf_2`` and goes up a size while its loads pass 0.15 ns
 (leaf) or 0.12 ns (upper) at the slow corner. On r14 the tree stage
-reports:
+reports, after four passes:
 
 .. code-block:: text
 
-   flow: clock sizing pass 1, 825 buffers raised
-   flow: clock sizing pass 2, 207 buffers raised
-   flow: clock sizing pass 3, 13 buffers raised
-   flow: clock sizing pass 4, 0 buffers raised
-   flow: clock buffer sizes sg13g2_buf_2 1588 sg13g2_buf_8 204 sg13g2_buf_4 637
+   flow: clock buffer sizes sg13g2_buf_2 1583 sg13g2_buf_8 211 sg13g2_buf_4 644
 
 1.3 Placement
 -------------
@@ -74,20 +70,20 @@ orientation, and its supplies pass the same check.
 2 Tree stage and global route
 =============================
 
-The table gives the stage reports (runs/r14_power/5_2_cts.txt and
-5_3_grt.txt) beside run r13's.
+The table gives the stage reports of the third placement
+(runs/r14_power/5_2_cts.txt and 5_3_grt.txt) beside run r13's.
 
 ==================================  ============  ============
 Figure                              Run r13       Run r14
 ==================================  ============  ============
-tree stage, setup, slow             +0.068 ns     +0.113 ns
-tree stage, hold, fast              +0.076 ns     +0.076 ns
-tree stage, cell area               1,291,484     1,271,805
-insertion max, placement estimate   3.060 ns      3.201 ns
-insertion mean, placement estimate  2.496 ns      2.669 ns
-macro lead, mean                    1.160 ns      1.285 ns
-global route, setup, slow           +0.106 ns     +0.130 ns
-global route, hold, fast            +0.065 ns     +0.065 ns
-global route, cell area             1,298,542     1,278,051
-overflow outside / over macros      32 / 763      31 / 689
+tree stage, setup, slow             +0.068 ns     +0.093 ns
+tree stage, hold, fast              +0.076 ns     +0.075 ns
+tree stage, cell area               1,291,484     1,270,610
+insertion max, placement estimate   3.060 ns      3.260 ns
+insertion mean, placement estimate  2.496 ns      2.654 ns
+macro lead, mean                    1.160 ns      1.263 ns
+global route, setup, slow           +0.106 ns     +0.104 ns
+global route, hold, fast            +0.065 ns     +0.060 ns
+global route, cell area             1,298,542     1,277,956
+overflow outside / over macros      32 / 763      36 / 774
 ==================================  ============  ============
