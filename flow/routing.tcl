@@ -22,7 +22,11 @@ proc repair_routed_antennas {tag {rounds 3}} {
         incr round
         puts "flow: antenna repair round $round"
         remove_fillers
-        repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+        # Overflow stays over the macros, where global routing gives
+        # Metal5 no room, so the repair's incremental global route needs
+        # -allow_congestion as at the global-route stage (run r14 stopped
+        # here with GRT-0232 in its first round).
+        repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10 -allow_congestion
         filler_placement {sg13g2_fill_2 sg13g2_fill_1}
         check_placement -verbose
         global_connect

@@ -87,3 +87,40 @@ global route, hold, fast            +0.065 ns     +0.060 ns
 global route, cell area             1,298,542     1,277,956
 overflow outside / over macros      32 / 763      36 / 774
 ==================================  ============  ============
+
+3 Detailed route
+================
+
+The detailed route of the third placement ended with 0 violations after
+its optimization passes (r13's route ran alike, 29,762 and 6,689
+violations after its first two passes against 28,927 and 6,248). Its
+antenna repair then stopped the stage:
+
+.. code-block:: text
+
+   [INFO GRT-0012] Found 66 antenna violations.
+   [INFO GRT-0015] Inserted 114 diodes.
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clock_macro_arm2
+   [INFO GRT-0012] Found 4 antenna violations.
+   [INFO GRT-0302] Inserted 4 jumpers for 4 nets.
+   [INFO GRT-0012] Found 1 antenna violations.
+   [INFO GRT-0015] Inserted 1 diodes.
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clock_register_tap7_0
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The repair's incremental global route sees the overflow left over the
+macros, as the global-route stage does, and the global-route stage runs
+its repairs with ``-allow_congestion`` for that reason. The routed
+antenna repair (flow/routing.tcl) now does the same, and the route stage
+was started again. Two trunk nets lost their non-default rule in the
+stopped repair. Whether the repair keeps the rule in the new route is
+judged by the trunk script on the final database, which fails on any
+trunk net below twice the minimum width.
+
+4 Not yet run
+=============
+
+The ECO, reroute, timing and final stages, the hand-off views, the whole
+sign-off run, the own scripts, the power estimate after the ECO and the
+power-levers report of r14 have not run on this run yet, so the power,
+area, timing, drop and EM aims of release 1.4 are not yet judged.
