@@ -36,8 +36,11 @@ Release  Commit   Flow     Run  Clean rebuild                    Release run    
 =======  =======  =======  ===  ===============================  ========================  ==========
 
 Releases 1.3 and 1.2 are signed off. Releases 1.1 and 1.0 are not, because
-the trunk script fails in both. The kit's extra DRC rules are not run in any of them,
-since the tool leaves them out of a release above 10,000 cells.
+the trunk script fails in both. The release runs of all four leave the kit's
+extra DRC rules out, as the tool does above 10,000 cells, and the project's
+configuration leaves them out of every other run too (``extra_rules =
+false``), because one run of them had not ended after 95 minutes at run
+r05. They ran to the end once, on release 1.3's layout (section 2.1.4).
 
 2 Release records
 =================
@@ -111,16 +114,27 @@ project's checkout took about 2,110 s and ended ``SIGNOFF PASS
 hurghada_wid: 31 passed; not applicable: frozen, levels, faults``, with
 lock 3 of 3, rebuilt 3 of 3 and record 25 of 25. Its DRC ran the kit's
 main decks. The tool leaves the extra rules out of a release above 10,000
-cells.
+cells, and the configuration left them out of the whole run.
 
 2.1.3 State
 ~~~~~~~~~~~
 
 Release 1.3 is signed off. Every check of the release run passes, every own
 script passes on run r13's final database, and ``signoff/pending`` is
-empty. The kit's extra DRC rules are not run. Of the area aims, the cell
-area, power, setup and hold aims are met and the placed-cell aim is missed
-by 1,421 cells.
+empty. Of the area aims, the cell area, power, setup and hold aims are met
+and the placed-cell aim is missed by 1,421 cells.
+
+2.1.4 Extra DRC rules
+~~~~~~~~~~~~~~~~~~~~~
+
+The kit's extra rules ran after the release, on copies of run r13's final
+database and GDS, in a configuration of their own
+(``signoff/hurghada_wid_extra.toml``, ``make extra-drc``) with a time-out
+factor of 24. The run took 4 h 47 min of wall time, most of it in two of
+the six extra decks (8,431 s and 16,388 s, one thread each), and ended
+``PASS drc 3 of 3 items passed``: 862 rules with no marker, the GDS equal to
+the database. Density was not checked, and the macros are the kit's black
+boxes. runs/r13_signoff/extra_drc.txt holds the excerpt.
 
 2.2 Release 1.2
 ---------------

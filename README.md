@@ -53,24 +53,21 @@ bench of d0e084e.
 | TopMetal2 spacing | 5 um | 7.92 um (`make tm2-spacing`) | closed |
 | Four-state reset | no unknown output | RTL and netlist pass (`make xprop`) | closed |
 | BIST, planted fault | found alone | passes on netlist (`run_bist_fault.sh -n`) | closed |
-| DRC | no violation | 3 of 3, main rules | closed for main rules |
+| DRC | no violation | 3 of 3; extra rules 3 of 3 (`make extra-drc`) | closed |
 | Hand-off views | equal rebuilt | 3 of 3 | closed |
 
-## Area recovery
+## Area and power recovery
 
-Release 1.3 shares tie cells, plans the reset tree and takes placement
-buffers off small nets (run r12, [record](runs/r12_area/record.rst)); run
-r13 mends the ECO's long-net repair and the timing stage
-([record](runs/r13_signoff/record.rst)). Figures from the final report and
-the sign-off run.
-
-| Figure | Aim | Release 1.2 | Release 1.3 | State |
-|---|---|---|---|---|
-| Placed cells | <= 75,000 | 82,270 | 76,421 | missed, fanout-bound trees |
-| Cell area | <= 1,303,727 um2 | 1,344,048 um2 | 1,300,364 um2 | met, -3.25% |
-| Setup, slow | >= +0.038 ns | +0.038 ns | +0.069 ns | met |
-| Hold, fast | >= +0.050 ns | +0.059 ns | +0.063 ns | met |
-| Power, typical | <= 68.09 mW | 68.086 mW | 67.649 mW | met |
+Release 1.3 cut the cell area by 3.25% to 1,300,364 um2 and met its power,
+setup and hold aims; its placed-cell aim (75,000) was missed at 76,421
+([r12](runs/r12_area/record.rst), [r13](runs/r13_signoff/record.rst)).
+Release 1.4, in progress, gates 16 idle register banks and sizes the clock
+tree to its loads ([r14](runs/r14_power/record.rst)). Its RTL passes the
+bench (15 of 15), mutants (27 of 30), coverage (99.43%, 97.36%) and
+`make eqy-gating` against release 1.3's RTL. Run r14 is routed through
+global route (setup +0.104 ns, 1,277,956 um2, 36 overflow); its detailed
+route is running again after a fix, and its power (aim 54.0 mW) is not
+yet measured.
 
 ## Status
 
@@ -78,11 +75,13 @@ Release 1.3 (commit 33fb97b) is signed off: `signoff run --release` ended
 SIGNOFF PASS (31 checks), and a clean `make signoff` (a clone
 fast-forwarded past the timing-stage fix, [releases](doc/releases.rst)
 2.1.1) ended SIGNOFF PASS (30 checks) with every own script and BIST on
-the final netlist passing. `signoff/pending` is empty. Open: the
-placed-cell aim (76,421 against 75,000), and the kit's extra DRC rules,
-which the tool leaves out above 10,000 cells. The figures above come from
-commit 33fb97b. The test command (`.ci/run`) passed on a clean clone of
-a184243 in 14 min 26 s; later commits change only the README.
+the final netlist passing. The kit's extra DRC rules, which the
+configuration leaves out of every other run, passed on its layout in a
+run of their own (releases 2.1.4). `signoff/pending` is empty. Open: the
+placed-cell aim, and release 1.4 (sign-off of run r14, the power aim, the
+extra rules on r14's layout). The table's figures come from commit
+33fb97b. The test command (`.ci/run`) passed on a clean clone of 8e5b01b
+in 18 min 1 s.
 
 [Releases](doc/releases.rst), [verification](doc/verification.rst) and
 every other document are listed in [doc/index.rst](doc/index.rst).
