@@ -112,10 +112,16 @@ The repair's incremental global route sees the overflow left over the
 macros, as the global-route stage does, and the global-route stage runs
 its repairs with ``-allow_congestion`` for that reason. The routed
 antenna repair (flow/routing.tcl) now does the same, and the route stage
-was started again. Two trunk nets lost their non-default rule in the
-stopped repair. Whether the repair keeps the rule in the new route is
-judged by the trunk script on the final database, which fails on any
-trunk net below twice the minimum width.
+was started again. Its detailed route repeated the first one's passes, and
+the first repair round then ended with no antenna violation (66, then 4,
+1, 0, with 115 diodes and 4 jumpers), and the route after it with 0
+violations. The repair again took the non-default rule off
+``clock_macro_arm2``. A second repair round (4 violations, then 0) was
+routing when this record was written. Two trunk nets lost their
+non-default rule in the stopped repair and one in the new one. Whether the
+rule is back on that net by the final stage is judged by the trunk script
+on the final database, which fails on any trunk net below twice the
+minimum width.
 
 4 Not yet run
 =============
