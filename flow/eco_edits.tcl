@@ -79,7 +79,12 @@ proc eco_edits::buffer_far_sinks {sinks} {
     set index 0
     foreach entry $sinks {
         lassign $entry name slew
+        # The timing graph prints bracketed register names unescaped,
+        # the database keeps them escaped (run r14: entry_values[506])
         set iterm [$block findITerm $name]
+        if {$iterm eq "NULL"} {
+            set iterm [$block findITerm [string map {[ {\[} ] {\]}} $name]]
+        }
         if {$iterm eq "NULL"} { error "flow: no pin $name" }
         set leaf [$iterm getNet]
         set driver [driver_of $leaf]
