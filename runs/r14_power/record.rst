@@ -116,14 +116,48 @@ was started again. Its detailed route repeated the first one's passes, and
 the first repair round then ended with no antenna violation (66, then 4,
 1, 0, with 115 diodes and 4 jumpers), and the route after it with 0
 violations. The repair again took the non-default rule off
-``clock_macro_arm2``. A second repair round (4 violations, then 0) was
-routing when this record was written. Two trunk nets lost their
-non-default rule in the stopped repair and one in the new one. Whether the
-rule is back on that net by the final stage is judged by the trunk script
-on the final database, which fails on any trunk net below twice the
-minimum width.
+``clock_macro_arm2`` in global routing (GRT-0273). The database keeps the
+rule on the net (``clock_trunk`` on ``clock_macro_arm0`` to ``arm2``, read
+from the routed database), and the detailed router draws a ruled net at
+the rule's width, so the warning changes only that net's guide. The trunk
+script on the final database judges it.
 
-4 Not yet run
+The stage took 4,757 s and ended with empty marker and antenna reports. A
+comment in flow/routing.tcl was corrected after the stage had read the
+file, so the stage's stamp no longer matched the committed file although
+no command had changed. The stamp was renewed by hand from the committed
+files and the routed database kept. A start of the stage that was stopped
+after 15 s overwrote the stage's log; its reports and database were kept
+(sha256 667b2d10 of ``5_4_route.odb``). The clean rebuild of the same
+commit runs the stage from its start, and its database is compared with
+this one in section 5.
+
+4 ECO
+=====
+
+The ECO stopped at its first edit on the routed database:
+
+.. code-block:: text
+
+   flow: 5 register clock pins over 0.18 ns of slew
+   Error: eco.tcl, 143 flow: no pin u_grower.u_alias.entry_values[506]$_DFF_PN0_/CLK
+
+The timing graph names the pin without escapes, and the database keeps
+the brackets of a register's own name escaped. Run r13 had no far sink
+(its ECO log lists none). The far-sink
+edit (flow/eco_edits.tcl) now looks the pin up by its escaped name when
+the plain name is not found, as flow/long_nets.tcl already did.
+
+The second ECO ran through its repairs with setup +0.103 ns and hold
++0.045 ns. Its input, the routed database, had hold +0.045 ns at the fast
+corner against +0.060 ns at global route, on scan-in pins of the grower's
+alias table (``u_grower.u_alias.entry_values[102]``) and on the intake's
+held words (``u_intake.g_word[0].held[51]``). The hold repair's margin of
+0.03 ns left them, while release 1.3's aim is +0.063 ns, and the timing
+stage repairs setup alone. The ECO was stopped, its hold repair now works
+to 0.075 ns and keeps 0.1 ns of setup, and it ran again.
+
+5 Not yet run
 =============
 
 The ECO, reroute, timing and final stages, the hand-off views, the whole
