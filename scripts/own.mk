@@ -87,7 +87,39 @@ power-levers:
 	$(call own_check,power_levers,POWER_ODB=$(POWER_ODB) POWER_SPEF=$(POWER_SPEF) POWER_OUT=$(POWER_OUT) \
 		$(OWN_OPENROAD) scripts/power_levers.tcl)
 	$(call own_check,power_levers,$(POWER_PYTHON) --activity $(POWER_RUN)/activity/activity.tcl \
-		--nets $(POWER_OUT)/clock_nets.tsv --cones $(POWER_OUT)/enable_cones.tsv --out $(POWER_REPORT))
+		--nets $(POWER_OUT)/clock_nets.tsv --cones $(POWER_OUT)/enable_cones.tsv --out $(POWER_REPORT) \
+		--open-draw $(POWER_OUT)/open_draw.tsv)
+
+# A report, not a check: static drop with every clock gate open (the
+# power-levers case "every gate, p95, with logic", from power-levers' last
+# run in POWER_OUT). The project's model solves each rail with the sign-off
+# powers and with that draw, four runs side by side, and the ratio of its
+# two solutions scales the sign-off run's drop node by node.
+OPEN_OUT       ?= $(OWN_BUILD)/open_gates
+OPEN_DROP      = DROP_ODB=$(POWER_ODB) TMPDIR=/tmp openroad -no_init -no_splash -threads 2 -exit scripts/open_gates_drop.tcl
+.PHONY: open-gates-drop own-fault-open-gates
+open-gates-drop:
+	@mkdir -p $(OPEN_OUT)
+	awk -F'\t' 'NR == 1 { print "instance\ttotal_w"; next } { print $$1 "\t" $$6 }' \
+		$(POWER_RUN)/power/instances.tsv > $(OPEN_OUT)/signoff_power.tsv
+	@for net in VDD VSS; do \
+		for case in signoff open; do \
+			power=$(OPEN_OUT)/signoff_power.tsv; [ $$case = signoff ] || power=$(POWER_OUT)/open_draw.tsv; \
+			log=$(OPEN_OUT)/$${case}_$$net.log; \
+			( DROP_POWER=$$power DROP_OUT=$(OPEN_OUT)/$$case DROP_NET=$$net timeout $(OWN_TIME_LIMIT) env $(OPEN_DROP) \
+				> $$log 2>&1 || echo "FAIL open_gates: $$case $$net stopped, see $$log" >> $$log ) & \
+		done; \
+	done; wait; grep -h "^open_gates_drop: .* worst\|^FAIL" $(OPEN_OUT)/*_V*.log; \
+	! grep -q "^FAIL" $(OPEN_OUT)/*_V*.log
+	$(call own_check,open_gates,python3 scripts/open_gates_scale.py --signoff $(POWER_RUN)/ir \
+		--model-signoff $(OPEN_OUT)/signoff --model-open $(OPEN_OUT)/open)
+
+# A power map that names an instance the database lacks fails the model
+own-fault-open-gates:
+	@mkdir -p $(OWN_FAULTS)/open_gates
+	@printf 'instance\ttotal_w\nno_such_instance\t1e-6\n' > $(OWN_FAULTS)/open_gates/power.tsv
+	$(call own_fault,open_gates_instance,DROP_POWER=$(OWN_FAULTS)/open_gates/power.tsv \
+		DROP_OUT=$(OWN_FAULTS)/open_gates DROP_NET=VDD $(OPEN_DROP),^FAIL open_gates_drop: .* names no instance: no_such_instance)
 
 # ---------------------------------------------------------------
 # Planted faults

@@ -19,6 +19,7 @@ parser.add_argument("--nets", required=True)
 parser.add_argument("--cones", required=True)
 parser.add_argument("--parasitics", required=True)
 parser.add_argument("--out", required=True)
+parser.add_argument("--open-draw", help="per-instance power with every gate open (p95, with logic), TSV")
 args = parser.parse_args()
 
 ENABLED = re.compile(r"\$_(DFFE|SDFFE|SDFFCE|DFFSRE|ALDFFE)_")
@@ -846,6 +847,39 @@ report.append("opened. The rows with logic add the combinational estimate above.
 report.append("")
 report += table(["case", "gates opened", "increase mW", "draw mW", f"mA at {SUPPLY_V:.1f} V"], rows)
 report.append("")
+
+# Per-instance power of the case "every gate, p95, with logic", for the
+# drop and EM at that draw (scripts/open_gates_drop.tcl): each instance of
+# a bank at its bound figure, every combinational instance raised by the
+# logic estimate's share, every other instance at its sign-off power.
+if args.open_draw:
+    opened = {}
+    for clock, instance, enable, names in gates:
+        for name in names:
+            opened[name] = max(power[name][4], register_figure[clock][0])
+        for name in [instance] + bank_cells.get(instance, []):
+            opened[name] = max(power[name][4], cell_figure(name)[0])
+    logic_factor = 1 + sum(bank[7][0] for bank in banks_enabled) / toggles_now
+    draw_w = 0.0
+    with open(args.open_draw, "w") as stream:
+        stream.write("instance\ttotal_w\n")
+        for name, values in sorted(power.items()):
+            if name in opened:
+                watts = opened[name]
+            elif group_of.get(name, "combinational") == "combinational":
+                watts = values[4] * logic_factor
+            else:
+                watts = values[4]
+            draw_w += watts
+            stream.write(f"{name}\t{watts!r}\n")
+    expected = float(draw_row("", banks_enabled, 0, True)[3])
+    table_w = sum(values[4] for values in power.values())
+    # The instance table and the sign-off figure differ by rounding only;
+    # the file must carry the draw row's increase on top of the table.
+    if abs((draw_w - table_w) * 1e3 - (expected - signoff_mw)) > 0.01:
+        fail(f"open-gate power file sums to {(draw_w - table_w) * 1e3:.3f} mW over the instance table, "
+             f"the draw row to {expected - signoff_mw:.3f} mW")
+    print(f"power_levers: open-gate power {draw_w * 1e3:.3f} mW over {len(power)} instances in {args.open_draw}")
 
 os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
 with open(args.out, "w") as stream:
