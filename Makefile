@@ -79,12 +79,15 @@ extra-drc: final
 	$(SIGNOFF) run signoff/hurghada_wid_extra.toml --only drc -j 8 --out build/signoff/extra
 
 # Power of a routed database before the final stage, by default the one
-# after the ECO, with the sign-off workload and window
+# after the ECO, with the sign-off workload and window. The copy gets the
+# final stage's net names (flow/estimate_copy.tcl): the ECO's database
+# still has nets named as their tie cells, which the netlist reader rejects.
 ESTIMATE_ODB ?= build/flow/5_5_eco.odb
 power-estimate:
 	mkdir -p build/estimate
 	cp build/flow/1_synth.v build/estimate/
-	cp $(ESTIMATE_ODB) build/estimate/6_final.odb
+	FLOW_DIR=flow ESTIMATE_ODB=$(ESTIMATE_ODB) ESTIMATE_OUTPUT=build/estimate/6_final.odb \
+		TMPDIR=/tmp openroad -no_init -no_splash -threads $(THREADS) -exit flow/estimate_copy.tcl
 	$(SIGNOFF) run signoff/hurghada_wid_estimate.toml --only power -j $(THREADS) --out build/signoff/estimate
 
 clean:

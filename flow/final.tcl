@@ -40,24 +40,9 @@ global_connect
 check_placement -verbose
 check_antennas -report_file $reports/6_final_antenna.rpt
 
-# A net that shares an instance's name is renamed, since Verilog readers
-# reject the two in one module: the placement stage named the shared tie
-# and reset-tree nets after their cells (run r12).
-set names [dict create]
-foreach inst [$block getInsts] {
-    dict set names [$inst getName] 1
-}
-set renamed 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {![dict exists $names $name]} continue
-    set new "${name}_net"
-    if {[$block findNet $new] ne "NULL" || [dict exists $names $new]} {
-        error "flow: cannot rename net $name, $new is taken"
-    }
-    $net rename $new
-    incr renamed
-}
+# Nets that share an instance's name are renamed (flow/net_names.tcl)
+source $::env(FLOW_DIR)/net_names.tcl
+set renamed [rename_nets_apart $block]
 puts "flow: $renamed nets renamed apart from instances"
 
 # ---------------------------------------------------------------

@@ -291,7 +291,7 @@ $(FLOW_BUILD)/5_7_timing.odb: $(FLOW_STAMPS)/timing
 	done; test -f $@
 
 $(FLOW_STAMPS)/final: $(FLOW_BUILD)/5_7_timing.odb FORCE
-	$(call flow_stamp,final,$< $(FLOW_DIR)/final.tcl $(FLOW_DIR)/trunk_stubs.tcl $(FLOW_DIR)/trunk_sides.tcl $(FLOW_DIR)/top_grid.tcl $(FLOW_DIR)/rcx.tcl $(POST_PLACE_INPUTS),)
+	$(call flow_stamp,final,$< $(FLOW_DIR)/final.tcl $(FLOW_DIR)/net_names.tcl $(FLOW_DIR)/trunk_stubs.tcl $(FLOW_DIR)/trunk_sides.tcl $(FLOW_DIR)/top_grid.tcl $(FLOW_DIR)/rcx.tcl $(POST_PLACE_INPUTS),)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_STAMPS)/final
 	$(call flow_stage,6_final,$(FLOW_BUILD)/5_7_timing.odb,$@,$(FLOW_DIR)/final.tcl)
