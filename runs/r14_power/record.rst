@@ -157,10 +157,227 @@ held words (``u_intake.g_word[0].held[51]``). The hold repair's margin of
 stage repairs setup alone. The ECO was stopped, its hold repair now works
 to 0.075 ns and keeps 0.1 ns of setup, and it ran again.
 
-5 Not yet run
-=============
+The third ECO ended with setup +0.103 ns and hold +0.076 ns after its
+repairs. Its far-sink edit buffered five clock pins at 0.185 ns, every
+load of one leaf net in the alias table's entry 63, each from its own
+``sg13g2_buf_2`` (section 8). The stage took 5,622 s on a loaded machine
+(r13: 2,813 s). Its route ended with 42 Metal2 violations in the router's
+last pass (r13: 20), and the reroute stage ended with none in its marker
+report.
 
-The ECO, reroute, timing and final stages, the hand-off views, the whole
-sign-off run, the own scripts, the power estimate after the ECO and the
-power-levers report of r14 have not run on this run yet, so the power,
-area, timing, drop and EM aims of release 1.4 are not yet judged.
+5 Reroute to final stage
+========================
+
+The table gives the flow's stage reports (runs/r14_power/6_final.txt for
+the final stage) beside run r13's.
+
+==================================  ============  ============
+Figure                              Run r13       Run r14
+==================================  ============  ============
+reroute, setup, slow                -0.090 ns     +0.104 ns
+reroute, hold, fast                 +0.063 ns     +0.075 ns
+timing stage, setup, slow           +0.072 ns     +0.104 ns
+final stage, setup, slow            +0.069 ns     +0.094 ns
+final stage, hold, fast             +0.063 ns     +0.075 ns
+placed cells                        76,421        76,908
+cell area                           1,300,364     1,280,297
+utilization                         55.8%         55.4%
+==================================  ============  ============
+
+The timing stage resized no cell, since the reroute met setup with room.
+The reroute left one trunk stub tapered (``clknet_2_1_0_ring_clk_regs``),
+and the router reported no marker after the reroute and the timing stage.
+
+6 Sign-off
+==========
+
+The whole sign-off run on the final database (``signoff run
+signoff/hurghada_wid.toml --record -j 8``, excerpt in
+runs/r14_power/signoff_record.txt) ended ``SIGNOFF FAIL``: 27 checks pass,
+and routing, drc and lvs fail on one short and one spacing marker on
+Metal2 that the flow's own marker reports did not show:
+
+.. code-block:: text
+
+   Short/Metal2: clknet_3_5_0_u_ring.u_port.copy_clk and net38879 at 1115.950 1147.020 um
+   Metal Spacing/Metal2: clknet_5_21__leaf_clock_register_tap7_0_regs and lb_rdata[37] at 2464.610 1695.120 um
+   fail rule/M2.b: 1 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 um.' at (2464.61, 1695.12)
+
+``net38879`` is a net that the ECO added; it drives
+``u_ring.shadow[50]``'s D pin, one of the ring registers whose hold the
+raised hold margin repaired (section 4). Both markers put a new or
+rerouted signal wire against a ruled clock net, which the ECO and reroute
+stages hold as special wires while they route. Why the stages' marker
+reports miss them is not yet found. The run wrote its figures to
+runs/signoff.csv (the record check does not compare in a recording run).
+
+The static drop under BIST activity passes in its own configuration
+(runs/r14_power/signoff_bist.txt). Of the own scripts on the final
+database, the four-state simulation (RTL and final netlist), scan shift,
+insertion, EM, TopMetal2 spacing, the read-enable mutant, the cell report
+and BIST on the final netlist pass. The trunk script fails:
+
+.. code-block:: text
+
+   trunk: under twice minimum width: clknet_1_0__leaf_u_grower.u_alias.g_entry\[63\].gated_clk (wire Metal4 0.200 um, minimum 0.200 um)
+   FAIL trunk: 1 of 979 trunk nets without the clock_trunk rule, 1 of them behind clock gates
+
+That net is the leaf net of section 4 whose five loads each got a
+far-sink buffer. It now drives buffers only, so the script takes it as a
+trunk net, and it has neither the rule nor the width. A leaf driver that
+passes 0.18 ns once routed is the cause (``sg13g2_buf_4`` driving five
+registers up to 122 um away). The clock tree's own repair also put a
+``sg13g2_buf_16`` (``wire37872``) on the trunk's root net at the tree stage
+(``repair_clock_nets``: one long wire), which release 1.3's tree does not
+have, so the trunk is not as released either.
+
+7 Figures against release 1.3
+=============================
+
+Sign-off figures are those of the whole sign-off run; insertion, EM,
+TopMetal2 spacing and the tap currents come from the own scripts on the
+same database.
+
+===================================  ================  ================  =================
+Figure                               Run r13           Run r14           Aim
+===================================  ================  ================  =================
+power, typical, workload             67.649 mW         49.189 mW         at most 54.0 mW
+clock network                        21.343 mW         12.479 mW
+registers                            32.388 mW         22.744 mW
+combinational                        4.256 mW          4.304 mW
+macros                               9.662 mW          9.662 mW
+setup, slow, OCV, 0.26 ns            +0.068616 ns      +0.094452 ns      at least +0.069
+hold, fast                           +0.063376 ns      +0.068463 ns      at least +0.063
+cell area                            1,300,364 um2     1,280,297 um2     at most 1,300,364
+placed cells                         76,421            76,908
+utilization                          55.8%             55.4%
+insertion, slow, no derate           2.485 ns          2.798 ns          at most 3.0 ns
+macro clock lead                     1.184 ns          1.136 ns          at least 1.1 ns
+static drop at peak, VDD / VSS       0.389% / 0.575%   0.322% / 0.483%   no higher
+static drop, BIST, VDD / VSS         0.520% / 0.5275%  0.41% / 0.46%     no higher
+supply EM, of the derated limit      68.4%             66.5%             no higher
+supply current per rail (taps)       56.36 mA          40.99 mA
+TopMetal2 spacing                    7.92 um           7.92 um           at least 5 um
+trunk nets at the rule and 2x width  914 of 914        978 of 979        all
+===================================  ================  ================  =================
+
+The power estimate on the ECO's database (``make power-estimate``, the
+sign-off power check on a copy of ``5_5_eco.odb``) gave 49.184 mW against
+49.189 mW at the final stage. The power aim is met with 27.3% less than
+release 1.3; setup, hold, area, insertion, lead, drop and EM are within
+their aims. The placed cells rose by 487, mostly the tree's smaller
+buffers and the hold buffers of section 4.
+
+8 Gates and clock network
+=========================
+
+The sixteen new gates (specification, section 10) hold 2,158 registers
+in the final netlist, which draw 0.423 mW (the plan expected 1.558 mW for
+2,142 registers; release 1.3 drew 9.730 mW on them). The enable
+percentages below are the gated clock's activity over the clock port's
+in the sign-off window (runs/r14_power/r14_power_levers.txt, section 4).
+
+======================================  =========  =========  ========  =======
+Gate                                    Enable %   Registers  mW        Gate uW
+======================================  =========  =========  ========  =======
+``u_filter.u_zone_gate``                12.31      204        0.130     3.16
+``u_grower.u_table.u_live_gate``        4.52       256        0.055     2.26
+``u_grower.u_table.u_written_gate``     4.57       256        0.052     2.27
+``u_grower.u_work.u_seen_gate``         3.59       255        0.042     2.14
+``u_grower.u_merge.u_entry_gate``       3.45       220        0.042     2.15
+``u_grower.u_free.u_search_gate``       2.90       255        0.034     2.03
+``u_grower.u_work.u_todo_gate``         2.17       255        0.028     1.87
+``u_grower.u_free.u_buffer_gate``       5.25       64         0.017     2.02
+``u_packer.u_hold_gate``                0.98       64         0.006     1.80
+``u_grower.u_table.u_fold_gate``        0.99       50         0.005     1.85
+``u_grower.u_record_gate``              1.02       64         0.005     1.80
+``u_packer.u_output.u_skid_gate``       0.98       64         0.003     1.78
+``u_filter.u_line_gate``                0.05       49         0.003     1.72
+``u_grower.u_end_gate``                 0.33       38         0.001     1.76
+``u_grower.u_number_gate``              0.05       32         0.000     1.75
+``u_intake.u_count_gate``               0.05       32         0.000     1.73
+======================================  =========  =========  ========  =======
+
+The clock network by level (section 9 of the same report, typical SPEF),
+summed by kind:
+
+============  =====  =========  =====  =========
+Kind          r13    r13 mW     r14    r14 mW
+============  =====  =========  =====  =========
+trunk         11     0.454      12     0.469
+taps          15     0.270      15     0.243
+upper         399    7.505      404    5.402
+leaf          720    10.933     433    4.244
+gates         271    0.495      287    0.525
+gate subtree  1,174  1.047      1,606  0.821
+dummy loads   256    0.637      428    0.778
+all           2,846  21.341     3,185  12.482
+============  =====  =========  =====  =========
+
+The clock buffers are 1,589 ``sg13g2_buf_2``, 646 ``sg13g2_buf_4``, 356
+``sg13g2_buf_8`` and 12 ``sg13g2_buf_16`` (r13: 2,411 ``sg13g2_buf_8``
+drew 20.67 mW of the clock network). The extra trunk cell is the root
+net's repair buffer of section 6. ``make insertion`` gives the gates'
+skew to their taps from -0.135 to +0.702 ns (r13: -0.269 to +0.673), and
+setup holds with it.
+
+9 Draw with every gate open
+===========================
+
+In the sign-off window most gates stay closed, so other operation (ring
+loading, the restart after BIST, another web) can draw more. Section 10 of
+the power-levers report bounds the draw with all 287 gates open in every
+cycle, bank by bank, each bank's cells at the 95th percentile of the
+ungated cells of their kind: 115.345 mW, or 140.459 mW (117.05 mA at
+1.2 V) with the first-order estimate of the logic that the opened banks
+feed (r13: 122.524 and 138.395 mW). With each bank at the highest figure
+in place of the percentile, the same rows give 167.574 and 219.028 mW.
+
+Drop at that draw: ``make open-gates-drop`` writes the 140.459 mW case
+instance by instance and solves both rails with the project's own model,
+at that draw and at the sign-off powers. The model feeds each rail at the
+tap squares of the integration notes (section 4) and reads the drop at
+every cell pin; at the sign-off powers it gives 0.300% and 0.431%
+against the sign-off run's 0.322% and 0.483%. The ratio of its two
+solutions, node by node, scales the sign-off drop to 0.887% (VDD) and
+1.125% (VSS), under the 1.6% limit (runs/r14_power/open_gates.txt; r13:
+0.993% and 1.087%, runs/r14_power/r13_open_gates.txt).
+
+EM at that draw is not covered. The same model does not reproduce the
+sign-off run's grid currents: at the sign-off powers of r13 its worst
+vias, the Via4 arrays beside the top taps at x = 2,323.16 um (VDD) and
+2,277.80 um (VSS), carry 0.277 and 0.245 mA, where the sign-off run's
+current files give 0.056 and 0.071 mA (``make em``), so its currents are
+not used. The draw is 2.86 times the sign-off one,
+and the worst supply segment stands at 66.5% of the derated limit at the
+sign-off draw. If every segment scaled with the total it would reach
+about 190% of that limit, and the banks are not spread evenly. The
+requirements sign EM off at the specified peak workload, which the
+sign-off figure is; a mode that holds every gate open for long would
+need its own EM figure.
+
+10 Clean rebuild
+================
+
+A clean clone of 262ade4 (the ECO's escaped-name fix) ran ``make
+signoff`` with an empty ``build/`` and HOME through the route stage while
+the project's checkout ran its ECO. Its synthesized netlist and its
+floorplan, grid, placement, scan and tree databases equal the checkout's
+byte for byte; its global-route database differs in its bytes while the
+two stage logs agree line for line apart from run times; and the DEF
+written from its routed database equals the one from the checkout's
+routed database (the one kept with a hand-renewed stamp, section 3). The
+clone was stopped at its ECO, since that commit's ECO still repaired hold
+to 0.03 ns.
+
+11 Open
+=======
+
+- The short and the spacing marker of section 6 (routing, drc and lvs
+  fail).
+- The trunk script's net of section 6, and the trunk's added root buffer:
+  the tree stage must leave the trunk as released and size leaf drivers
+  for 0.18 ns once routed.
+- EM at the draw with every gate open (section 9).
+- The clean ``make signoff`` of one commit, the ``--release`` run, and the
+  kit's extra DRC rules on r14's layout.
