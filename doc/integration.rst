@@ -183,6 +183,35 @@ The IR and electromigration reports come from the sign-off run and from
 of the bench's workload run. That
 activity was recorded without cell delays, and glitch power is left out.
 
+The sign-off power is that of the specified peak workload, in which most of
+the block's clock gates stay closed. Ring loading, the restart after BIST
+or another web open them, so the draw can pass the sign-off figure. The
+power-levers report (``make power-levers``) bounds the draw with every gate
+open in every cycle, bank by bank, each bank's registers and clock cells at
+the 95th percentile of the ungated ones of their kind, with a first-order
+estimate of the logic that the opened banks feed. The drop at that draw
+comes from ``make open-gates-drop``: the project's own grid model, solved
+at that draw and at the sign-off powers, scales the sign-off drop node by
+node. It is an estimate, not a sign-off figure.
+
+==========================================  =======================  =======================
+Figure                                      Run r13 (release 1.3)    Run r14 (first final)
+==========================================  =======================  =======================
+sign-off draw                               67.649 mW, 56.37 mA      49.189 mW, 40.99 mA
+every gate open, 95th percentile            122.524 mW, 102.10 mA    115.345 mW, 96.12 mA
+the same with the logic estimate            138.395 mW, 115.33 mA    140.459 mW, 117.05 mA
+static drop at the last row, VDD / VSS      0.993% / 1.087%          0.887% / 1.125%
+==========================================  =======================  =======================
+
+The drop at the last row stays under the 1.6% limit. Electromigration at
+that draw is not covered: the grid model does not reproduce the sign-off
+run's via currents, so it gives no EM figure, and the draw is 2.05 (r13)
+or 2.86 (r14) times the sign-off one, against 68.4% and 66.5% of the
+derated limit at the sign-off draw. The supply grid is signed off for EM
+at the specified peak workload; operation that holds every gate open for
+a large share of the block's life is outside that figure. Run r14 is not
+signed off (its record, section 6).
+
 5 Clocks
 ========
 

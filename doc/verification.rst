@@ -243,6 +243,9 @@ Target              Script                              Pass rule
                                                         50% of the LEF DC limit
 (``make signoff``)  tests/bist/run_bist_fault.sh -n     BIST through the ring reports the fail bit of the macro
                                                         with the stuck bit and no other, with the groups in order
+open-gates-drop     scripts/open_gates_drop.tcl,        a report, not a check: the static drop with every clock gate
+                    scripts/open_gates_scale.py         open, the sign-off drop scaled node by node by the project's
+                                                        own grid model
 ==================  ==================================  ==============================================================
 
 The insertion-delay script judges the slow corner's own delays and prints
@@ -274,6 +277,14 @@ BIST on the final netlist       fault found alone, groups in order              
 static drop under BIST          0.5275% VSS, 0.52008% VDD against 1.6%                         passes
 ==============================  =============================================================  =========
 
+On run r14's first final database the four-state simulation, scan shift
+(the same chain lengths), insertion (2.798 ns, lead 1.136 ns), EM (66.5%),
+TopMetal2 spacing (7.92 um), the read-enable mutant, BIST on the final
+netlist and the static drop under BIST (0.41% VDD, 0.46% VSS) pass. The
+trunk script fails on 1 of 979 trunk nets, a leaf net that the ECO's
+far-sink buffers turned into a trunk net (runs/r14_power/record.rst,
+section 6).
+
 Runs r08 to r10 failed the trunk script on 28, 28 and 4 of 940 trunk nets.
 Run r11 routes the last four again (runs/r11_reroute/record.rst). The
 placement of runs r12 and r13 gives the clock tree 914 trunk nets.
@@ -300,6 +311,8 @@ trunk               the ``clock_trunk`` rule taken off the port net, a Metal2 wi
 TopMetal2 spacing   a copy of the widest strap placed 3 um beside it
 read-enable mutant  a mutation that leaves the line's function as it was, and one that matches
                     nothing
+open-gates-drop     a power map that names an instance the database lacks
+                    (``make own-fault-open-gates``, outside ``make own-faults``)
 ==================  ==============================================================================
 
 6 Surviving mutants and known weaknesses

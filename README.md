@@ -56,32 +56,35 @@ bench of d0e084e.
 | DRC | no violation | 3 of 3; extra rules 3 of 3 (`make extra-drc`) | closed |
 | Hand-off views | equal rebuilt | 3 of 3 | closed |
 
-## Area and power recovery
+## Power recovery (release 1.4, open)
 
-Release 1.3 cut the cell area by 3.25% to 1,300,364 um2 and met its power,
-setup and hold aims; its placed-cell aim (75,000) was missed at 76,421
-([r12](runs/r12_area/record.rst), [r13](runs/r13_signoff/record.rst)).
-Release 1.4, in progress, gates 16 idle register banks and sizes the clock
-tree to its loads ([r14](runs/r14_power/record.rst)). Its RTL passes the
-bench (15 of 15), mutants (27 of 30), coverage (99.43%, 97.36%) and
-`make eqy-gating` against release 1.3's RTL. Run r14 is routed through
-global route (setup +0.104 ns, 1,277,956 um2, 36 overflow); its detailed
-route is running again after a fix, and its power (aim 54.0 mW) is not
-yet measured.
+Run r14 gates 16 idle banks and sizes the clock tree to its load
+([r14](runs/r14_power/record.rst)). Its first final database (flow of
+91261b9), whole `signoff` run and own scripts, against release 1.3:
+
+| Figure | 1.3 (r13) | r14 |
+|---|---|---|
+| Power: clock, registers, logic, macros (mW) | 21.34, 32.39, 4.26, 9.66 | 12.48, 22.74, 4.30, 9.66 |
+| Power total, aim 54.0 mW | 67.65 | 49.19 |
+| Setup, hold | +0.069, +0.063 ns | +0.094, +0.068 ns |
+| Cells, area (um2) | 76,421, 1,300,364 | 76,908, 1,280,297 |
+| Drop peak, BIST (%); EM | 0.58, 0.53; 68.4% | 0.48, 0.46; 66.5% |
+
+Not signed off: SIGNOFF FAIL on routing, DRC and LVS (a Metal2 short and
+spacing marker); the trunk script fails on one leaf net. The drop
+with every gate open (140.5 mW) is 1.13% (`make open-gates-drop`); EM at
+that draw is not covered.
 
 ## Status
 
-Release 1.3 (commit 33fb97b) is signed off: `signoff run --release` ended
-SIGNOFF PASS (31 checks), and a clean `make signoff` (a clone
-fast-forwarded past the timing-stage fix, [releases](doc/releases.rst)
-2.1.1) ended SIGNOFF PASS (30 checks) with every own script and BIST on
-the final netlist passing. The kit's extra DRC rules, which the
-configuration leaves out of every other run, passed on its layout in a
-run of their own (releases 2.1.4). `signoff/pending` is empty. Open: the
-placed-cell aim, and release 1.4 (sign-off of run r14, the power aim, the
-extra rules on r14's layout). The table's figures come from commit
-33fb97b. The test command (`.ci/run`) passed on a clean clone of 8e5b01b
-in 18 min 1 s.
+Release 1.3 (commit 33fb97b) is signed off: `signoff run --release` and a
+clean `make signoff` ([releases](doc/releases.rst) 2.1) ended SIGNOFF
+PASS, every own script and BIST passing; the kit's extra DRC rules passed
+on its layout. `signoff/pending` is empty. Open: the placed-cell aim
+(75,000), and release 1.4 (the faults above, a clean `make signoff`,
+`--release`, the extra rules on r14). The table above the power section
+comes from 33fb97b; `views/` and `runs/signoff.csv` hold r14's. CI
+passed on a clean clone of 8e5b01b in 18 min 1 s.
 
 [Releases](doc/releases.rst), [verification](doc/verification.rst) and
 every other document are listed in [doc/index.rst](doc/index.rst).
@@ -100,7 +103,7 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make signoff` | every stage, views, the whole `signoff` run, own scripts |
 | `make handoff` | GDS, netlists, LEF, Liberty, SPEF, SDC, pin table |
 | `make eqy-gating` | the RTL against release 1.3's, clock gates as enables (EQY) |
-| `make power-estimate`, `extra-drc` | sign-off power after the ECO; the kit's extra DRC rules |
+| `make power-estimate`, `extra-drc`, `open-gates-drop` | power after the ECO; extra DRC rules; drop, gates open |
 | `make own-faults`, `handoff-faults`, `eqy-gating-fault`, `make -f flow/flow.mk flow-faults` | each check failing on a planted fault |
 
 Folders: `rtl/`, `tb/`, `model/`, `tests/`, `constraints/`, `flow/`,
