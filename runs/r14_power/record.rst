@@ -205,10 +205,18 @@ Metal2 that the flow's own marker reports did not show:
 
 ``net38879`` is a net that the ECO added; it drives
 ``u_ring.shadow[50]``'s D pin, one of the ring registers whose hold the
-raised hold margin repaired (section 4). Both markers put a new or
-rerouted signal wire against a ruled clock net, which the ECO and reroute
-stages hold as special wires while they route. Why the stages' marker
-reports miss them is not yet found. The run wrote its figures to
+raised hold margin repaired (section 4). Both markers are already in the
+ECO's marker report (``5_5_eco_drc.rpt``), and the shapes stand the same
+in the ECO's, the reroute's and the final database: the Metal2 wire of
+``net38879`` and its via cross the 0.4 um wire of ``copy_clk`` at x =
+1,116.0 um. The reroute stage narrows the trunk stubs named in that
+report and routes the trunk nets again, but routes no signal net that a
+marker names, and its own marker report covers only its incremental
+route, with every other net held as a special wire. So the two markers
+passed the reroute and the timing stage unseen. None of the 20 markers of r13's
+ECO reached its final database. The reroute stage must route again every
+net that the ECO's report names, and fail while one of those markers
+stands. The run wrote its figures to
 runs/signoff.csv (the record check does not compare in a recording run).
 
 The static drop under BIST activity passes in its own configuration
@@ -374,7 +382,7 @@ to 0.03 ns.
 =======
 
 - The short and the spacing marker of section 6 (routing, drc and lvs
-  fail).
+  fail), which the reroute stage carries over from the ECO.
 - The trunk script's net of section 6, and the trunk's added root buffer:
   the tree stage must leave the trunk as released and size leaf drivers
   for 0.18 ns once routed.
