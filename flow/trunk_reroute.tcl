@@ -64,8 +64,24 @@ foreach stub $stubs {
     set name [lindex $stub 0]
     dict set rerouted $name [$block findNet $name]
 }
+
+# A marker of the ECO's report on a net without a rule is no stub's, and
+# the narrowing above leaves it: that net is routed again as well, among
+# the held wires. Run r14 carried two such markers (a hold buffer's net
+# across copy_clk's wire, lb_rdata[37] beside a leaf net) through this
+# stage and the timing stage to sign-off, where routing, DRC and LVS
+# failed on them.
+foreach marker [trunk_stubs::read_markers $reports/5_5_eco_drc.rpt] {
+    foreach name [lindex $marker 1] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "flow: the ECO's marker names no net $name" }
+        if {[$net getNonDefaultRule] ne "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        dict set rerouted $name $net
+    }
+}
 dict for {name net} $rerouted {
-    puts "flow: routes again $name (rule [[$net getNonDefaultRule] getName])"
+    set rule [$net getNonDefaultRule]
+    puts "flow: routes again $name (rule [expr {$rule eq "NULL" ? "none" : [$rule getName]}])"
     odb::dbWire_destroy [$net getWire]
 }
 
