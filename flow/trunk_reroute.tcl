@@ -65,18 +65,25 @@ foreach stub $stubs {
     dict set rerouted $name [$block findNet $name]
 }
 
-# A marker of the ECO's report on a net without a rule is no stub's, and
-# the narrowing above leaves it: that net is routed again as well, among
-# the held wires. Run r14 carried two such markers (a hold buffer's net
-# across copy_clk's wire, lb_rdata[37] beside a leaf net) through this
+# A marker of the ECO's report that touches a net without a rule is no
+# stub's alone, and the narrowing above may leave it: both of its nets
+# are routed again as well, a ruled one with its rule, among the held
+# wires. Run r14 carried two such markers (a hold buffer's net across
+# copy_clk's wire, lb_rdata[37] beside a ruled leaf net) through this
 # stage and the timing stage to sign-off, where routing, DRC and LVS
-# failed on them.
+# failed on them; routing the signal nets alone again left both.
 foreach marker [trunk_stubs::read_markers $reports/5_5_eco_drc.rpt] {
+    set nets {}
+    set unruled 0
     foreach name [lindex $marker 1] {
         set net [$block findNet $name]
         if {$net eq "NULL"} { error "flow: the ECO's marker names no net $name" }
-        if {[$net getNonDefaultRule] ne "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-        dict set rerouted $name $net
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        if {[$net getNonDefaultRule] eq "NULL"} { set unruled 1 }
+        lappend nets $name $net
+    }
+    if {$unruled} {
+        foreach {name net} $nets { dict set rerouted $name $net }
     }
 }
 dict for {name net} $rerouted {
