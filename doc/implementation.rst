@@ -1010,14 +1010,16 @@ and 24,000 um2 less cell area.
 10.4 Results
 ------------
 
-The first final database of run r14 draws 49.189 mW in the sign-off run
-(clock network 12.479 mW, registers 22.744 mW), against 67.649 mW at
-release 1.3, with setup +0.094 ns, hold +0.068 ns and 1,280,297 um2. The
-sixteen gates' 2,158 registers draw 0.423 mW, and the leaf buffers 4.244
-mW against 10.933 mW. The run's record (runs/r14_power/record.rst) gives
-the figures and what keeps the run from sign-off: a short and a spacing
-marker left by the ECO, a leaf net that the ECO's far-sink buffers turn
-into a trunk net without the trunk's rule, and a repair buffer that the
-tree stage put on the trunk's root net. The next run keeps the trunk out
-of the tree stage's repair and sizes the leaf drivers for 0.18 ns once
-routed, so that the ECO has no far sink to buffer.
+Run r14 draws 49.188 mW in the sign-off run on its second final database
+(clock network 12.478 mW, registers 22.743 mW), against 67.649 mW at
+release 1.3, with setup +0.094 ns, hold +0.070 ns and 1,280,297 um2. On
+the first final database the sixteen gates' 2,158 registers draw 0.423
+mW, and the leaf buffers 4.244 mW against 10.933 mW. The run's record
+(runs/r14_power/record.rst) gives the figures and what keeps the run from
+sign-off: an antenna violation on a net that the reroute stage routes
+again, two trunk nets below the trunk's rule (one a leaf net that the
+ECO's far-sink buffers turn into a trunk net), and a repair buffer that
+the tree stage put on the trunk's root net. The next run is to keep the
+trunk out of the tree stage's repair, size the leaf drivers for 0.18 ns
+once routed so that the ECO has no far sink to buffer, and repair
+antennas in the reroute stage.

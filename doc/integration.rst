@@ -210,7 +210,7 @@ or 2.86 (r14) times the sign-off one, against 68.4% and 66.5% of the
 derated limit at the sign-off draw. The supply grid is signed off for EM
 at the specified peak workload; operation that holds every gate open for
 a large share of the block's life is outside that figure. Run r14 is not
-signed off (its record, section 6).
+signed off (its record, sections 6 and 7).
 
 5 Clocks
 ========

@@ -42,10 +42,11 @@ configuration leaves them out of every other run too (``extra_rules =
 false``), because one run of them had not ended after 95 minutes at run
 r05. They ran to the end once, on release 1.3's layout (section 2.1.4).
 
-Release 1.4 (power recovery) is not made yet. The first final database of
-its run r14 ends the whole sign-off run ``SIGNOFF FAIL`` on routing, DRC
-and LVS, and the trunk script fails on it (runs/r14_power/record.rst,
-section 6). Release 1.3 stays buildable from its commit.
+Release 1.4 (power recovery) is not made yet. The second final database
+of its run r14 ends the whole sign-off run ``SIGNOFF FAIL`` on one antenna
+violation, and the trunk script fails on two nets
+(runs/r14_power/record.rst, sections 6 and 7). Release 1.3 stays
+buildable from its commit.
 
 2 Release records
 =================

@@ -277,13 +277,14 @@ BIST on the final netlist       fault found alone, groups in order              
 static drop under BIST          0.5275% VSS, 0.52008% VDD against 1.6%                         passes
 ==============================  =============================================================  =========
 
-On run r14's first final database the four-state simulation, scan shift
-(the same chain lengths), insertion (2.798 ns, lead 1.136 ns), EM (66.5%),
-TopMetal2 spacing (7.92 um), the read-enable mutant, BIST on the final
-netlist and the static drop under BIST (0.41% VDD, 0.46% VSS) pass. The
-trunk script fails on 1 of 979 trunk nets, a leaf net that the ECO's
-far-sink buffers turned into a trunk net (runs/r14_power/record.rst,
-section 6).
+On run r14's first and second final databases the four-state simulation,
+scan shift (the same chain lengths), insertion (2.798 ns, lead 1.136 ns),
+EM (66.5%), TopMetal2 spacing (7.92 um), the read-enable mutant, BIST on
+the final netlist and the static drop under BIST (0.41% VDD, 0.46% VSS)
+pass. The trunk script fails on 1 and then 2 of 979 trunk nets: a leaf
+net that the ECO's far-sink buffers turned into a trunk net, and a net
+that the reroute stage left with a tapered stub (runs/r14_power/record.rst,
+sections 6 and 7).
 
 Runs r08 to r10 failed the trunk script on 28, 28 and 4 of 940 trunk nets.
 Run r11 routes the last four again (runs/r11_reroute/record.rst). The

@@ -14,11 +14,11 @@ hurghada_wid,core_area_um2,5.25613e+06
 hurghada_wid,die_area_um2,5.31592e+06
 hurghada_wid,excepted_endpoints,1308
 hurghada_wid,exceptions,20
-hurghada_wid,hold_slack_ns,0.068463
+hurghada_wid,hold_slack_ns,0.070235
 hurghada_wid,max_delays_ns,48.585
 hurghada_wid,period_ns,8.585
-hurghada_wid,power_mw,49.1889
-hurghada_wid,setup_slack_ns,0.094452
+hurghada_wid,power_mw,49.1884
+hurghada_wid,setup_slack_ns,0.094019
 hurghada_wid,synth_cells,111843
 hurghada_wid,timed_endpoints,82860
-hurghada_wid,wire_length_um,5.57076e+06
+hurghada_wid,wire_length_um,5.5709e+06

@@ -128,9 +128,9 @@ file, so the stage's stamp no longer matched the committed file although
 no command had changed. The stamp was renewed by hand from the committed
 files and the routed database kept. A start of the stage that was stopped
 after 15 s overwrote the stage's log; its reports and database were kept
-(sha256 667b2d10 of ``5_4_route.odb``). The clean rebuild of the same
-commit runs the stage from its start, and its database is compared with
-this one in section 5.
+(sha256 667b2d10 of ``5_4_route.odb``). A clean rebuild ran the stage
+from its start, and its database is compared with this one in section
+11.
 
 4 ECO
 =====
@@ -160,7 +160,7 @@ to 0.075 ns and keeps 0.1 ns of setup, and it ran again.
 The third ECO ended with setup +0.103 ns and hold +0.076 ns after its
 repairs. Its far-sink edit buffered five clock pins at 0.185 ns, every
 load of one leaf net in the alias table's entry 63, each from its own
-``sg13g2_buf_2`` (section 8). The stage took 5,622 s on a loaded machine
+``sg13g2_buf_2`` (section 6). The stage took 5,622 s on a loaded machine
 (r13: 2,813 s). Its route ended with 42 Metal2 violations in the router's
 last pass (r13: 20), and the reroute stage ended with none in its marker
 report.
@@ -188,10 +188,10 @@ The timing stage resized no cell, since the reroute met setup with room.
 The reroute left one trunk stub tapered (``clknet_2_1_0_ring_clk_regs``),
 and the router reported no marker after the reroute and the timing stage.
 
-6 Sign-off
-==========
+6 Sign-off of the first final database
+======================================
 
-The whole sign-off run on the final database (``signoff run
+The whole sign-off run on the first final database (``signoff run
 signoff/hurghada_wid.toml --record -j 8``, excerpt in
 runs/r14_power/signoff_record.txt) ended ``SIGNOFF FAIL``: 27 checks pass,
 and routing, drc and lvs fail on one short and one spacing marker on
@@ -239,7 +239,42 @@ registers up to 122 um away). The clock tree's own repair also put a
 (``repair_clock_nets``: one long wire), which release 1.3's tree does not
 have, so the trunk is not as released either.
 
-7 Figures against release 1.3
+7 Second final database
+=======================
+
+The reroute stage now routes again both nets of every marker of the
+ECO's report that touches a net without a rule, the ruled one with its
+rule (flow/trunk_reroute.tcl). Routing the signal nets alone left the
+short and the spacing marker where they were (4 markers, and the stage
+stopped); with both nets, 68 nets were routed again and the route ended
+with no marker, leaving 4 trunk stubs tapered (1 before). The timing stage
+resized no cell, and the final stage gave setup +0.094 ns and hold +0.074
+ns with the same 76,908 cells and 1,280,297 um2. Power is 49.188 mW.
+
+The whole sign-off run on the second final database
+(runs/r14_power/signoff_record_2.txt) ended ``SIGNOFF FAIL`` with 29
+checks passing and one failing, with the lock applying; routing, DRC and
+LVS now pass:
+
+.. code-block:: text
+
+   fail nets: 1 nets break an antenna rule: clknet_5_21__leaf_clock_register_tap7_0_regs on Metal2 at clkbuf_leaf_22_clock_register_tap7_0_regs/A (ratio 306.26, at most 200.00)
+
+That net is one of the ruled nets that the reroute stage now routes again
+(the leaf net of the spacing marker). The stage writes its antenna report
+(``5_6_reroute_antenna.rpt`` lists the net) but neither repairs antennas
+nor fails on them, so the violation went on to sign-off. Setup is
++0.094019 ns, hold +0.070235 ns and power 49.188 mW. The drop (0.32% VDD,
+0.48% VSS), the drop under BIST activity (0.41%, 0.46%,
+runs/r14_power/signoff_bist_2.txt), EM (66.5%) and the tap currents
+(40.99 mA a rail) equal the first final database's to the digits given. The own scripts pass as on the first
+final database except the trunk script, which now fails on two nets: the
+leaf net of section 6 and ``clknet_4_8__leaf_clock_register_tap0_0_regs``,
+routed again with one of the four stubs left tapered (a 0.2 um Metal2
+wire over 1.89 um). The views and runs/signoff.csv hold this database's.
+The figures of sections 8 to 10 are those of the first final database.
+
+8 Figures against release 1.3
 =============================
 
 Sign-off figures are those of the whole sign-off run; insertion, EM,
@@ -276,7 +311,7 @@ release 1.3; setup, hold, area, insertion, lead, drop and EM are within
 their aims. The placed cells rose by 487, mostly the tree's smaller
 buffers and the hold buffers of section 4.
 
-8 Gates and clock network
+9 Gates and clock network
 =========================
 
 The sixteen new gates (specification, section 10) hold 2,158 registers
@@ -329,8 +364,8 @@ net's repair buffer of section 6. ``make insertion`` gives the gates'
 skew to their taps from -0.135 to +0.702 ns (r13: -0.269 to +0.673), and
 setup holds with it.
 
-9 Draw with every gate open
-===========================
+10 Draw with every gate open
+============================
 
 In the sign-off window most gates stay closed, so other operation (ring
 loading, the restart after BIST, another web) can draw more. Section 10 of
@@ -364,7 +399,7 @@ requirements sign EM off at the specified peak workload, which the
 sign-off figure is; a mode that holds every gate open for long would
 need its own EM figure.
 
-10 Clean rebuild
+11 Clean rebuild
 ================
 
 A clean clone of 262ade4 (the ECO's escaped-name fix) ran ``make
@@ -378,14 +413,15 @@ routed database (the one kept with a hand-renewed stamp, section 3). The
 clone was stopped at its ECO, since that commit's ECO still repaired hold
 to 0.03 ns.
 
-11 Open
+12 Open
 =======
 
-- The short and the spacing marker of section 6 (routing, drc and lvs
-  fail), which the reroute stage carries over from the ECO.
-- The trunk script's net of section 6, and the trunk's added root buffer:
-  the tree stage must leave the trunk as released and size leaf drivers
-  for 0.18 ns once routed.
-- EM at the draw with every gate open (section 9).
+- The antenna violation of section 7: the reroute stage must repair
+  antennas after its route, or fail on its antenna report.
+- The trunk script's two nets (sections 6 and 7), and the trunk's added
+  root buffer: the tree stage must leave the trunk as released and size
+  leaf drivers for 0.18 ns once routed, and the reroute stage must leave
+  no tapered stub that the script judges.
+- EM at the draw with every gate open (section 10).
 - The clean ``make signoff`` of one commit, the ``--release`` run, and the
   kit's extra DRC rules on r14's layout.

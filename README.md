@@ -59,21 +59,20 @@ bench of d0e084e.
 ## Power recovery (release 1.4, open)
 
 Run r14 gates 16 idle banks and sizes the clock tree to its load
-([r14](runs/r14_power/record.rst)). Its first final database (flow of
-91261b9), whole `signoff` run and own scripts, against release 1.3:
+([r14](runs/r14_power/record.rst)). Its second final database (flow of
+dca8c83), whole `signoff` run and own scripts, against release 1.3:
 
 | Figure | 1.3 (r13) | r14 |
 |---|---|---|
 | Power: clock, registers, logic, macros (mW) | 21.34, 32.39, 4.26, 9.66 | 12.48, 22.74, 4.30, 9.66 |
 | Power total, aim 54.0 mW | 67.65 | 49.19 |
-| Setup, hold | +0.069, +0.063 ns | +0.094, +0.068 ns |
+| Setup, hold | +0.069, +0.063 ns | +0.094, +0.070 ns |
 | Cells, area (um2) | 76,421, 1,300,364 | 76,908, 1,280,297 |
 | Drop peak, BIST (%); EM | 0.58, 0.53; 68.4% | 0.48, 0.46; 66.5% |
 
-Not signed off: SIGNOFF FAIL on routing, DRC and LVS (a Metal2 short and
-spacing marker); the trunk script fails on one leaf net. The drop
-with every gate open (140.5 mW) is 1.13% (`make open-gates-drop`); EM at
-that draw is not covered.
+Not signed off: SIGNOFF FAIL on one antenna (29 checks pass), and the
+trunk script fails on two nets. The drop with every gate open (140.5 mW)
+is 1.13% (`make open-gates-drop`); EM at that draw is not covered.
 
 ## Status
 
@@ -84,7 +83,7 @@ on its layout. `signoff/pending` is empty. Open: the placed-cell aim
 (75,000), and release 1.4 (the faults above, a clean `make signoff`,
 `--release`, the extra rules on r14). The table above the power section
 comes from 33fb97b; `views/` and `runs/signoff.csv` hold r14's. CI
-passed on a clean clone of 8e5b01b in 18 min 1 s.
+passed on a clean clone of dca8c83 in 12 min 17 s.
 
 [Releases](doc/releases.rst), [verification](doc/verification.rst) and
 every other document are listed in [doc/index.rst](doc/index.rst).
