@@ -478,8 +478,16 @@ foreach root {pix_clk ring_clk} {
 # Legal placement and clock figures
 # ---------------------------------------------------------------
 
+# The resizer's long-wire repair (repair_clock_nets) is not run. The tree
+# builder spaces its buffers 300 um apart, so the only clock nets over
+# the resizer's 1,700 um long-wire length are the trunk's, which is built
+# above as released. In run r14 the repair split clock_trunk_root, the
+# root buffer's net to the centre and the macro arms, with an added
+# sg13g2_buf_16, and the trunk differed from release 1.3's; at run r13
+# it found no long wire. It offers no way to leave nets out: with the
+# trunk nets set dont_touch it stops (RSZ-3006). The trunk's slew is
+# judged at sign-off.
 estimate_parasitics -placement
-repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
 

@@ -140,8 +140,15 @@ remove_fillers
 global_route -start_incremental
 eco_edits::gate_scan_out
 eco_edits::delay_reset_release
+set far_sinks [eco_edits::upsize_far_drivers $far_sinks 0.18]
 eco_edits::buffer_far_sinks $far_sinks
-puts "flow: edits add $eco_edits::added cells"
+foreach name $eco_edits::branched_nets {
+    if {[lsearch -exact $ruled_nets $name] < 0} {
+        lappend ruled_nets $name clock_trunk
+    }
+}
+puts "flow: edits add $eco_edits::added cells, leaf drivers up a size $eco_edits::upsized,\
+    leaf nets given the trunk rule [llength $eco_edits::branched_nets]"
 
 # Slew and load first, on the extracted wires (flow/long_nets.tcl); then
 # setup by resizing only, each change judged on the extracted load of its

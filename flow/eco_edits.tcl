@@ -18,13 +18,23 @@
 # - A register placed far from its leaf buffer sees the leaf's whole wire
 #   (run r05: 162 ps at the typical corner, against 150 ps, on a register
 #   380 um from its buffer). Each register clock pin whose slew passes
-#   0.18 ns at the slow corner gets a buffer of its own halfway along.
-#   The buffer drives one clock pin, so it is the tree's smallest size.
+#   0.18 ns at the slow corner first has its leaf driver go up a size
+#   (sg13g2_buf_2, buf_4, buf_8), while the driver is one of the tree's
+#   sized buffers, and only a pin still over the limit gets a buffer of
+#   its own halfway along. The buffer drives one clock pin, so it is the
+#   tree's smallest size. In run r14 the five far pins of one leaf
+#   (0.185 ns) each got a buffer; the leaf net then drove only buffers,
+#   so it was a trunk net without the trunk's rule, and the trunk check
+#   failed on it. A leaf net that still gets such a buffer drives a
+#   buffer and takes the trunk's rule (eco.tcl restores it).
 
 namespace eval eco_edits {
     variable scan_gate_cell   sg13g2_and2_1
     variable reset_delay_cell sg13g2_dlygate4sd3_1
     variable sink_buffer_cell sg13g2_buf_2
+    variable leaf_sizes       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+    variable upsized          0
+    variable branched_nets    {}
     variable chains           8
     variable added            0
 }
@@ -73,20 +83,59 @@ proc eco_edits::far_clock_sinks {limit_ns} {
     return $sinks
 }
 
+# The timing graph prints bracketed register names unescaped, the
+# database keeps them escaped (run r14: entry_values[506])
+proc eco_edits::sink_iterm {name} {
+    set block [ord::get_db_block]
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {[ {\[} ] {\]}} $name]]
+    }
+    if {$iterm eq "NULL"} { error "flow: no pin $name" }
+    return $iterm
+}
+
+# The leaf drivers of far sinks go up a size, pass by pass, while they
+# are sized tree buffers below the released taps; the pins still over
+# the limit are returned
+proc eco_edits::upsize_far_drivers {sinks limit_ns} {
+    variable leaf_sizes
+    variable upsized
+    for {set pass 1} {$pass < [llength $leaf_sizes] && [llength $sinks]} {incr pass} {
+        set drivers [dict create]
+        foreach entry $sinks {
+            set inst [[driver_of [[sink_iterm [lindex $entry 0]] getNet]] getInst]
+            dict set drivers [$inst getName] $inst
+        }
+        set raised 0
+        dict for {name inst} $drivers {
+            set size [lsearch -exact $leaf_sizes [[$inst getMaster] getName]]
+            if {$size < 0 || $size == [llength $leaf_sizes] - 1
+                || [regexp {^clock_(trunk|register_tap|macro)} $name]} continue
+            set next [lindex $leaf_sizes [expr {$size + 1}]]
+            puts "flow: leaf driver $name up from [[$inst getMaster] getName] to $next"
+            $inst swapMaster [master $next]
+            incr raised
+            incr upsized
+        }
+        if {!$raised} break
+        set sinks [far_clock_sinks $limit_ns]
+    }
+    return $sinks
+}
+
 proc eco_edits::buffer_far_sinks {sinks} {
     variable sink_buffer_cell
+    variable branched_nets
     set block [ord::get_db_block]
     set index 0
     foreach entry $sinks {
         lassign $entry name slew
-        # The timing graph prints bracketed register names unescaped,
-        # the database keeps them escaped (run r14: entry_values[506])
-        set iterm [$block findITerm $name]
-        if {$iterm eq "NULL"} {
-            set iterm [$block findITerm [string map {[ {\[} ] {\]}} $name]]
-        }
-        if {$iterm eq "NULL"} { error "flow: no pin $name" }
+        set iterm [sink_iterm $name]
         set leaf [$iterm getNet]
+        if {[lsearch -exact $branched_nets [$leaf getName]] < 0} {
+            lappend branched_nets [$leaf getName]
+        }
         set driver [driver_of $leaf]
         lassign [$driver getAvgXY] found driver_x driver_y
         lassign [$iterm getAvgXY] found sink_x sink_y

@@ -260,7 +260,8 @@ $(FLOW_BUILD)/5_5_eco.odb: $(FLOW_STAMPS)/eco
 		DRT_END_ITERATION=$(ECO_DRT_END_ITERATION) $(OPENROAD) $(FLOW_DIR)/eco.tcl)
 
 # Trunk nets that keep a tapered stub after the final stage's shapes are
-# routed again, alone among the held wires of every other net
+# routed again, alone among the held wires of every other net; antennas
+# that their route leaves are repaired, and the stage fails on any left
 $(FLOW_STAMPS)/reroute: $(FLOW_BUILD)/5_5_eco.odb FORCE
 	$(call flow_stamp,reroute,$< $(FLOW_DIR)/trunk_reroute.tcl $(FLOW_DIR)/held_wires.tcl $(FLOW_DIR)/trunk_stubs.tcl $(FLOW_DIR)/trunk_sides.tcl $(FLOW_DIR)/routing.tcl $(FLOW_DIR)/rcx.tcl $(POST_PLACE_INPUTS),$(GRT_ADJUSTMENT) $(ECO_DRT_END_ITERATION) $(FLOW_ROUTE_THREADS))
 

@@ -1,5 +1,6 @@
 # ---------------------------------------------------------------
-# trunk_reroute.tcl: trunk nets with tapered stubs routed again
+# trunk_reroute.tcl: trunk nets with tapered stubs routed again,
+# with the antennas and stubs that their route leaves
 # ---------------------------------------------------------------
 
 source $::env(FLOW_DIR)/setup.tcl
@@ -86,12 +87,6 @@ foreach marker [trunk_stubs::read_markers $reports/5_5_eco_drc.rpt] {
         foreach {name net} $nets { dict set rerouted $name $net }
     }
 }
-dict for {name net} $rerouted {
-    set rule [$net getNonDefaultRule]
-    puts "flow: routes again $name (rule [expr {$rule eq "NULL" ? "none" : [$rule getName]}])"
-    odb::dbWire_destroy [$net getWire]
-}
-
 # With no net to route, the stage leaves no marker for the final stage
 if {![dict size $rerouted]} {
     close [open $reports/${tag}_drc.rpt w]
@@ -99,39 +94,9 @@ if {![dict size $rerouted]} {
     exit
 }
 
-# Every other routed net is held as it stands, so that global routing
-# takes up only the nets above, around the held wires. Incremental global
-# routing, which reroutes only nets on moved cells, gave these nets no
-# guide at all (GRT-0009, rerouting 0 nets). The rules come off for global
-# routing, as in the global-route stage.
-set kept {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $rerouted [$net getName]]} continue
-    lappend kept [$net getName]
-}
-set held [hold_wires $kept]
 foreach {layer adjustment} $::env(GRT_ADJUSTMENT) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-set ruled {}
-dict for {name net} $rerouted {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
-        lappend ruled $net $rule
-        $net setNonDefaultRule NULL
-    }
-}
-global_route -allow_congestion -congestion_report_file $reports/${tag}_congestion.rpt
-foreach {net rule} $ruled {
-    $net setNonDefaultRule $rule
-}
-dict for {name net} $rerouted {
-    if {![llength [$net getGuides]]} {
-        error "flow: global routing gave $name no guide"
-    }
-}
-route_all $tag
-release_wires $held
 
 # Each net routed again must reach every one of its pins
 proc reaches_pins {net} {
@@ -162,32 +127,177 @@ proc reaches_pins {net} {
     }
     return 1
 }
-dict for {name net} $rerouted {
-    if {![reaches_pins $net]} {
-        error "flow: the detailed route left $name open"
+
+# The given nets (a dict of name and net) lose their wires and are routed
+# again, each ruled one with its rule, while every other routed net is
+# held as it stands, so that global routing takes up only these nets,
+# around the held wires. Incremental global routing, which reroutes only
+# nets on moved cells, gave these nets no guide at all (GRT-0009,
+# rerouting 0 nets). The rules come off for global routing, as in the
+# global-route stage.
+proc route_again {nets round {global_route 1}} {
+    set block [ord::get_db_block]
+    dict for {name net} $nets {
+        set rule [$net getNonDefaultRule]
+        puts "flow: round $round routes again $name (rule [expr {$rule eq "NULL" ? "none" : [$rule getName]}])"
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    set kept {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $nets [$net getName]]} continue
+        lappend kept [$net getName]
+    }
+    set held [hold_wires $kept]
+    if {$global_route} {
+        set ruled {}
+        dict for {name net} $nets {
+            set rule [$net getNonDefaultRule]
+            if {$rule ne "NULL"} {
+                lappend ruled $net $rule
+                $net setNonDefaultRule NULL
+            }
+        }
+        global_route -allow_congestion -congestion_report_file $::reports/${::tag}_congestion_$round.rpt
+        foreach {net rule} $ruled {
+            $net setNonDefaultRule $rule
+        }
+    }
+    dict for {name net} $nets {
+        if {![llength [$net getGuides]]} {
+            error "flow: global routing gave $name no guide"
+        }
+    }
+    route_all $::tag
+    release_wires $held
+    dict for {name net} $nets {
+        if {![reaches_pins $net]} {
+            error "flow: the detailed route left $name open"
+        }
+    }
+    set markers [llength [trunk_stubs::read_markers $::reports/${::tag}_drc.rpt]]
+    if {$markers} {
+        error "flow: the detailed route of round $round left $markers markers, see $::reports/${::tag}_drc.rpt"
     }
 }
-set markers [llength [trunk_stubs::read_markers $reports/${tag}_drc.rpt]]
-if {$markers} {
-    error "flow: the detailed route left $markers markers, see $reports/${tag}_drc.rpt"
+
+# ---------------------------------------------------------------
+# Antennas of the nets routed again
+# ---------------------------------------------------------------
+
+# Pins that break an antenna rule in a report of check_antennas: {net
+# instance pin}
+proc antenna_pins {file} {
+    set found {}
+    set net ""
+    set pin ""
+    set handle [open $file]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+            set pin ""
+        } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+        } elseif {[string match *VIOLATED* $line]} {
+            if {$net eq "" || $pin eq ""} { error "flow: antenna report $file: violation outside a pin" }
+            set entry [list $net {*}[split_pin $pin]]
+            if {[lsearch -exact $found $entry] < 0} { lappend found $entry }
+        }
+    }
+    close $handle
+    return $found
+}
+
+proc split_pin {name} {
+    set cut [string last / $name]
+    return [list [string range $name 0 [expr {$cut - 1}]] [string range $name [expr {$cut + 1}] end]]
+}
+
+proc find_net {name} {
+    set block [ord::get_db_block]
+    set found [$block findNet $name]
+    if {$found eq "NULL"} {
+        set found [$block findNet [string map {[ {\[} ] {\]}} $name]]
+    }
+    if {$found eq "NULL"} { error "flow: the antenna report names no net $name" }
+    return $found
+}
+
+# The route stage's antenna repair on the routed wires, with the fill
+# taken out: diodes beside the gates and, where a diode is not enough,
+# a jump to the layer above in the net's guides (jumpers). The nets are
+# returned, to be routed again along their new guides; a new global
+# route would drop the jumpers. Run r14 kept a ratio of 306 (limit 200)
+# on Metal2 at a leaf buffer of a ruled net that this stage had routed
+# again, and failed the sign-off antenna check. A diode beside that gate
+# alone, with the net routed again from a new global route, left 304:
+# the diode joined the net above Metal2, and the rule's double width
+# doubles the Metal2 area that a gate sees.
+proc repair_antenna_nets {pins} {
+    set nets [dict create]
+    foreach entry $pins {
+        set net [find_net [lindex $entry 0]]
+        dict set nets [$net getName] $net
+    }
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion
+    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+    check_placement -verbose
+    global_connect
+    return $nets
 }
 
 # ---------------------------------------------------------------
-# Stubs of the routed nets
+# Rounds
 # ---------------------------------------------------------------
 
-trunk_stubs::widen_all
-for {set pass 1} {$pass <= 4} {incr pass} {
-    if {![trunk_sides::widen_all]} break
+# Each round routes its nets again and draws the trunk stubs at the
+# rule's width (trunk_stubs.tcl, then trunk_sides.tcl), which adds metal
+# to the gates' antenna ratios. Antennas left then are repaired, and
+# their nets are the next round, along their new guides.
+#
+# A stub that stays tapered is reported, not cleared: widened anyway,
+# with the signal nets in its way routed again, run r14's tapered stub
+# on clknet_4_8__leaf_clock_register_tap0_0_regs (a joint between two of
+# its wide branches, between a leaf buffer's output via and that leaf's
+# wire) left three spacing markers against that leaf net; and a second
+# global route in this session, after the antenna repair, gave two such
+# nets guides that the router found joined to none of their pins
+# (DRT-0218).
+set pending $rerouted
+set routed_all [dict create]
+set rounds 4
+set global_route 1
+for {set round 1} {$round <= $rounds && [dict size $pending]} {incr round} {
+    set routed_all [dict merge $routed_all $pending]
+    route_again $pending $round $global_route
+    set pending [dict create]
+    trunk_stubs::widen_all
+    for {set pass 1} {$pass <= 4} {incr pass} {
+        if {![trunk_sides::widen_all]} break
+    }
+    check_antennas -report_file $reports/${tag}_antenna_$round.rpt
+    set pins [antenna_pins $reports/${tag}_antenna_$round.rpt]
+    if {[llength $pins]} {
+        puts "flow: round $round left [llength $pins] antenna pins"
+        set pending [repair_antenna_nets $pins]
+        set global_route 0
+    }
 }
+if {[dict size $pending]} {
+    error "flow: [dict size $pending] nets still to route after $rounds rounds"
+}
+
 set stubs [tapered_stubs]
 puts "flow: [llength $stubs] tapered trunk stubs after the route"
 foreach stub $stubs {
     lassign $stub name x0 y0 x1 y1
     puts [format "flow: tapered %s (%.3f %.3f) to (%.3f %.3f)" $name [um $x0] [um $y0] [um $x1] [um $y1]]
 }
-check_antennas -report_file $reports/${tag}_antenna.rpt
+if {[check_antennas -report_file $reports/${tag}_antenna.rpt] > 0} {
+    error "flow: antenna violations after the route, see $reports/${tag}_antenna.rpt"
+}
 write_db $::env(STAGE_OUTPUT)
+set rerouted $routed_all
 
 # ---------------------------------------------------------------
 # Extracted timing of the nets routed again
