@@ -293,7 +293,9 @@ top-level testbench's ``+test=`` argument.
      - Leaf drivers are sized for 0.15 ns at the slow corner on the
        placement estimate, upper levels for 0.12 ns, and the fanout-split
        and far-sink buffers take the smallest size that meets the same
-       limits. The power estimate is taken on the database after the ECO.
+       limits. A far sink's leaf driver is raised a size in the ECO before
+       any pin gets a buffer of its own. The power estimate is taken on
+       the database after the ECO.
      - the clock network by level and cell from the final database
        (``make power-levers``), beside the estimate in the run record
    * - 24

@@ -826,8 +826,14 @@ stage's shapes first and then routes again, with its rule, every trunk net
 that still keeps a tapered stub. Every other routed net is held as special
 wiring meanwhile, so only those nets change, and their new stubs are
 widened as above. The rules come off for global routing alone, as in the
-global-route stage. The stage extracts the result and reports the slew,
-load and slack of the nets routed again.
+global-route stage. A wide wire doubles the metal area that a gate sees,
+so the stage then checks antennas: where any rule is broken it runs the
+route stage's repair (diodes beside the gates, jumpers in the guides) and
+routes those nets again along their new guides, and it fails if any
+violation is left. At run r14 one such net had a Metal2 ratio of 306
+against 200, which the sign-off antenna check found. A stub that still
+cannot be widened is listed in the stage's log. The stage extracts the
+result and reports the slew, load and slack of the nets routed again.
 
 8.5 Trunk pins and supply via stacks
 ------------------------------------
@@ -1000,9 +1006,15 @@ Every buffer that the tree builder places below the taps starts at
 passes 0.15 ns at the slow corner on the placement estimate (leaf drivers,
 for 0.18 ns once routed) or 0.12 ns (upper levels, to keep the insertion
 delay near that of the tree as built). The fanout-split buffers are sized
-alike, and the ECO's far-sink buffers, which drive one pin, are
-``sg13g2_buf_2``. The trunk and the register and macro taps stay as
-released. On the release 1.3 netlist this gives 1,391 ``sg13g2_buf_2``,
+alike. A register clock pin that still passes 0.18 ns at the slow corner
+on the routed wires first has its leaf driver raised a size in the ECO,
+up to ``sg13g2_buf_8``; only a pin still over the limit then gets a
+buffer of its own (``sg13g2_buf_2``), and its leaf net, which then drives
+a buffer, takes the trunk's rule. The trunk and the register and macro
+taps stay as released: the tree stage does not run the resizer's
+long-wire repair, which at run r14 split the trunk's root net (root
+buffer to centre and macro arms, over the resizer's 1,700 um) with an
+added ``sg13g2_buf_16``; the tree builder's own nets are far shorter. On the release 1.3 netlist this gives 1,391 ``sg13g2_buf_2``,
 675 ``sg13g2_buf_4`` and 227 ``sg13g2_buf_8`` in place of 2,293
 ``sg13g2_buf_8``, with setup at the tree stage at +0.082 ns against +0.068 ns,
 and 24,000 um2 less cell area.

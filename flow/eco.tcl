@@ -158,13 +158,16 @@ puts "flow: edits add $eco_edits::added cells, leaf drivers up a size $eco_edits
 long_nets::repair $reports/${tag}_long_nets
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
-# Hold is repaired to 0.075 ns, above release 1.3's +0.063 ns at the fast
+# Hold is repaired to 0.095 ns, above release 1.3's +0.063 ns at the fast
 # corner: with 0.03 ns, run r14 kept its routed 0.045 ns (scan-in pins in
-# the grower's alias table and the intake's held words). Setup keeps the
-# margin of its own repair, so no hold delay takes a path under it.
+# the grower's alias table and the intake's held words); with 0.075 ns the
+# final stage read +0.061 ns and sign-off +0.052 ns (scan_in[4] to its
+# chain's first register, whose input delay follows a register's clock
+# arrival, and the grower's seen_q to seen_before_q copies). Setup keeps
+# the margin of its own repair, so no hold delay takes a path under it.
 set scan_enable [get_ports scan_en]
 unset_case_analysis $scan_enable
-repair_timing -hold -hold_margin 0.075 -setup_margin 0.1
+repair_timing -hold -hold_margin 0.095 -setup_margin 0.1
 set_case_analysis 0 $scan_enable
 lassign [worst_slacks] setup hold
 puts [format "flow: repaired slack setup %.3f ns, hold %.3f ns (extracted wires, new nets without wire)" $setup $hold]

@@ -247,6 +247,104 @@ proc repair_antenna_nets {pins} {
 }
 
 # ---------------------------------------------------------------
+# Stubs beside the supplies
+# ---------------------------------------------------------------
+
+# Supply shapes on Metal2 (the grid's via landings over the row rails)
+# within 0.34 um (the wide-wire spacing, 0.24 um, and the 0.1 um that
+# trunk_sides.tcl may move a wide wire) of a tapered stub drawn at the
+# rule's width: {x0 y0 x1 y1} in dbu
+proc supply_blockers {net path width} {
+    set block [ord::get_db_block]
+    set scale [[ord::get_db_tech] getDbUnitsPerMicron]
+    set reach [expr {round(0.34 * $scale)}]
+    set half [expr {$width / 2}]
+    set points [lsearch -all -inline -regexp [lindex $path 2] {^point}]
+    lassign [lindex $points 0] - - ax ay
+    lassign [lindex $points end] - - bx by
+    set x0 [expr {min($ax, $bx) - $half - $reach}]
+    set y0 [expr {min($ay, $by) - $half - $reach}]
+    set x1 [expr {max($ax, $bx) + $half + $reach}]
+    set y1 [expr {max($ay, $by) + $half + $reach}]
+    set bin_size $::trunk_stubs::bin_size
+    set found {}
+    for {set gx [expr {$x0 / $bin_size}]} {$gx <= $x1 / $bin_size} {incr gx} {
+        for {set gy [expr {$y0 / $bin_size}]} {$gy <= $y1 / $bin_size} {incr gy} {
+            if {![dict exists $::trunk_stubs::bins $gx,$gy]} continue
+            foreach entry [dict get $::trunk_stubs::bins $gx,$gy] {
+                lassign $entry id o0 p0 o1 p1
+                if {$id < 0 || !($o0 < $x1 && $x0 < $o1 && $p0 < $y1 && $y0 < $p1)} continue
+                if {![[odb::dbNet_getNet $block $id] isSpecial]} continue
+                set shape [list $o0 $p0 $o1 $p1]
+                if {[lsearch -exact $found $shape] < 0} { lappend found $shape }
+            }
+        }
+    }
+    return $found
+}
+
+# Each ruled net that keeps a tapered Metal2 stub beside a supply shape
+# is routed again, along its guides, with a keep-out over each such shape
+# that reaches 0.14 um past it: the router keeps a tapered wire 0.21 um
+# off the keep-out, so the stub can then be widened by 0.1 um a side and
+# still keep the wide wire's 0.24 um from the supply. The keep-out is a
+# special wire of a net of its own, which the router reads like the held
+# wires; a blockage (dbObstruction) made in the session was not read, and
+# the route drew the stub again through it. A keep-out that would cover
+# a pin of the net is left out, and so is a net without guides, which
+# only a net routed again in this session has. Run r14 kept a tapered stub of
+# clknet_5_17 into a leaf buffer's input that ran 0.175 um below a VSS
+# via landing on its row rail, and both of its routes drew it again
+# there. Returns the nets.
+set keepout_net NULL
+proc block_supplies_at_stubs {} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set layer [$tech findLayer Metal2]
+    set scale [$tech getDbUnitsPerMicron]
+    set reach [expr {round(0.14 * $scale)}]
+    set trunk_stubs::layer $layer
+    trunk_stubs::index_layer $layer
+    set nets [dict create]
+    set boxes {}
+    foreach stub [tapered_stubs] {
+        set net [$block findNet [lindex $stub 0]]
+        if {![llength [$net getGuides]]} continue
+        set width [[[$net getNonDefaultRule] getLayerRule $layer] getWidth]
+        foreach path [trunk_stubs::paths [trunk_stubs::decode [$net getWire]]] {
+            if {![trunk_stubs::is_stub $path] || [lindex $path 0 0] ne "path" || [lindex $path 0 1] ne $layer} continue
+            foreach shape [supply_blockers $net $path $width] {
+                lassign $shape o0 p0 o1 p1
+                set box [list [expr {$o0 - $reach}] [expr {$p0 - $reach}] [expr {$o1 + $reach}] [expr {$p1 + $reach}]]
+                if {[lsearch -exact $boxes $box] >= 0} continue
+                lassign $box b0 c0 b1 c1
+                set covers_pin 0
+                foreach iterm [$net getITerms] {
+                    set pin [$iterm getBBox]
+                    if {[$pin xMin] < $b1 && $b0 < [$pin xMax] && [$pin yMin] < $c1 && $c0 < [$pin yMax]} {
+                        set covers_pin 1
+                    }
+                }
+                if {$covers_pin} continue
+                lappend boxes $box
+                puts [format "flow: Metal2 keep-out (%.3f %.3f) to (%.3f %.3f) beside a stub of %s" \
+                    [um $b0] [um $c0] [um $b1] [um $c1] [$net getName]]
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    if {[llength $boxes]} {
+        set ::keepout_net [odb::dbNet_create $block reroute_keepout]
+        $::keepout_net setSpecial
+        set swire [odb::dbSWire_create $::keepout_net ROUTED]
+        foreach box $boxes {
+            odb::dbSBox_create $swire $layer {*}$box STRIPE
+        }
+    }
+    return $nets
+}
+
+# ---------------------------------------------------------------
 # Rounds
 # ---------------------------------------------------------------
 
@@ -255,7 +353,9 @@ proc repair_antenna_nets {pins} {
 # to the gates' antenna ratios. Antennas left then are repaired, and
 # their nets are the next round, along their new guides.
 #
-# A stub that stays tapered is reported, not cleared: widened anyway,
+# Once, a net whose stub stays tapered beside a supply shape is routed
+# again with a keep-out over that shape (see above). Any other stub that
+# stays tapered is reported, not cleared: widened anyway,
 # with the signal nets in its way routed again, run r14's tapered stub
 # on clknet_4_8__leaf_clock_register_tap0_0_regs (a joint between two of
 # its wide branches, between a leaf buffer's output via and that leaf's
@@ -267,10 +367,15 @@ set pending $rerouted
 set routed_all [dict create]
 set rounds 4
 set global_route 1
+set supply_round 0
 for {set round 1} {$round <= $rounds && [dict size $pending]} {incr round} {
     set routed_all [dict merge $routed_all $pending]
     route_again $pending $round $global_route
     set pending [dict create]
+    if {$keepout_net ne "NULL"} {
+        odb::dbNet_destroy $keepout_net
+        set keepout_net NULL
+    }
     trunk_stubs::widen_all
     for {set pass 1} {$pass <= 4} {incr pass} {
         if {![trunk_sides::widen_all]} break
@@ -281,6 +386,11 @@ for {set round 1} {$round <= $rounds && [dict size $pending]} {incr round} {
         puts "flow: round $round left [llength $pins] antenna pins"
         set pending [repair_antenna_nets $pins]
         set global_route 0
+    } elseif {!$supply_round} {
+        set supply_round 1
+        set pending [block_supplies_at_stubs]
+        set global_route 0
+        puts "flow: round $round leaves [dict size $pending] nets with stubs beside the supplies"
     }
 }
 if {[dict size $pending]} {

@@ -35,10 +35,47 @@ proc trunk_sides::spacing_clear {id box scale} {
     set bridges {}
     foreach shape $apart {
         set gap [trunk_stubs::bridge $box $shape]
-        if {![llength $gap]} { return [list 0 {}] }
+        if {![llength $gap]} {
+            if {[trunk_sides::corner_covered $id $box $shape]} continue
+            return [list 0 {}]
+        }
         lappend bridges $gap
     }
     return [list 1 $bridges]
+}
+
+# A shape of the net's own that faces the wide wire only across a corner
+# needs no filler where one other shape of the net already covers the
+# whole gap between the two corners: the three then draw one outline, in
+# which the two facing edges do not run side by side, so no notch. Run
+# r14 kept a stub into a diode's pin tapered beside its own net's jog,
+# whose corner met the wide wire's across 0.14 um on a straight edge of
+# the wire that joins them, and the trunk check failed on it.
+proc trunk_sides::corner_covered {id box shape} {
+    lassign $box x0 y0 x1 y1
+    lassign $shape a0 b0 a1 b1
+    if {$a1 <= $x0} {
+        set g0 $a1; set g1 $x0
+    } elseif {$x1 <= $a0} {
+        set g0 $x1; set g1 $a0
+    } else {
+        return 0
+    }
+    if {$b1 <= $y0} {
+        set h0 $b1; set h1 $y0
+    } elseif {$y1 <= $b0} {
+        set h0 $y1; set h1 $b0
+    } else {
+        return 0
+    }
+    set bin_size $::trunk_stubs::bin_size
+    set key "[expr {$g0 / $bin_size}],[expr {$h0 / $bin_size}]"
+    if {![dict exists $::trunk_stubs::bins $key]} { return 0 }
+    foreach entry [dict get $::trunk_stubs::bins $key] {
+        lassign $entry other o0 p0 o1 p1
+        if {$other == $id && $o0 <= $g0 && $g1 <= $o1 && $p0 <= $h0 && $h1 <= $p1} { return 1 }
+    }
+    return 0
 }
 
 # Whether a shape of another net breaks the spacing table: 0.24 um where
