@@ -274,7 +274,84 @@ routed again with one of the four stubs left tapered (a 0.2 um Metal2
 wire over 1.89 um). The views and runs/signoff.csv hold this database's.
 The figures of sections 8 to 10 are those of the first final database.
 
-8 Figures against release 1.3
+8 Third final database
+======================
+
+Three changes answer section 7 and the trunk script, from the tree stage
+on:
+
+- The tree stage no longer runs the resizer's long-wire repair
+  (``repair_clock_nets``), so the trunk is built as released: 11
+  ``sg13g2_buf_16`` on the root, centre, halves, quarters and macro arms,
+  with no buffer added. At the tree stage the trunk script passes
+  on 977 trunk nets, the root net at 392.7 fF and 15.1% of its current
+  limit.
+- A register clock pin over 0.18 ns once routed first has its leaf
+  driver raised a size in the ECO, and only a pin still over the limit
+  gets a buffer of its own, whose leaf net then takes the trunk's rule.
+  On the second run's routed database this raised the one ``sg13g2_buf_4``
+  of section 6 to ``sg13g2_buf_8`` and left no pin over the limit; the
+  third run's route had no such pin at all.
+- The reroute stage checks antennas after its route, runs the route
+  stage's repair (diodes and jumpers) where a rule is broken, routes those
+  nets again along their new guides, and fails on any violation left. On
+  the second run's ECO database it cleared the ratio of 306 of section 7
+  in one repair round (6 diodes), with no marker.
+
+Synthesis through the placement are unchanged, and a clean clone of
+cb68cf0 rebuilt the tree stage's database byte for byte before it was
+stopped in its route. The route took 4,293 s. The ECO found routed slack
+of -0.357 ns (setup) and +0.051 ns (hold), no register clock pin over
+0.18 ns, changed 102 cells and routed 333 nets again (3,752 s). The
+reroute stage routed 58 nets again with no antenna left and 5 tapered
+trunk stubs, the timing stage resized no cell, and the final stage gave
+setup +0.103 ns and hold +0.061 ns with 76,892 cells and 1,279,716 um2.
+
+The whole sign-off run on that database ended ``SIGNOFF FAIL`` with 30
+checks passing; only ``rebuilt`` failed, since ``views/`` still held the
+second database's views. Routing, DRC, LVS and antennas pass. Setup is
++0.10256 ns and power 49.178 mW, but hold is +0.052178 ns at the fast
+corner, under release 1.3's +0.063376 ns. The endpoints under +0.063 ns
+in the sign-off hold reports (every mode the same):
+
+.. code-block:: text
+
+   0.0522 scan_in[4] -> u_filter.best_center_mean[4]$_DFF_P_/SCD
+   0.0607 u_grower.u_work.seen_q[213] -> u_grower.u_work.seen_before_q[204]
+   0.0608 u_grower.u_work.seen_q[215] -> u_grower.u_work.seen_before_q[213]
+
+The ECO had repaired hold to 0.075 ns; the final stage read +0.061 ns,
+and sign-off, with its minimum RC at 0.88 times the nominal extraction,
+9 ps less on the scan input, whose input delay follows a register's
+clock arrival. The ECO now repairs hold to 0.095 ns.
+
+Of the own scripts on that database (``make -k own``), the four-state
+simulation of the RTL and the final netlist, scan shift (8 chains),
+insertion (2.709 ns at most, lead 1.185 ns), EM, TopMetal2 spacing, the
+read-enable mutant, the tap currents (40.98 mA a rail) and the cell
+report pass. The trunk script fails on two nets, each with a tapered
+Metal2 stub that the reroute stage routed again and could not widen:
+
+- ``clknet_5_17__leaf_clock_register_tap7_0_regs`` reaches its leaf
+  buffer's input over its output pin's via, along a VSS via landing on the
+  row rail (``(2518.80, 1164.095)`` to ``(2520.64, 1164.385)``): a 0.4 um
+  wire in any shape that trunk_sides.tcl tries comes under 0.21 um of
+  the landing. The stub was there before the reroute and came back
+  identical.
+- ``clknet_5_21__leaf_clock_register_tap6_0_regs`` enters a diode's pin
+  beside its own net's jog, whose corner faces the wide wire across 0.14
+  um on the straight edge of a third shape of the net that joins them.
+  The spacing check took that corner as a notch.
+
+The reroute stage now routes again, once, every net whose stub lies
+beside a supply shape, with a keep-out 0.14 um around that shape, so that
+the router leaves room to widen the stub; a blockage (``dbObstruction``)
+made in the session was not read by the router, which drew the stub
+again through it. trunk_sides.tcl now widens a stub where a shape of its
+own net already fills the gap between the two corners. On the third
+run's ECO database the stage then left no tapered trunk stub.
+
+9 Figures against release 1.3
 =============================
 
 Sign-off figures are those of the whole sign-off run; insertion, EM,
@@ -311,8 +388,8 @@ release 1.3; setup, hold, area, insertion, lead, drop and EM are within
 their aims. The placed cells rose by 487, mostly the tree's smaller
 buffers and the hold buffers of section 4.
 
-9 Gates and clock network
-=========================
+10 Gates and clock network
+==========================
 
 The sixteen new gates (specification, section 10) hold 2,158 registers
 in the final netlist, which draw 0.423 mW (the plan expected 1.558 mW for
@@ -364,7 +441,7 @@ net's repair buffer of section 6. ``make insertion`` gives the gates'
 skew to their taps from -0.135 to +0.702 ns (r13: -0.269 to +0.673), and
 setup holds with it.
 
-10 Draw with every gate open
+11 Draw with every gate open
 ============================
 
 In the sign-off window most gates stay closed, so other operation (ring
@@ -399,7 +476,7 @@ requirements sign EM off at the specified peak workload, which the
 sign-off figure is; a mode that holds every gate open for long would
 need its own EM figure.
 
-11 Clean rebuild
+12 Clean rebuild
 ================
 
 A clean clone of 262ade4 (the ECO's escaped-name fix) ran ``make
@@ -413,7 +490,7 @@ routed database (the one kept with a hand-renewed stamp, section 3). The
 clone was stopped at its ECO, since that commit's ECO still repaired hold
 to 0.03 ns.
 
-12 Open
+13 Open
 =======
 
 - The antenna violation of section 7: the reroute stage must repair
@@ -422,6 +499,6 @@ to 0.03 ns.
   root buffer: the tree stage must leave the trunk as released and size
   leaf drivers for 0.18 ns once routed, and the reroute stage must leave
   no tapered stub that the script judges.
-- EM at the draw with every gate open (section 10).
+- EM at the draw with every gate open (section 11).
 - The clean ``make signoff`` of one commit, the ``--release`` run, and the
   kit's extra DRC rules on r14's layout.
