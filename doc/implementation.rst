@@ -818,8 +818,12 @@ still tapered in one of two other shapes: with the tapered stub's own end
 extensions of 0.10 um, or moved sideways by up to 0.10 um, which keeps the
 whole tapered stub and its vias covered. Either shape is taken only where
 Metal2's spacing table holds (0.24 um beside a parallel run of 1 um or more,
-0.21 um elsewhere). A stub beside a supply via, another trunk net or a
-corner of its own net stays tapered after these shapes.
+0.21 um elsewhere). Where a shape of the stub's own net faces the wide
+wire only across a corner, the gap between them is filled with a patch
+that reaches half the rule's width into both corners, if the patch
+itself keeps that table to every other net; where the net already fills
+that gap, no patch is needed. A stub beside a supply via or another trunk
+net stays tapered after these shapes.
 
 The reroute stage after the ECO (flow/trunk_reroute.tcl) draws the final
 stage's shapes first and then routes again, with its rule, every trunk net
@@ -831,8 +835,12 @@ so the stage then checks antennas: where any rule is broken it runs the
 route stage's repair (diodes beside the gates, jumpers in the guides) and
 routes those nets again along their new guides, and it fails if any
 violation is left. At run r14 one such net had a Metal2 ratio of 306
-against 200, which the sign-off antenna check found. A stub that still
-cannot be widened is listed in the stage's log. The stage extracts the
+against 200, which the sign-off antenna check found. A net whose stub
+lies beside a supply via landing is then routed once more along its
+guides, with a keep-out 0.14 um around the landing (a special wire of a
+net of its own, since the router did not read a blockage made in the
+session), so that the stub stands off the landing and can be widened. A
+stub that still cannot be widened is listed in the stage's log. The stage extracts the
 result and reports the slew, load and slack of the nets routed again.
 
 8.5 Trunk pins and supply via stacks

@@ -37,11 +37,55 @@ proc trunk_sides::spacing_clear {id box scale} {
         set gap [trunk_stubs::bridge $box $shape]
         if {![llength $gap]} {
             if {[trunk_sides::corner_covered $id $box $shape]} continue
-            return [list 0 {}]
+            set patch [trunk_sides::corner_patch $box $shape]
+            if {![trunk_sides::patch_clear $id $patch $scale]} { return [list 0 {}] }
+            lappend bridges $patch
+            continue
         }
         lappend bridges $gap
     }
     return [list 1 $bridges]
+}
+
+# A shape of the net's own that faces the wide wire only across a corner,
+# with no shape of the net between them, is joined to it by a patch that
+# reaches half the rule's width into each of the two corners: the wire,
+# the patch and the shape then draw one outline whose edges meet only at
+# right angles. Run r14's fourth final database kept a stub tapered whose
+# wide box came 0.08 um across and 0.02 um up from a wide wire of its own
+# net that another layer joins to it.
+proc trunk_sides::corner_patch {box shape} {
+    lassign $box x0 y0 x1 y1
+    lassign $shape a0 b0 a1 b1
+    set depth 200
+    if {$a0 >= $x1} {
+        set p0 [expr {$x1 - $depth}]; set p1 [expr {$a0 + $depth}]
+    } else {
+        set p0 [expr {$a1 - $depth}]; set p1 [expr {$x0 + $depth}]
+    }
+    if {$b0 >= $y1} {
+        set q0 [expr {$y1 - $depth}]; set q1 [expr {$b0 + $depth}]
+    } else {
+        set q0 [expr {$b1 - $depth}]; set q1 [expr {$y0 + $depth}]
+    }
+    return [list $p0 $q0 $p1 $q1]
+}
+
+# Whether such a patch keeps the spacing table to every other net and to
+# the macros, and comes near no shape of its own net that it does not
+# touch
+proc trunk_sides::patch_clear {id patch scale} {
+    lassign $patch x0 y0 x1 y1
+    set wide [expr {round(0.24 * $scale)}]
+    set narrow [expr {round(0.21 * $scale)}]
+    set run [expr {round(1.0 * $scale)}]
+    set apart {}
+    set others [trunk_stubs::neighbours $id $x0 $y0 $x1 $y1 $wide apart]
+    if {[llength $apart] || [lsearch -exact $others -1] >= 0} { return 0 }
+    foreach other $others {
+        if {[trunk_sides::too_close $other $patch $wide $narrow $run]} { return 0 }
+    }
+    return 1
 }
 
 # A shape of the net's own that faces the wide wire only across a corner
