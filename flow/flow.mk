@@ -273,7 +273,7 @@ $(FLOW_BUILD)/5_6_reroute.odb: $(FLOW_STAMPS)/reroute
 # on the extracted wires, with the nets of the resized cells routed again
 # among the held wires of every other net
 $(FLOW_STAMPS)/timing: $(FLOW_BUILD)/5_6_reroute.odb FORCE
-	$(call flow_stamp,timing,$< $(FLOW_DIR)/timing_eco.tcl $(FLOW_DIR)/held_wires.tcl $(FLOW_DIR)/trunk_stubs.tcl $(FLOW_DIR)/routing.tcl $(FLOW_DIR)/rcx.tcl $(POST_PLACE_INPUTS),$(GRT_ADJUSTMENT) $(ECO_DRT_END_ITERATION) $(FLOW_ROUTE_THREADS))
+	$(call flow_stamp,timing,$< $(FLOW_DIR)/timing_eco.tcl $(FLOW_DIR)/long_nets.tcl $(FLOW_DIR)/held_wires.tcl $(FLOW_DIR)/trunk_stubs.tcl $(FLOW_DIR)/routing.tcl $(FLOW_DIR)/rcx.tcl $(POST_PLACE_INPUTS),$(GRT_ADJUSTMENT) $(ECO_DRT_END_ITERATION) $(FLOW_ROUTE_THREADS))
 
 # A session whose route leaves markers beside resized cells lists them
 # in the keep list and fails; the next session, in a new process, keeps

@@ -56,6 +56,7 @@ foreach cell [get_lib_cells *] {
 # Cells of the keep list, written by an earlier session of this stage on
 # the same input, keep their size
 set keep {}
+set keep_cells [dict create]
 if {[file exists $::env(TIMING_KEEP)]} {
     set handle [open $::env(TIMING_KEEP)]
     set keep [lsort -unique [split [string trim [read $handle]] "\n"]]
@@ -64,11 +65,41 @@ if {[file exists $::env(TIMING_KEEP)]} {
         set cell [get_cells -quiet $name]
         if {[llength $cell] != 1} { error "flow: keep list names no single cell $name" }
         set_dont_touch $cell
+        dict set keep_cells $name 1
     }
     puts "flow: [llength $keep] cells kept at their size: [join $keep]"
 }
 remove_fillers
 global_route -start_incremental
+
+# A driver over its load or slew limit on the extracted wires, as the
+# flow's own check reports it, takes its cell's next drive strength
+# (_1 to _2) where the library has one. The ECO meets those limits
+# before its route, but its route and the reroute stage's can lengthen a
+# net: run r14's fifth final database left u_grower.region_rdata[95]'s
+# output at 0.30 pF (the reroute stage's report), and sign-off, with its
+# wire capacitance at 1.12 times the nominal, read 301.9 fF against the
+# sg13g2_sdfrbpq_1's 300 fF; the sg13g2_sdfrbpq_2 allows 600 fF.
+source $::env(FLOW_DIR)/long_nets.tcl
+set limit_misses [long_nets::violators $reports/${tag}_limits.rpt]
+set stronger 0
+dict for {pin record} $limit_misses {
+    set iterm [long_nets::find_iterm $pin]
+    if {![$iterm isOutputSignal]} {
+        set iterm [long_nets::driver [$iterm getNet]]
+        if {$iterm eq "NULL"} continue
+    }
+    set inst [$iterm getInst]
+    set name [[$inst getMaster] getName]
+    if {![regsub {_1$} $name _2 bigger]} continue
+    set master [[ord::get_db] findMaster $bigger]
+    if {$master eq "NULL" || [dict exists $keep_cells [$inst getName]]} continue
+    puts "flow: $pin [lindex $record 0] [lindex $record 2] over [lindex $record 1]: [$inst getName] $name to $bigger"
+    $inst swapMaster $master
+    incr stronger
+}
+puts "flow: [dict size $limit_misses] pins over their limits, $stronger drivers one size up"
+
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 lassign [worst_slacks] setup hold

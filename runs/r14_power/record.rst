@@ -351,8 +351,51 @@ again through it. trunk_sides.tcl now widens a stub where a shape of its
 own net already fills the gap between the two corners. On the third
 run's ECO database the stage then left no tapered trunk stub.
 
-9 Figures against release 1.3
-=============================
+9 Fourth and fifth final databases
+==================================
+
+With the ECO's hold repaired to 0.095 ns and the reroute stage's
+supply keep-out (section 8), the ECO inserted 129 hold buffers, changed
+216 cells and routed 559 nets again, and repaired to +0.105 ns (setup)
+and +0.095 ns (hold) before its route (3,133 s, one antenna round with
+8 diodes). The reroute stage routed 71 nets again, found no antenna, and
+routed ``clknet_5_17__leaf_clock_register_tap7_0_regs`` once more beside
+a keep-out over its VSS landing; that stub was then widened. One trunk
+stub stayed tapered, on ``clknet_1_0_0_clock_register_tap3_0_regs``:
+its wide box came 0.08 um across and 0.02 um up from a wide Metal2 wire
+of its own net that only another layer joins to it, with no shape of the
+net between the two corners. The final stage gave setup +0.116 ns and
+hold +0.078 ns, and the trunk script failed on that net alone (fourth
+final database).
+
+trunk_sides.tcl now joins such a corner with a patch that reaches half
+the rule's width into both corners, where the patch keeps the spacing
+table to every other net. The reroute stage, run again on the same ECO
+database, then left no tapered trunk stub; the timing stage resized no
+cell, and the final stage gave the same setup and hold with 77,006
+cells and 1,281,578 um2 (fifth final database). The trunk script passes
+on 977 nets at twice minimum width, the worst at 15.2% of its current
+limit.
+
+The whole sign-off run on the fifth final database, with the views
+rebuilt from it (``--record``), ended ``SIGNOFF FAIL`` with 29 checks
+passing; DRC (with the patches), LVS, routing, antennas and the views'
+comparison pass. Setup is +0.11608 ns, hold +0.078003 ns and power
+49.184 mW. One check failed:
+
+.. code-block:: text
+
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_grower.region_rdata[95]$_DFF_P_/Q 301.9 fF (at most 300)
+
+The reroute stage's own report already listed that pin at 0.30 pF
+against 0.30: the ECO meets the load limits before its route, and its
+route lengthened the net. The timing stage now gives any driver that the
+flow's own check finds over its load or slew limit its cell's next drive
+strength (``sg13g2_sdfrbpq_1`` to ``sg13g2_sdfrbpq_2``, 600 fF), before
+its setup resizing, and routes its nets again with the rest.
+
+10 Figures against release 1.3
+==============================
 
 Sign-off figures are those of the whole sign-off run; insertion, EM,
 TopMetal2 spacing and the tap currents come from the own scripts on the
@@ -388,7 +431,7 @@ release 1.3; setup, hold, area, insertion, lead, drop and EM are within
 their aims. The placed cells rose by 487, mostly the tree's smaller
 buffers and the hold buffers of section 4.
 
-10 Gates and clock network
+11 Gates and clock network
 ==========================
 
 The sixteen new gates (specification, section 10) hold 2,158 registers
@@ -441,7 +484,7 @@ net's repair buffer of section 6. ``make insertion`` gives the gates'
 skew to their taps from -0.135 to +0.702 ns (r13: -0.269 to +0.673), and
 setup holds with it.
 
-11 Draw with every gate open
+12 Draw with every gate open
 ============================
 
 In the sign-off window most gates stay closed, so other operation (ring
@@ -476,7 +519,7 @@ requirements sign EM off at the specified peak workload, which the
 sign-off figure is; a mode that holds every gate open for long would
 need its own EM figure.
 
-12 Clean rebuild
+13 Clean rebuild
 ================
 
 A clean clone of 262ade4 (the ECO's escaped-name fix) ran ``make
@@ -490,7 +533,7 @@ routed database (the one kept with a hand-renewed stamp, section 3). The
 clone was stopped at its ECO, since that commit's ECO still repaired hold
 to 0.03 ns.
 
-13 Open
+14 Open
 =======
 
 - The antenna violation of section 7: the reroute stage must repair
@@ -499,6 +542,6 @@ to 0.03 ns.
   root buffer: the tree stage must leave the trunk as released and size
   leaf drivers for 0.18 ns once routed, and the reroute stage must leave
   no tapered stub that the script judges.
-- EM at the draw with every gate open (section 11).
+- EM at the draw with every gate open (section 12).
 - The clean ``make signoff`` of one commit, the ``--release`` run, and the
   kit's extra DRC rules on r14's layout.
