@@ -1030,16 +1030,15 @@ and 24,000 um2 less cell area.
 10.4 Results
 ------------
 
-Run r14 draws 49.188 mW in the sign-off run on its second final database
-(clock network 12.478 mW, registers 22.743 mW), against 67.649 mW at
-release 1.3, with setup +0.094 ns, hold +0.070 ns and 1,280,297 um2. On
-the first final database the sixteen gates' 2,158 registers draw 0.423
-mW, and the leaf buffers 4.244 mW against 10.933 mW. The run's record
-(runs/r14_power/record.rst) gives the figures and what keeps the run from
-sign-off: an antenna violation on a net that the reroute stage routes
-again, two trunk nets below the trunk's rule (one a leaf net that the
-ECO's far-sink buffers turn into a trunk net), and a repair buffer that
-the tree stage put on the trunk's root net. The next run is to keep the
-trunk out of the tree stage's repair, size the leaf drivers for 0.18 ns
-once routed so that the ECO has no far sink to buffer, and repair
-antennas in the reroute stage.
+Run r14 draws 49.184 mW in the sign-off run on its final database
+(clock network 12.453 mW, registers 22.748 mW), against 67.649 mW at
+release 1.3, with setup +0.116 ns, hold +0.078 ns and 1,281,580 um2, and
+that run ends ``SIGNOFF PASS``. On the first final database the sixteen
+gates' 2,158 registers draw 0.423 mW, and the leaf buffers 4.244 mW
+against 10.933 mW. The run's record (runs/r14_power/record.rst) gives
+the figures and the five final databases that it took: the tree stage
+now leaves the trunk as released, the ECO raises a far sink's leaf driver
+before it buffers a pin and repairs hold to 0.095 ns, the reroute stage
+repairs its antennas and routes a stub off a supply landing, stubs beside
+their own net's corners are patched, and the timing stage raises a driver
+over its load limit a size.

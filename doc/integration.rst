@@ -195,22 +195,23 @@ at that draw and at the sign-off powers, scales the sign-off drop node by
 node. It is an estimate, not a sign-off figure.
 
 ==========================================  =======================  =======================
-Figure                                      Run r13 (release 1.3)    Run r14 (first final)
+Figure                                      Run r13 (release 1.3)    Run r14 (final)
 ==========================================  =======================  =======================
-sign-off draw                               67.649 mW, 56.37 mA      49.189 mW, 40.99 mA
-every gate open, 95th percentile            122.524 mW, 102.10 mA    115.345 mW, 96.12 mA
-the same with the logic estimate            138.395 mW, 115.33 mA    140.459 mW, 117.05 mA
-static drop at the last row, VDD / VSS      0.993% / 1.087%          0.887% / 1.125%
+sign-off draw                               67.649 mW, 56.37 mA      49.184 mW, 40.99 mA
+every gate open, 95th percentile            122.524 mW, 102.10 mA    115.185 mW, 95.99 mA
+the same with the logic estimate            138.395 mW, 115.33 mA    140.395 mW, 117.00 mA
+static drop at the last row, VDD / VSS      0.993% / 1.087%          0.935% / 1.126%
 ==========================================  =======================  =======================
 
 The drop at the last row stays under the 1.6% limit. Electromigration at
 that draw is not covered: the grid model does not reproduce the sign-off
 run's via currents, so it gives no EM figure, and the draw is 2.05 (r13)
-or 2.86 (r14) times the sign-off one, against 68.4% and 66.5% of the
+or 2.85 (r14) times the sign-off one, against 68.4% and 61.7% of the
 derated limit at the sign-off draw. The supply grid is signed off for EM
 at the specified peak workload; operation that holds every gate open for
-a large share of the block's life is outside that figure. Run r14 is not
-signed off (its record, sections 6 and 7).
+a large share of the block's life is outside that figure. Run r14's
+final database passes the whole sign-off run (its record, section 9);
+release 1.4 is not made.
 
 5 Clocks
 ========

@@ -42,11 +42,13 @@ configuration leaves them out of every other run too (``extra_rules =
 false``), because one run of them had not ended after 95 minutes at run
 r05. They ran to the end once, on release 1.3's layout (section 2.1.4).
 
-Release 1.4 (power recovery) is not made yet. The second final database
-of its run r14 ends the whole sign-off run ``SIGNOFF FAIL`` on one antenna
-violation, and the trunk script fails on two nets
-(runs/r14_power/record.rst, sections 6 and 7). Release 1.3 stays
-buildable from its commit.
+Release 1.4 (power recovery) is not made yet. The final database of its
+run r14 (flow of 6ee3043) ends the whole sign-off run ``SIGNOFF PASS``
+with the lock applying, and every own script and BIST on its final
+netlist pass (runs/r14_power/record.rst, section 9). The clean ``make
+signoff`` of one commit, the ``--release`` run and the kit's extra rules
+on r14's layout have not run. Release 1.3 stays buildable from its
+commit.
 
 2 Release records
 =================

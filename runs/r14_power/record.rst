@@ -271,8 +271,8 @@ runs/r14_power/signoff_bist_2.txt), EM (66.5%) and the tap currents
 final database except the trunk script, which now fails on two nets: the
 leaf net of section 6 and ``clknet_4_8__leaf_clock_register_tap0_0_regs``,
 routed again with one of the four stubs left tapered (a 0.2 um Metal2
-wire over 1.89 um). The views and runs/signoff.csv hold this database's.
-The figures of sections 8 to 10 are those of the first final database.
+wire over 1.89 um). The views and runs/signoff.csv held this database's until section 9.
+The figures of section 10 are those of the final database (section 9).
 
 8 Third final database
 ======================
@@ -394,6 +394,23 @@ flow's own check finds over its load or slew limit its cell's next drive
 strength (``sg13g2_sdfrbpq_1`` to ``sg13g2_sdfrbpq_2``, 600 fF), before
 its setup resizing, and routes its nets again with the rest.
 
+On the fifth final database that stage resized that flip-flop alone,
+routed its 10 nets again with no marker, and kept setup +0.116 ns and
+hold +0.078 ns; the final stage gave 77,006 cells and 1,281,580 um2 (the
+final database of run r14). The whole sign-off run on it, with the views
+rebuilt from it (``signoff run signoff/hurghada_wid.toml --record -j 8``,
+runs/r14_power/signoff_record_final.txt), ended ``SIGNOFF PASS`` with 30
+checks passing and the lock applying, and wrote runs/signoff.csv. The
+drop under BIST activity passes in its own configuration (0.41% VDD,
+0.46% VSS, runs/r14_power/signoff_bist_final.txt). Every own script on
+the final database passes: the four-state simulation of the RTL and the
+final netlist, scan shift (8 chains, 1,454 to 1,455 and 356), insertion,
+EM, TopMetal2 spacing, the read-enable mutant, the tap currents, the
+trunk script (977 nets) and the cell report, and BIST on the final
+netlist (``tests/bist/run_bist_fault.sh -n``). The power estimate on this
+run's ECO database (``make power-estimate``) gave 49.178 mW, against
+49.184 mW at sign-off.
+
 10 Figures against release 1.3
 ==============================
 
@@ -404,32 +421,36 @@ same database.
 ===================================  ================  ================  =================
 Figure                               Run r13           Run r14           Aim
 ===================================  ================  ================  =================
-power, typical, workload             67.649 mW         49.189 mW         at most 54.0 mW
-clock network                        21.343 mW         12.479 mW
-registers                            32.388 mW         22.744 mW
-combinational                        4.256 mW          4.304 mW
+power, typical, workload             67.649 mW         49.184 mW         at most 54.0 mW
+clock network                        21.343 mW         12.453 mW
+registers                            32.388 mW         22.748 mW
+combinational                        4.256 mW          4.321 mW
 macros                               9.662 mW          9.662 mW
-setup, slow, OCV, 0.26 ns            +0.068616 ns      +0.094452 ns      at least +0.069
-hold, fast                           +0.063376 ns      +0.068463 ns      at least +0.063
-cell area                            1,300,364 um2     1,280,297 um2     at most 1,300,364
-placed cells                         76,421            76,908
+setup, slow, OCV, 0.26 ns            +0.068616 ns      +0.116080 ns      at least +0.069
+hold, fast                           +0.063376 ns      +0.078003 ns      at least +0.063
+cell area                            1,300,364 um2     1,281,580 um2     at most 1,300,364
+placed cells                         76,421            77,006
 utilization                          55.8%             55.4%
-insertion, slow, no derate           2.485 ns          2.798 ns          at most 3.0 ns
-macro clock lead                     1.184 ns          1.136 ns          at least 1.1 ns
-static drop at peak, VDD / VSS       0.389% / 0.575%   0.322% / 0.483%   no higher
+insertion, slow, no derate           2.485 ns          2.709 ns          at most 3.0 ns
+macro clock lead                     1.184 ns          1.186 ns          at least 1.1 ns
+static drop at peak, VDD / VSS       0.389% / 0.575%   0.32% / 0.48%     no higher
 static drop, BIST, VDD / VSS         0.520% / 0.5275%  0.41% / 0.46%     no higher
-supply EM, of the derated limit      68.4%             66.5%             no higher
+supply EM, of the derated limit      68.4%             61.7%             no higher
 supply current per rail (taps)       56.36 mA          40.99 mA
 TopMetal2 spacing                    7.92 um           7.92 um           at least 5 um
-trunk nets at the rule and 2x width  914 of 914        978 of 979        all
+trunk nets at the rule and 2x width  914 of 914        977 of 977        all
 ===================================  ================  ================  =================
 
-The power estimate on the ECO's database (``make power-estimate``, the
-sign-off power check on a copy of ``5_5_eco.odb``) gave 49.184 mW against
-49.189 mW at the final stage. The power aim is met with 27.3% less than
-release 1.3; setup, hold, area, insertion, lead, drop and EM are within
-their aims. The placed cells rose by 487, mostly the tree's smaller
-buffers and the hold buffers of section 4.
+The figures are those of the final database (section 9). The power
+estimate on its ECO's database (``make power-estimate``, the sign-off
+power check on a copy of ``5_5_eco.odb``) gave 49.178 mW against 49.184
+mW at sign-off. The power aim is met with 27.3% less than release 1.3;
+setup, hold, area, insertion, lead, drop and EM are within their aims.
+The placed cells rose by 585, mostly the tree's smaller buffers and the
+hold buffers of the ECO (129 on the final run). The tables of section
+11 are those of the first final database, whose gates, registers
+and tree sizes the final database keeps; its clock network draws 12.453
+mW against 12.479 mW there.
 
 11 Gates and clock network
 ==========================
@@ -487,23 +508,26 @@ setup holds with it.
 12 Draw with every gate open
 ============================
 
+The figures of this section are those of the final database
+(runs/r14_power/r14_power_levers.txt, runs/r14_power/open_gates.txt).
+
 In the sign-off window most gates stay closed, so other operation (ring
 loading, the restart after BIST, another web) can draw more. Section 10 of
 the power-levers report bounds the draw with all 287 gates open in every
 cycle, bank by bank, each bank's cells at the 95th percentile of the
-ungated cells of their kind: 115.345 mW, or 140.459 mW (117.05 mA at
+ungated cells of their kind: 115.185 mW, or 140.395 mW (117.00 mA at
 1.2 V) with the first-order estimate of the logic that the opened banks
 feed (r13: 122.524 and 138.395 mW). With each bank at the highest figure
-in place of the percentile, the same rows give 167.574 and 219.028 mW.
+in place of the percentile, the same rows give 186.784 and 238.434 mW.
 
-Drop at that draw: ``make open-gates-drop`` writes the 140.459 mW case
+Drop at that draw: ``make open-gates-drop`` writes the 140.395 mW case
 instance by instance and solves both rails with the project's own model,
 at that draw and at the sign-off powers. The model feeds each rail at the
 tap squares of the integration notes (section 4) and reads the drop at
-every cell pin; at the sign-off powers it gives 0.300% and 0.431%
+every cell pin; at the sign-off powers it gives 0.301% and 0.431%
 against the sign-off run's 0.322% and 0.483%. The ratio of its two
-solutions, node by node, scales the sign-off drop to 0.887% (VDD) and
-1.125% (VSS), under the 1.6% limit (runs/r14_power/open_gates.txt; r13:
+solutions, node by node, scales the sign-off drop to 0.935% (VDD) and
+1.126% (VSS), under the 1.6% limit (runs/r14_power/open_gates.txt; r13:
 0.993% and 1.087%, runs/r14_power/r13_open_gates.txt).
 
 EM at that draw is not covered. The same model does not reproduce the
@@ -511,10 +535,10 @@ sign-off run's grid currents: at the sign-off powers of r13 its worst
 vias, the Via4 arrays beside the top taps at x = 2,323.16 um (VDD) and
 2,277.80 um (VSS), carry 0.277 and 0.245 mA, where the sign-off run's
 current files give 0.056 and 0.071 mA (``make em``), so its currents are
-not used. The draw is 2.86 times the sign-off one,
-and the worst supply segment stands at 66.5% of the derated limit at the
+not used. The draw is 2.85 times the sign-off one,
+and the worst supply segment stands at 61.7% of the derated limit at the
 sign-off draw. If every segment scaled with the total it would reach
-about 190% of that limit, and the banks are not spread evenly. The
+about 176% of that limit, and the banks are not spread evenly. The
 requirements sign EM off at the specified peak workload, which the
 sign-off figure is; a mode that holds every gate open for long would
 need its own EM figure.
@@ -536,12 +560,6 @@ to 0.03 ns.
 14 Open
 =======
 
-- The antenna violation of section 7: the reroute stage must repair
-  antennas after its route, or fail on its antenna report.
-- The trunk script's two nets (sections 6 and 7), and the trunk's added
-  root buffer: the tree stage must leave the trunk as released and size
-  leaf drivers for 0.18 ns once routed, and the reroute stage must leave
-  no tapered stub that the script judges.
 - EM at the draw with every gate open (section 12).
 - The clean ``make signoff`` of one commit, the ``--release`` run, and the
   kit's extra DRC rules on r14's layout.

@@ -59,20 +59,21 @@ bench of d0e084e.
 ## Power recovery (release 1.4, open)
 
 Run r14 gates 16 idle banks and sizes the clock tree to its load
-([r14](runs/r14_power/record.rst)). Its second final database (flow of
-dca8c83), whole `signoff` run and own scripts, against release 1.3:
+([r14](runs/r14_power/record.rst)). Its final database (flow of
+6ee3043), whole `signoff` run and own scripts, against release 1.3:
 
 | Figure | 1.3 (r13) | r14 |
 |---|---|---|
-| Power: clock, registers, logic, macros (mW) | 21.34, 32.39, 4.26, 9.66 | 12.48, 22.74, 4.30, 9.66 |
-| Power total, aim 54.0 mW | 67.65 | 49.19 |
-| Setup, hold | +0.069, +0.063 ns | +0.094, +0.070 ns |
-| Cells, area (um2) | 76,421, 1,300,364 | 76,908, 1,280,297 |
-| Drop peak, BIST (%); EM | 0.58, 0.53; 68.4% | 0.48, 0.46; 66.5% |
+| Power: clock, registers, logic, macros (mW) | 21.34, 32.39, 4.26, 9.66 | 12.45, 22.75, 4.32, 9.66 |
+| Power total, aim 54.0 mW | 67.65 | 49.18 |
+| Setup, hold | +0.069, +0.063 ns | +0.116, +0.078 ns |
+| Cells, area (um2) | 76,421, 1,300,364 | 77,006, 1,281,580 |
+| Drop peak, BIST (%); EM | 0.58, 0.53; 68.4% | 0.48, 0.46; 61.7% |
 
-Not signed off: SIGNOFF FAIL on one antenna (29 checks pass), and the
-trunk script fails on two nets. The drop with every gate open (140.5 mW)
-is 1.13% (`make open-gates-drop`); EM at that draw is not covered.
+SIGNOFF PASS with the lock (30 checks); every own script and BIST pass.
+Release 1.4 is not made: a clean `make signoff`, `--release` and the extra
+rules on r14 are to run. The drop with every gate open is 1.13% (first
+final database, `make open-gates-drop`); EM at that draw is not covered.
 
 ## Status
 
@@ -80,10 +81,9 @@ Release 1.3 (commit 33fb97b) is signed off: `signoff run --release` and a
 clean `make signoff` ([releases](doc/releases.rst) 2.1) ended SIGNOFF
 PASS, every own script and BIST passing; the kit's extra DRC rules passed
 on its layout. `signoff/pending` is empty. Open: the placed-cell aim
-(75,000), and release 1.4 (the faults above, a clean `make signoff`,
-`--release`, the extra rules on r14). The table above the power section
-comes from 33fb97b; `views/` and `runs/signoff.csv` hold r14's. CI
-passed on a clean clone of dca8c83 in 12 min 17 s.
+(75,000), and release 1.4 (above). The table above the power section
+comes from 33fb97b; `views/` and `runs/signoff.csv` hold r14's final
+database. CI passed on a clean clone of 5f362bc in 14 min.
 
 [Releases](doc/releases.rst), [verification](doc/verification.rst) and
 every other document are listed in [doc/index.rst](doc/index.rst).
