@@ -83,7 +83,7 @@ PASS, every own script and BIST passing; the kit's extra DRC rules passed
 on its layout. `signoff/pending` is empty. Open: the placed-cell aim
 (75,000), and release 1.4 (above). The table above the power section
 comes from 33fb97b; `views/` and `runs/signoff.csv` hold r14's final
-database. CI passed on a clean clone of f9fd2d9 in 16 min.
+database. CI passed on a clean clone of f9fd2d9 in 10 min.
 
 [Releases](doc/releases.rst), [verification](doc/verification.rst) and
 every other document are listed in [doc/index.rst](doc/index.rst).
