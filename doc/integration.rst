@@ -210,8 +210,7 @@ or 2.85 (r14) times the sign-off one, against 68.4% and 61.7% of the
 derated limit at the sign-off draw. The supply grid is signed off for EM
 at the specified peak workload; operation that holds every gate open for
 a large share of the block's life is outside that figure. Run r14's
-final database passes the whole sign-off run (its record, section 9);
-release 1.4 is not made.
+final database is release 1.4.
 
 5 Clocks
 ========

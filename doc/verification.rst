@@ -384,7 +384,10 @@ ECO                             The ECO judges its hold buffers and the new nets
                                 without wire, and only the final extraction and the sign-off run
                                 judge them. The cut nets are untimed in the functional mode or had
                                 more than 4.9 ns of slack.
-DRC                             The kit's extra rules are not run. Single-threaded they had not
-                                ended after 95 minutes (run r05), and a release leaves them out
-                                above 10,000 cells.
+DRC                             The whole sign-off and release runs leave the kit's extra rules
+                                out: single-threaded they had not ended after 95 minutes (run
+                                r05), and a release leaves them out above 10,000 cells. They
+                                ran to the end in a configuration of their own (``make
+                                extra-drc``) on release 1.3's layout (4 h 47 min) and on release
+                                1.4's (3 h 44 min), 862 rules with no marker each time.
 ==============================  ===================================================================

@@ -35,6 +35,7 @@ r10    d47e43f, stub shapes   final   +0.038    0.000     +0.054     --        0
 r11    9235f22, reroute       final   +0.038    0.000     +0.059     --        0      82,270  4.76
 r12    02c8544, area          final   +0.084    0.000     +0.063     --        0      76,420  4.76
 r13    7c70f43, repairs       final   +0.069    0.000     +0.063     --        0      76,421  4.76
+r14    6ee3043, gating        final   +0.116    0.000     +0.078     --        0      77,006  4.76
 =====  =====================  ======  ========  ========  =========  ========  =====  ======  ============
 
 The die area is the notched outline's bounding box less the notch. From r03
@@ -87,3 +88,7 @@ net that the ECO's long-net repair had left. The r13 row takes r12's routed
 database through the mended ECO and timing stages
 (runs/r13_signoff/record.rst). Its figures are the whole sign-off run's,
 which ended SIGNOFF PASS.
+
+The r14 row gates idle register banks, sizes the clock tree to its loads
+and runs from synthesis (runs/r14_power/record.rst). Its figures are the
+whole sign-off run's, which ended SIGNOFF PASS; it is release 1.4.

@@ -214,6 +214,6 @@ stopped, and to 33fb97b during its sign-off run) rebuilt every database
 of r13 byte for byte and ended ``SIGNOFF PASS hurghada_wid: 30 passed``,
 with every own script and BIST on the final netlist passing, and the
 release run in the project's checkout ended ``SIGNOFF PASS hurghada_wid:
-31 passed``. The release records (doc/releases.rst, section 2.1) give both;
+31 passed``. The release records (doc/releases.rst, section 2.2) give both;
 signoff_record.txt and signoff_release.txt in this folder hold the check
 lines of the whole run and of the release run.

@@ -543,23 +543,30 @@ requirements sign EM off at the specified peak workload, which the
 sign-off figure is; a mode that holds every gate open for long would
 need its own EM figure.
 
-13 Clean rebuild
-================
+13 Clean rebuild and release
+============================
 
-A clean clone of 262ade4 (the ECO's escaped-name fix) ran ``make
-signoff`` with an empty ``build/`` and HOME through the route stage while
-the project's checkout ran its ECO. Its synthesized netlist and its
-floorplan, grid, placement, scan and tree databases equal the checkout's
-byte for byte; its global-route database differs in its bytes while the
-two stage logs agree line for line apart from run times; and the DEF
-written from its routed database equals the one from the checkout's
-routed database (the one kept with a hand-renewed stamp, section 3). The
-clone was stopped at its ECO, since that commit's ECO still repaired hold
-to 0.03 ns.
+``make signoff`` ran once in a clean clone of f7196bb (the flow of
+6ee3043) with an empty ``build/`` and HOME, and exited 0 after 14,498 s.
+Every database from synthesis to the final stage, the final netlist, DEF
+and reports, and the Liberty and LEF views equal those of the project's
+checkout byte for byte; the SPEF files differ only in their date line, and
+the GDS only in the dates of its library and structure records. Its whole
+sign-off run ended ``SIGNOFF PASS hurghada_wid: 30 passed``, and the drop
+under BIST, every own script and BIST on the final netlist passed. The
+release run in the project's checkout ended ``SIGNOFF PASS hurghada_wid: 31
+passed`` (runs/r14_power/release_run.txt). The kit's extra DRC rules ran on
+copies of the final database and GDS in 13,450 s with no marker
+(runs/r14_power/extra_drc.txt). The release records (doc/releases.rst,
+section 2.1) name release 1.4.
+
+An earlier clean clone of 262ade4 (the ECO's escaped-name fix) had run
+``make signoff`` through the route stage and was stopped at its ECO, since
+that commit's ECO still repaired hold to 0.03 ns. Its databases up to the
+tree stage equalled the checkout's byte for byte.
 
 14 Open
 =======
 
 - EM at the draw with every gate open (section 12).
-- The clean ``make signoff`` of one commit, the ``--release`` run, and the
-  kit's extra DRC rules on r14's layout.
+- The placed-cell aim of 75,000 (77,006 placed).

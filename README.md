@@ -9,81 +9,76 @@ each region with a seed. It is one flat block, `hurghada_wid`, in IHP SG13G2
 with twelve SRAM macros, full scan, clock gating and memory BIST, configured
 over a register ring.
 
-![Routed layout, run r13](runs/r13_signoff/6_final.png)
+![Routed layout, run r14](runs/r14_power/6_final.png)
 
-Final GDS of run r13: the macros stand in an L along the top and left
+Final GDS of run r14: the macros stand in an L along the top and left
 edges, the logic fills the band inside the L, and the lower-right notch is
 left for the sensor interface block.
 
 ## Targets
 
-Release 1.3 (commit 33fb97b): the flow of 7c70f43 (run r13) with the
-views of ff86532, from the whole `signoff` run unless a command is named.
-Bench, mutant and coverage figures are for the RTL of 2309f38 with the
-bench of d0e084e.
+Release 1.4 (commit f7196bb): the flow of 6ee3043 (run r14) with the views
+of f9fd2d9, from the whole `signoff` run unless a command is named.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
 | Function, reference model | every run passes | 15 of 15 | closed |
 | Throughput | <= 2,080 cycles a line | 2,080 | closed |
 | Peak activity | >= 50% above low threshold | 70.24% | closed |
-| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | closed |
-| Line, branch coverage | 90% each | 99.43%, 98.43% | closed |
+| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | closed |
+| Line, branch coverage | 90% each | 99.43%, 97.36% | closed |
 | Final vs synthesized netlist | equivalent | 6 of 6 | closed |
 | Final netlist vs RTL | equivalent | 6 of 6, 10,763 registers | closed |
-| Setup, slow, 5% OCV, 0.26 ns | WNS >= 0 | +0.069 ns | closed |
-| Hold, all corners and modes | >= 0 | +0.063 ns (fast) | closed |
+| Setup, slow, 5% OCV, 0.26 ns | WNS >= 0 | +0.116 ns | closed |
+| Hold, all corners and modes | >= 0 | +0.078 ns (fast) | closed |
 | Port budgets 3.0, 4.3, 22.5 ns; test 25% | in the SDC | 30 of 30 | closed |
-| Clock insertion, slow | <= 3.0 ns | 2.485 ns (`make insertion`) | closed |
-| Clock-pin slew, typical | 150 ps | 116.6 ps | closed |
-| Macro clock lead | >= 1.1 ns | 1.184 ns (`make insertion`) | closed |
+| Clock insertion, slow | <= 3.0 ns | 2.709 ns (`make insertion`) | closed |
+| Clock-pin slew, typical | 150 ps | 112.3 ps | closed |
+| Macro clock lead | >= 1.1 ns | 1.186 ns (`make insertion`) | closed |
 | Die outline | <= 5,316,000 um2 | 5,315,916 um2 | closed |
-| Synthesized cells | <= 1.5 x 64,000 | 60,379; 76,421 placed | closed |
+| Synthesized cells | <= 1.5 x 64,000 | 60,422; 77,006 placed | closed |
 | Routing | no marker, no open | 6 of 6 | closed |
 | LVS | every pin on its net | 13 of 13 | closed |
 | Parasitics | every loaded net | 3 of 3 | closed |
 | Antennas | none | passes | closed |
 | Crossings, structure, placement, macros, grid, power, corners, gate sim | pass | pass | closed |
-| Slew, load, fanout | Liberty limits | 0.453 ns (0.595), 277.7 fF (300) | closed |
+| Slew, load, fanout | Liberty limits | 0.454 ns (0.595), 292.3 fF (300) | closed |
 | Scan chains | within 10%, 7 on ring_clk | 1,454-1,455 and 356; shift passes | closed |
-| IR drop, peak 67.65 mW | 1.6% | 0.39% VDD, 0.58% VSS | closed |
-| IR drop, BIST | 1.6% | 0.52% VDD, 0.53% VSS (`hurghada_wid_bist.toml`) | closed |
-| Supply EM | 70% of derated | 68.4% (`make em`) | closed |
-| Clock trunk | 2x min width, derated current | 914 of 914 nets at 2x; current 15.1% (`make trunk`) | closed |
+| IR drop, peak 49.18 mW | 1.6% | 0.32% VDD, 0.48% VSS | closed |
+| IR drop, BIST | 1.6% | 0.41% VDD, 0.46% VSS (`hurghada_wid_bist.toml`) | closed |
+| Supply EM | 70% of derated | 61.7% (`make em`) | closed |
+| Clock trunk | 2x min width, derated current | 977 of 977 nets at 2x; current 15.2% (`make trunk`) | closed |
 | TopMetal2 spacing | 5 um | 7.92 um (`make tm2-spacing`) | closed |
 | Four-state reset | no unknown output | RTL and netlist pass (`make xprop`) | closed |
 | BIST, planted fault | found alone | passes on netlist (`run_bist_fault.sh -n`) | closed |
 | DRC | no violation | 3 of 3; extra rules 3 of 3 (`make extra-drc`) | closed |
 | Hand-off views | equal rebuilt | 3 of 3 | closed |
 
-## Power recovery (release 1.4, open)
+## Power recovery, release 1.4 against 1.3
 
 Run r14 gates 16 idle banks and sizes the clock tree to its load
-([r14](runs/r14_power/record.rst)). Its final database (flow of
-6ee3043), whole `signoff` run and own scripts, against release 1.3:
+([r14](runs/r14_power/record.rst), [releases](doc/releases.rst) 2.1):
 
-| Figure | 1.3 (r13) | r14 |
+| Figure | 1.3 (r13) | 1.4 (r14) |
 |---|---|---|
 | Power: clock, registers, logic, macros (mW) | 21.34, 32.39, 4.26, 9.66 | 12.45, 22.75, 4.32, 9.66 |
 | Power total, aim 54.0 mW | 67.65 | 49.18 |
 | Setup, hold | +0.069, +0.063 ns | +0.116, +0.078 ns |
 | Cells, area (um2) | 76,421, 1,300,364 | 77,006, 1,281,580 |
-| Drop peak, BIST (%); EM | 0.58, 0.53; 68.4% | 0.48, 0.46; 61.7% |
+| Drop peak, BIST (VSS); EM | 0.58%, 0.53%; 68.4% | 0.48%, 0.46%; 61.7% |
 
-SIGNOFF PASS with the lock (30 checks); every own script and BIST pass.
-Release 1.4 is not made: a clean `make signoff`, `--release` and the extra
-rules on r14 are to run. The drop with every gate open is 1.13% (first
-final database, `make open-gates-drop`); EM at that draw is not covered.
+With every gate open the draw is 140.4 mW and the drop 1.13%
+(`make open-gates-drop`); EM at that draw is not covered.
 
 ## Status
 
-Release 1.3 (commit 33fb97b) is signed off: `signoff run --release` and a
-clean `make signoff` ([releases](doc/releases.rst) 2.1) ended SIGNOFF
-PASS, every own script and BIST passing; the kit's extra DRC rules passed
-on its layout. `signoff/pending` is empty. Open: the placed-cell aim
-(75,000), and release 1.4 (above). The table above the power section
-comes from 33fb97b; `views/` and `runs/signoff.csv` hold r14's final
-database. CI passed on a clean clone of f9fd2d9 in 10 min.
+Release 1.4 (commit f7196bb) is signed off: `signoff run --release` and
+a clean `make signoff` ([releases](doc/releases.rst) 2.1) ended SIGNOFF
+PASS, every own script and BIST passing, the clean rebuild equal to the
+checkout byte for byte; the kit's extra DRC rules passed on the layouts of
+releases 1.3 and 1.4. `signoff/pending` is empty. Open: the placed-cell
+aim (75,000, missed by 2,006) and EM with every gate open. Release 1.3
+stays buildable from 33fb97b.
 
 [Releases](doc/releases.rst), [verification](doc/verification.rst) and
 every other document are listed in [doc/index.rst](doc/index.rst).
