@@ -200,8 +200,8 @@ Check                                      Limit                           Measu
 =========================================  ==============================  ==========================================
 function against the reference model       every run passes                15 of 15 items
 mutants caught                             26 of 30, and 14 of 20 in       27 of 30, and 18 of 20 in control (one
-                                           control                         equivalent, one set aside), the three
-                                                                           survivors of section 6.1
+                                           control                         equivalent, one set aside); the five
+                                                                           survivors are those of section 6.1
 line and branch coverage                   90% each                        99.43% of lines, 97.36% of branches
 gates as enables, against 2309f38          every partition proved          2,650 of 2,650 partitions in 66 modules
 =========================================  ==============================  ==========================================
@@ -246,6 +246,9 @@ Target              Script                              Pass rule
 open-gates-drop     scripts/open_gates_drop.tcl,        a report, not a check: the static drop with every clock gate
                     scripts/open_gates_scale.py         open, the sign-off drop scaled node by node by the project's
                                                         own grid model
+scan-reopen         tests/survivors/run_scan_reopen.sh  the top-level testbench passes the scan_reopen case on the
+                                                        RTL and fails it with u_grower.u_scan.root_is_open stuck at
+                                                        0 (section 6.1); outside ``make own``
 ==================  ==================================  ==============================================================
 
 The insertion-delay script judges the slow corner's own delays and prints
@@ -321,6 +324,8 @@ read-enable mutant  a mutation that leaves the line's function as it was, and on
                     nothing
 open-gates-drop     a power map that names an instance the database lacks
                     (``make own-fault-open-gates``, outside ``make own-faults``)
+scan_reopen         a rewrite of the mutated line that keeps its function, which the case must
+                    let through (``make own-fault-scan-reopen``, outside ``make own-faults``)
 ==================  ==============================================================================
 
 6 Surviving mutants and known weaknesses
@@ -329,10 +334,13 @@ open-gates-drop     a power map that names an instance the database lacks
 6.1 Surviving mutants
 ---------------------
 
-Four mutants of the sign-off draw survive. Three of them make no
-difference at the ports in any legal use, and the fourth changes only
-behaviour that the interface specification leaves free. They are listed
-below.
+Five mutants of the sign-off draws of release 1.4's RTL survive: mutants
+6, 8 and 15 of the whole draw and 108 and 111 of the control draw, as the
+sign-off run numbers them. The first four survived on release 1.3's RTL
+too. Three of them make no difference at the ports in any legal use, the
+fourth changes only behaviour that the interface specification leaves
+free, and the fifth shows at the ports only when the grower's merge queue
+fills, which no case of the locked testbench does. They are listed below.
 
 =============================================  ===============================================================
 Mutant                                         Why it is not seen at the ports
@@ -345,6 +353,9 @@ u_tracker.u_ema's load held                    its result is written only two cy
 u_packer's occupancy bit 0 stuck at 0          one more read can be in flight, so records resume sooner
                                                after ``rec_tready`` returns, which the interface does not
                                                specify
+u_grower.u_scan.root_is_open stuck at 0        a run that starts under the region already open on its line
+(rtl/wid_grower_scan.sv:312, mutant 111)       queues that region again; the merges of one label add up, so
+                                               records change only when the queue fills and runs are dropped
 =============================================  ===============================================================
 
 With u_bist.is_write inverted, BIST issues no read, and its collars compare
@@ -357,6 +368,21 @@ u_label_ram2 and shows it only on a read. The bench then reads ``BIST done
 with tag b`` and ``not ok  fail bits 000000000000: only u_label_ram2``, so
 the mutant is caught there. It stays a survivor of the sign-off mutant run,
 which runs the top-level testbench alone.
+
+Mutant 111 is new with release 1.4's RTL. ``make scan-reopen``
+(tests/survivors/run_scan_reopen.sh) builds the top-level testbench of
+``tb/`` with Verilator on the RTL and on a copy with that line mutated, and
+runs its pinholes test on the scan_reopen case, which
+tests/survivors/gen_scan_reopen.py writes from the reference model: a
+bright rake of 600 one-pixel teeth at a pitch of two pixels under a
+two-line bar, with dark teeth in the gaps. Every bright tooth after the
+first starts under the open region. The RTL passes the case (12 checks);
+the mutant fails it with record 1 off in one field and ``table_drops`` 2
+against 0. The case lives outside ``tb/`` and tests/cases, which stay as
+locked, and is meant for the bench's next renewal. Until then the mutant
+stays a survivor of the sign-off mutant run, and ``signoff/pending``
+names it in a row of the project's own (key ``survivor:mutants:111``),
+which the sign-off run does not judge.
 
 6.2 Other weaknesses
 --------------------

@@ -26,7 +26,7 @@ POWER_REPORT   ?= $(POWER_OUT)/levers.txt
 
 .PHONY: own xprop scan-shift insertion em trunk tm2-spacing taps bist-mutant cells power-levers own-faults
 .PHONY: own-fault-xprop own-fault-scan own-fault-insertion own-fault-em own-fault-trunk own-fault-tm2
-.PHONY: own-fault-bist-mutant own-fault-cells
+.PHONY: own-fault-bist-mutant own-fault-cells scan-reopen own-fault-scan-reopen
 
 own: xprop scan-shift insertion em tm2-spacing taps bist-mutant trunk cells
 
@@ -62,6 +62,18 @@ trunk:
 
 tm2-spacing:
 	$(OWN_PYROAD) scripts/check_tm2_spacing.py $(TM2_ODB)
+
+# The grower's mutant 111 (root_is_open stuck at 0) that the locked
+# testbench lets through, against the scan_reopen case, on the top-level
+# testbench built from rtl/ and from a mutated copy; outside make own
+scan-reopen:
+	$(call own_check,scan_reopen,tests/survivors/run_scan_reopen.sh -o $(OWN_BUILD)/scan_reopen)
+
+# An equivalent rewrite in place of the mutation survives the case, so
+# the script must fail on it; outside make own-faults
+own-fault-scan-reopen:
+	$(call own_fault,scan_reopen_equivalent,tests/survivors/run_scan_reopen.sh -o $(OWN_FAULTS)/scan_reopen \
+		-e 's/root_is_open\[p\] = root_is_open\[p\] | is_open\[p\]\[j\];/root_is_open[p] = is_open[p][j] | root_is_open[p];/',^FAIL scan_reopen: the mutant passes the case)
 
 # The read enable's mutant that the top-level testbench cannot catch,
 # against the planted-fault BIST run

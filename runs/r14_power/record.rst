@@ -570,3 +570,7 @@ tree stage equalled the checkout's byte for byte.
 
 - EM at the draw with every gate open (section 12).
 - The placed-cell aim of 75,000 (77,006 placed).
+- Mutant 111 of the control draw (u_grower.u_scan.root_is_open stuck at
+  0) survives the locked testbench. ``make scan-reopen`` catches it with a
+  case outside ``tb/`` (doc/verification.rst, section 6.1), which waits for
+  the bench's next renewal.

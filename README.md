@@ -76,9 +76,11 @@ Release 1.4 (commit f7196bb) is signed off: `signoff run --release` and
 a clean `make signoff` ([releases](doc/releases.rst) 2.1) ended SIGNOFF
 PASS, every own script and BIST passing, the clean rebuild equal to the
 checkout byte for byte; the kit's extra DRC rules passed on the layouts of
-releases 1.3 and 1.4. `signoff/pending` is empty. Open: the placed-cell
-aim (75,000, missed by 2,006) and EM with every gate open. Release 1.3
-stays buildable from 33fb97b.
+releases 1.3 and 1.4. Open: the placed-cell aim (75,000, missed by
+2,006), EM with every gate open, and mutant 111, which survives the
+locked bench; `make scan-reopen` catches it with a case outside `tb/`,
+and `signoff/pending` names it in a project row. Release 1.3 stays
+buildable from 33fb97b.
 
 [Releases](doc/releases.rst), [verification](doc/verification.rst) and
 every other document are listed in [doc/index.rst](doc/index.rst).
@@ -97,8 +99,8 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make signoff` | every stage, views, the whole `signoff` run, own scripts |
 | `make handoff` | GDS, netlists, LEF, Liberty, SPEF, SDC, pin table |
 | `make eqy-gating` | the RTL against release 1.3's, clock gates as enables (EQY) |
-| `make power-estimate`, `extra-drc`, `open-gates-drop` | power after the ECO; extra DRC rules; drop, gates open |
-| `make own-faults`, `handoff-faults`, `eqy-gating-fault`, `make -f flow/flow.mk flow-faults` | each check failing on a planted fault |
+| `make power-estimate`, `extra-drc`, `open-gates-drop`, `scan-reopen` | power after the ECO; extra DRC rules; drop, gates open; mutant 111 case |
+| `make own-faults`, `handoff-faults`, `eqy-gating-fault`, `own-fault-scan-reopen`, `make -f flow/flow.mk flow-faults` | each check failing on a planted fault |
 
 Folders: `rtl/`, `tb/`, `model/`, `tests/`, `constraints/`, `flow/`,
 `scripts/`, `signoff/`, `views/` and `runs/` (run records). Every result
