@@ -125,7 +125,9 @@ script passes on run r14's final database, and ``signoff/pending`` is
 empty at f7196bb. Mutant 111 of the control draw, new with release 1.4's
 RTL, survives the locked testbench; a case outside ``tb/`` that catches it
 was written after the release, and a later commit names it in a row of
-the project's own in ``signoff/pending`` (verification, section 6.1). The power aim (at most 54.0 mW) is met; setup, hold, cell area,
+the project's own in ``signoff/pending`` (verification, section 6.1). A
+second ``--release`` run of the checkout at 04d9de9, with that row, ended
+``SIGNOFF PASS hurghada_wid: 31 passed`` in 2,126 s. The power aim (at most 54.0 mW) is met; setup, hold, cell area,
 drop and EM are no worse than release 1.3's, and insertion (2.709 ns) and
 the macro clock lead (1.186 ns) stay within their limits.
 The placed-cell aim is missed by 2,006 cells. Electromigration at the draw

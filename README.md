@@ -79,8 +79,9 @@ checkout byte for byte; the kit's extra DRC rules passed on the layouts of
 releases 1.3 and 1.4. Open: the placed-cell aim (75,000, missed by
 2,006), EM with every gate open, and mutant 111, which survives the
 locked bench; `make scan-reopen` catches it with a case outside `tb/`,
-and `signoff/pending` names it in a project row. Release 1.3 stays
-buildable from 33fb97b.
+and `signoff/pending` names it in a project row (`--release` still
+passes with it). Release 1.3 stays buildable from 33fb97b. CI passed on a
+clean clone of 04d9de9 in 16 min.
 
 [Releases](doc/releases.rst), [verification](doc/verification.rst) and
 every other document are listed in [doc/index.rst](doc/index.rst).
