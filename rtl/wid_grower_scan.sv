@@ -422,11 +422,18 @@ module wid_grower_scan (
         end
     end
 
+    // These registers have no restart clear, so each control among them is
+    // qualified with s2_live: a beat cancelled by a restart leaves every
+    // decision output idle in the cycle after it, as s3_valid is.
+    logic s2_live;
+
+    assign s2_live = s2_valid & ~restart;
+
     always_ff @(posedge clk) begin
-        alias_absorbed0    <= {8{s2_valid & union_now[0]}} & absorbed[0];
-        alias_absorbed1    <= {8{s2_valid & union_now[1]}} & absorbed[1];
-        alias_label0       <= {8{s2_valid & (union_now[0] | got_new[0])}} & run_label[0];
-        alias_label1       <= {8{s2_valid & (union_now[1] | got_new[1])}} & run_label[1];
+        alias_absorbed0    <= {8{s2_live & union_now[0]}} & absorbed[0];
+        alias_absorbed1    <= {8{s2_live & union_now[1]}} & absorbed[1];
+        alias_label0       <= {8{s2_live & (union_now[0] | got_new[0])}} & run_label[0];
+        alias_label1       <= {8{s2_live & (union_now[1] | got_new[1])}} & run_label[1];
         union_absorbed0    <= absorbed[0];
         union_absorbed1    <= absorbed[1];
         run_label0         <= run_label[0];
@@ -436,15 +443,15 @@ module wid_grower_scan (
         s3_beat            <= s2_beat;
         s3_seed            <= s2_seed;
         s3_peak            <= s2_peak;
-        s3_open            <= {2{s2_valid}} & opens;
-        s3_push            <= {2{s2_valid}} & push;
-        s3_serve           <= serve;
+        s3_open            <= {2{s2_live}} & opens;
+        s3_push            <= {2{s2_live}} & push;
+        s3_serve           <= serve & ~restart;
         s3_mask0           <= {in_run1[0], in_run0[0]} & {2{labelled[0]}};
         s3_mask1           <= {in_run1[1], in_run0[1]} & {2{labelled[1]}};
         s3_column_label0   <= (s2_cand[0] & labelled[s2_pol[0]]) ? run_label[s2_pol[0]] : 8'd0;
         s3_column_label1   <= (s2_cand[1] & labelled[s2_pol[1]]) ? run_label[s2_pol[1]] : 8'd0;
-        s3_table_drops     <= 2'(s2_valid & table_drop[0]) + 2'(s2_valid & table_drop[1]);
-        s3_label_overflows <= 2'(s2_valid & label_drop[0]) + 2'(s2_valid & label_drop[1]);
+        s3_table_drops     <= 2'(s2_live & table_drop[0]) + 2'(s2_live & table_drop[1]);
+        s3_label_overflows <= 2'(s2_live & label_drop[0]) + 2'(s2_live & label_drop[1]);
     end
 
     // -----------------------------------------------------------------------
@@ -463,5 +470,12 @@ module wid_grower_scan (
 
     queue_within_depth : assert property (@(posedge clk) disable iff (!rst_n || restart)
         !s2_valid || ((queued_after + 3'(push[0]) + 3'(push[1])) <= 3'd4));
+
+    // a decision output is active only beside a valid beat, also in the
+    // cycle after a restart
+    outputs_with_valid : assert property (@(posedge clk) disable iff (!rst_n)
+        s3_valid || ((s3_open == 2'b00) && (s3_push == 2'b00) && !s3_serve &&
+                     (s3_table_drops == 2'd0) && (s3_label_overflows == 2'd0) &&
+                     (alias_label0 == 8'd0) && (alias_label1 == 8'd0)));
 
 endmodule

@@ -38,18 +38,17 @@ module wid_packer (
 
     logic [9:0]  write_pointer;
     logic [9:0]  read_pointer;
-    logic [9:0]  commit_pointer;
     logic [9:0]  count;
     logic        unread;
     logic        full;
 
     logic        read_stage1;
     logic        read_stage2;
-    logic        ready_seen;
-    logic        head_valid;
-    logic        skid_valid;
+    logic [2:0]  held;
+    logic [1:0]  ahead;
+    logic [1:0]  trimmed;
+    logic [9:0]  fifo_count;
     logic        land;
-    logic        land_blocked;
     logic [2:0]  occupancy;
     logic        room;
 
@@ -61,26 +60,8 @@ module wid_packer (
     logic        input_drop;
     logic        read_issue;
 
-    // Kept as nets so that logic mapping cannot fold rec_tready back into
-    // the adders, since it treats every input as early.
-    (* keep *) logic [9:0]  read_next_ready;
-    (* keep *) logic [9:0]  read_next_stalled;
-    (* keep *) logic [9:0]  commit_next_ready;
-    (* keep *) logic [9:0]  commit_next_stalled;
-    (* keep *) logic [9:0]  count_next_ready;
-    (* keep *) logic [9:0]  count_next_stalled;
-    (* keep *) logic        stage1_next_stalled;
-    (* keep *) logic        stage2_next_ready;
-    (* keep *) logic        stage2_next_stalled;
-    logic [9:0]  count_up;
-    logic [9:0]  count_down;
-    logic [9:0]  ready_mask;
     logic [9:0]  read_next;
-    logic [9:0]  commit_next;
     logic [9:0]  count_next;
-    logic        stage1_next;
-    logic        stage2_next;
-
     logic        ram_men;
     logic        ram_wen;
     logic        ram_ren;
@@ -93,19 +74,23 @@ module wid_packer (
     // Read reservation
     // -----------------------------------------------------------------------
 
-    // A read lands in the output buffer two edges after it is issued, and
-    // the read pointer runs ahead of the commit pointer by the reads in
-    // flight. While the host was ready in the last cycle, reads are issued as
-    // if it stays ready. A record that then lands on a full buffer is refused
-    // and read again from the commit pointer.
-    assign occupancy = {2'd0, head_valid}
-                     + {2'd0, skid_valid}
+    // A read lands in the output buffer two edges after it is issued. A
+    // read is issued only when the output buffer has an entry for it beside
+    // the records it holds and the reads in flight, so no landing is ever
+    // refused. Four entries cover the read latency: when a stalled host with
+    // a full buffer becomes ready, the first read issued at the next edge
+    // lands before the fourth record has left, and a ready host receives
+    // one record at every edge.
+    assign occupancy = held
                      + {2'd0, read_stage1}
                      + {2'd0, read_stage2};
-    assign room      = ready_seen ? (occupancy < 3'd4) : (occupancy < 3'd2);
+    assign room      = (occupancy < 3'd4);
 
-    assign unread = (read_pointer != write_pointer);
-    assign full   = count[9];
+    // The FIFO holds 512 records: those in the memory and in flight, and
+    // those in the output buffer's read-ahead.
+    assign fifo_count = count + {8'd0, ahead};
+    assign unread     = (read_pointer != write_pointer);
+    assign full       = fifo_count[9];
 
     // -----------------------------------------------------------------------
     // Hold register and FIFO access
@@ -155,72 +140,35 @@ module wid_packer (
     end
 
     // -----------------------------------------------------------------------
-    // Next-state candidates
+    // Next state
     // -----------------------------------------------------------------------
 
-    // rec_tready arrives late in the cycle. Every register below therefore
-    // takes one of two candidates, one for a ready host and one for a
-    // stalled host, and rec_tready drives only the final select. A landing
-    // on a full buffer is refused only when the host is stalled.
-    assign land         = read_stage2 & ~bist_busy;
-    assign land_blocked = land & head_valid & skid_valid;
+    // rec_tready reaches none of the registers below; it drives only the
+    // output buffer.
+    assign land = read_stage2 & ~bist_busy;
 
-    // read pointer, back to the commit pointer on a refusal
     always_comb begin
         if (bist_busy) begin
-            read_next_ready = '0;
+            read_next = '0;
         end else if (ram_ren) begin
-            read_next_ready = read_pointer + 10'd1;
+            read_next = read_pointer + 10'd1;
         end else begin
-            read_next_ready = read_pointer;
+            read_next = read_pointer;
         end
     end
-
-    assign read_next_stalled = land_blocked ? commit_pointer : read_next_ready;
-
-    // commit pointer, one step per record landed
-    always_comb begin
-        if (bist_busy) begin
-            commit_next_ready = '0;
-        end else if (land) begin
-            commit_next_ready = commit_pointer + 10'd1;
-        end else begin
-            commit_next_ready = commit_pointer;
-        end
-    end
-
-    assign commit_next_stalled = land_blocked ? commit_pointer : commit_next_ready;
 
     // records stored and not yet in the output buffer
-    assign count_up   = count + 10'd1;
-    assign count_down = count - 10'd1;
-
     always_comb begin
         if (bist_busy) begin
-            count_next_ready = '0;
+            count_next = '0;
         end else if (hold_write && !land) begin
-            count_next_ready = count_up;
+            count_next = count + 10'd1;
         end else if (!hold_write && land) begin
-            count_next_ready = count_down;
+            count_next = count - 10'd1;
         end else begin
-            count_next_ready = count;
+            count_next = count;
         end
     end
-
-    always_comb begin
-        if (!land_blocked) begin
-            count_next_stalled = count_next_ready;
-        end else if (hold_write) begin
-            count_next_stalled = count_up;
-        end else begin
-            count_next_stalled = count;
-        end
-    end
-
-    // reads in flight, cancelled by a refusal
-    assign stage1_next_stalled = ram_ren & ~land_blocked;
-    assign stage2_next_ready   = read_stage1 & ~bist_busy;
-    assign stage2_next_stalled = read_stage1 & ~bist_busy & ~land_blocked;
 
     // -----------------------------------------------------------------------
     // Pointers
@@ -236,37 +184,17 @@ module wid_packer (
         end
     end
 
-    // Selected by gates rather than a multiplexer, so that synthesis finds
-    // no hold path through the candidates and builds no enable from
-    // rec_tready in front of the adders.
-    assign ready_mask    = {10{rec_tready}};
-    assign read_next     = (read_next_ready & ready_mask) | (read_next_stalled & ~ready_mask);
-    assign commit_next   = (commit_next_ready & ready_mask) | (commit_next_stalled & ~ready_mask);
-    assign count_next    = (count_next_ready & ready_mask) | (count_next_stalled & ~ready_mask);
-    assign stage1_next   = (ram_ren & rec_tready) | (stage1_next_stalled & ~rec_tready);
-    assign stage2_next   = (stage2_next_ready & rec_tready) | (stage2_next_stalled & ~rec_tready);
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_pointer   <= '0;
-            commit_pointer <= '0;
-            count          <= '0;
-            read_stage1    <= 1'b0;
-            read_stage2    <= 1'b0;
+            read_pointer <= '0;
+            count        <= '0;
+            read_stage1  <= 1'b0;
+            read_stage2  <= 1'b0;
         end else begin
-            read_pointer   <= read_next;
-            commit_pointer <= commit_next;
-            count          <= count_next;
-            read_stage1    <= stage1_next;
-            read_stage2    <= stage2_next;
-        end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            ready_seen <= 1'b0;
-        end else begin
-            ready_seen <= rec_tready;
+            read_pointer <= read_next;
+            count        <= count_next;
+            read_stage1  <= ram_ren & ~bist_busy;
+            read_stage2  <= read_stage1 & ~bist_busy;
         end
     end
 
@@ -304,8 +232,10 @@ module wid_packer (
         .test_mode    (test_mode),
         .land         (land),
         .land_data    (fifo_rdata),
-        .head_valid   (head_valid),
-        .skid_valid   (skid_valid),
+        .trim         (bist_busy),
+        .trimmed      (trimmed),
+        .held         (held),
+        .ahead        (ahead),
         .rec_tdata    (rec_tdata),
         .rec_tvalid   (rec_tvalid),
         .rec_tready   (rec_tready)
@@ -316,7 +246,7 @@ module wid_packer (
     // -----------------------------------------------------------------------
 
     // records stored when a BIST run starts are discarded and counted
-    assign discard     = bist_busy ? count : 10'd0;
+    assign discard     = bist_busy ? count + {8'd0, trimmed} : 10'd0;
     assign dropped_sum = {1'b0, dropped_records}
                        + {7'd0, discard}
                        + {16'd0, hold_drop | input_drop};

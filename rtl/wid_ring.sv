@@ -49,6 +49,8 @@ module wid_ring (
     logic         cfg_req_sync;
     logic         cfg_ack;
     logic         cfg_ack_sync;
+    logic         pix_running;
+    logic         pix_running_sync;
     logic [98:0]  shadow;
 
     logic         stat_req;
@@ -72,6 +74,7 @@ module wid_ring (
         .ring_sdo      (ring_sdo),
         .cfg_req       (cfg_req),
         .cfg_ack_sync  (cfg_ack_sync),
+        .pix_running   (pix_running_sync),
         .shadow        (shadow),
         .stat_req_sync (stat_req_sync),
         .stat_ack      (stat_ack),
@@ -98,6 +101,15 @@ module wid_ring (
         .q     (cfg_ack_sync)
     );
 
+    // No reset either, so that the ring side knows the pixel domain's state
+    // from the first edge on which it takes controls after its own reset.
+    wid_sync2 u_pix_running_sync (
+        .clk   (ring_clk),
+        .rst_n (1'b1),
+        .d     (pix_running),
+        .q     (pix_running_sync)
+    );
+
     wid_sync2 u_stat_req_sync (
         .clk   (ring_clk),
         .rst_n (ring_rst_n),
@@ -122,6 +134,7 @@ module wid_ring (
         .test_mode      (test_mode),
         .req_sync       (cfg_req_sync),
         .ack            (cfg_ack),
+        .running        (pix_running),
         .shadow         (shadow),
         .line_active    (line_active),
         .line_start     (line_start),

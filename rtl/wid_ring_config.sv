@@ -10,6 +10,7 @@ module wid_ring_config (
     // handshake
     input  logic        req_sync,
     output logic        ack,
+    output logic        running,
     input  logic [98:0] shadow,
 
     // application window
@@ -46,7 +47,8 @@ module wid_ring_config (
 
     // The request synchronizer keeps running through this domain's reset.
     // A request seen in the first cycle after reset was open across the
-    // reset and is acknowledged without being applied.
+    // reset and is acknowledged without being applied. The ring side takes
+    // started, as running, to refuse updates while this domain is in reset.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             started <= 1'b0;
@@ -55,8 +57,9 @@ module wid_ring_config (
         end
     end
 
-    assign window = line_start | ~line_active | bist_busy;
-    assign apply  = started & req_sync & ~ack & window;
+    assign running = started;
+    assign window  = line_start | ~line_active | bist_busy;
+    assign apply   = started & req_sync & ~ack & window;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -17,6 +17,7 @@ module wid_ring_port (
     // configuration handshake
     output logic         cfg_req,
     input  logic         cfg_ack_sync,
+    input  logic         pix_running,
     output logic [98:0]  shadow,
 
     // status handshake
@@ -56,10 +57,12 @@ module wid_ring_port (
     // Configuration transfer
     // -----------------------------------------------------------------------
 
-    // open from the accepted update until both levels are low again
+    // Open from the accepted update until both levels are low again. An
+    // update is also refused while the pixel domain is in reset, where no
+    // one would take it.
     assign update_pending = cfg_req | cfg_ack_sync;
-    assign update_accept  = ring_update & ~update_pending;
-    assign update_refuse  = ring_update & update_pending;
+    assign update_accept  = ring_update & ~update_pending & pix_running;
+    assign update_refuse  = ring_update & ~update_accept;
 
     always_ff @(posedge ring_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
@@ -107,7 +110,9 @@ module wid_ring_port (
         end
     end
 
-    // copy of the pixel-domain snapshot, no reset
+    // Copy of the pixel-domain snapshot. It is cleared by the ring reset, so
+    // a capture before the first snapshot crosses returns the pixel-domain
+    // fields at their reset values, as after a pixel-domain reset.
     wid_clock_gate u_copy_gate (
         .clk         (ring_clk),
         .enable      (copy_load),
@@ -115,8 +120,12 @@ module wid_ring_port (
         .gclk        (copy_clk)
     );
 
-    always_ff @(posedge copy_clk) begin
-        status_copy <= snapshot;
+    always_ff @(posedge copy_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+            status_copy <= '0;
+        end else begin
+            status_copy <= snapshot;
+        end
     end
 
     // status word

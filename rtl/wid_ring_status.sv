@@ -51,9 +51,11 @@ module wid_ring_status (
     end
 
     // -----------------------------------------------------------------------
-    // Snapshot, no reset
+    // Snapshot
     // -----------------------------------------------------------------------
 
+    // Cleared by this domain's reset, so the transfer that resends it after
+    // a reset carries the status at its reset values.
     wid_clock_gate u_snapshot_gate (
         .clk         (clk),
         .enable      (load),
@@ -61,15 +63,19 @@ module wid_ring_status (
         .gclk        (snapshot_clk)
     );
 
-    always_ff @(posedge snapshot_clk) begin
-        snapshot <= {stat_dropped_records,
-                     stat_table_drops,
-                     stat_label_overflows,
-                     stat_framing_errors,
-                     stat_line_count,
-                     stat_bist_fail,
-                     stat_bist_tag,
-                     stat_bist_done};
+    always_ff @(posedge snapshot_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            snapshot <= '0;
+        end else begin
+            snapshot <= {stat_dropped_records,
+                         stat_table_drops,
+                         stat_label_overflows,
+                         stat_framing_errors,
+                         stat_line_count,
+                         stat_bist_fail,
+                         stat_bist_tag,
+                         stat_bist_done};
+        end
     end
 
 endmodule

@@ -76,11 +76,12 @@ reason = "test_mode bypasses the reset synchronizers so the tester drives the re
 
 # The two handshakes between the ring and pixel clocks (Interface, section
 # 6.3 Crossings): each request and acknowledge is a level held until
-# answered, taken into two-stage synchronizers.
+# answered, taken into two-stage synchronizers. The pixel domain's running
+# level, low while it is in reset, crosses the same way.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring.cfg_ack", "u_ring.cfg_req", "u_ring.stat_ack", "u_ring.stat_req"]
-reason = "four-phase request and acknowledge levels of the configuration and status transfers, each into a two-stage synchronizer"
+from   = ["u_ring.cfg_ack", "u_ring.cfg_req", "u_ring.stat_ack", "u_ring.stat_req", "u_ring.pix_running"]
+reason = "four-phase request and acknowledge levels of the configuration and status transfers, and the pixel domain's running level, each into a two-stage synchronizer"
 
 # The configuration shadow (ring clock) stays stable while the request is
 # high; the pixel side loads it through the clock gate of its working
