@@ -41,6 +41,7 @@ module hurghada_wid #(
 
     logic pix_rst_sync_n;
     logic ring_rst_sync_n;
+    logic pix_rst_ring_n;
 
     wid_reset_sync u_pix_rst_sync (
         .clk       (pix_clk),
@@ -54,6 +55,15 @@ module hurghada_wid #(
         .rst_in_n  (ring_rst_n),
         .test_mode (test_mode),
         .rst_out_n (ring_rst_sync_n)
+    );
+
+    // The pixel-domain reset as the ring domain sees it: the ring refuses
+    // updates and clears its status copy while it is asserted.
+    wid_reset_sync u_pix_rst_ring_sync (
+        .clk       (ring_clk),
+        .rst_in_n  (pix_rst_n),
+        .test_mode (test_mode),
+        .rst_out_n (pix_rst_ring_n)
     );
 
     // -----------------------------------------------------------------------
@@ -299,6 +309,7 @@ module hurghada_wid #(
     wid_ring u_ring (
         .ring_clk        (ring_clk),
         .ring_rst_n      (ring_rst_sync_n),
+        .pix_rst_ring_n  (pix_rst_ring_n),
         .ring_sdi        (ring_sdi),
         .ring_shift      (ring_shift),
         .ring_capture    (ring_capture),

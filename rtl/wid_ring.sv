@@ -6,6 +6,7 @@ module wid_ring (
     // ring domain
     input  logic        ring_clk,
     input  logic        ring_rst_n,
+    input  logic        pix_rst_ring_n,
     input  logic        ring_sdi,
     input  logic        ring_shift,
     input  logic        ring_capture,
@@ -66,6 +67,7 @@ module wid_ring (
     wid_ring_port u_port (
         .ring_clk      (ring_clk),
         .ring_rst_n    (ring_rst_n),
+        .pix_rst_n     (pix_rst_ring_n),
         .test_mode     (test_mode),
         .ring_sdi      (ring_sdi),
         .ring_shift    (ring_shift),

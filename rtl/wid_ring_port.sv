@@ -5,6 +5,7 @@
 module wid_ring_port (
     input  logic         ring_clk,
     input  logic         ring_rst_n,
+    input  logic         pix_rst_n,
     input  logic         test_mode,
 
     // ring ports
@@ -58,8 +59,8 @@ module wid_ring_port (
     // -----------------------------------------------------------------------
 
     // Open from the accepted update until both levels are low again. An
-    // update is also refused while the pixel domain is in reset, where no
-    // one would take it.
+    // update is also refused while the pixel domain is in reset, as seen
+    // through the synchronizer of its running level.
     assign update_pending = cfg_req | cfg_ack_sync;
     assign update_accept  = ring_update & ~update_pending & pix_running;
     assign update_refuse  = ring_update & ~update_accept;
@@ -110,9 +111,9 @@ module wid_ring_port (
         end
     end
 
-    // Copy of the pixel-domain snapshot. It is cleared by the ring reset, so
-    // a capture before the first snapshot crosses returns the pixel-domain
-    // fields at their reset values, as after a pixel-domain reset.
+    // Copy of the pixel-domain snapshot. The pixel-domain reset clears it,
+    // so a capture before the first snapshot crosses returns the fields at
+    // their reset values. A ring reset alone leaves it.
     wid_clock_gate u_copy_gate (
         .clk         (ring_clk),
         .enable      (copy_load),
@@ -120,8 +121,8 @@ module wid_ring_port (
         .gclk        (copy_clk)
     );
 
-    always_ff @(posedge copy_clk or negedge ring_rst_n) begin
-        if (!ring_rst_n) begin
+    always_ff @(posedge copy_clk or negedge pix_rst_n) begin
+        if (!pix_rst_n) begin
             status_copy <= '0;
         end else begin
             status_copy <= snapshot;
