@@ -185,10 +185,12 @@ top-level testbench's ``+test=`` argument.
        handshake, so the pixel domain applied a cleared or half-changed
        configuration.
      - serious
-     - The shadow and snapshot data registers have no reset and change only
-       while both handshake levels are low. A pixel domain that leaves reset
-       with a request open acknowledges it without applying it
-       (specification, section 6, and interface specification, section 6).
+     - The shadow registers have no reset and change only while both
+       handshake levels are low. The snapshot changes only then or in a
+       pixel-domain reset, which clears the ring's copy as well. A pixel
+       domain that leaves reset with a request open acknowledges it without
+       applying it (specification, section 6, and interface specification,
+       section 6).
      - ``+test=reset_transfer`` (each reset in each phase of a transfer),
        clock-domain crossing check of sign-off
    * - 16

@@ -189,9 +189,10 @@ every port, shift and capture  40 ns       10 ns     40 - 10 - 0.26 = 29.74 ns
 
 The test-mode budget is 25% of the 40 ns period. Every data port goes
 straight to or from a flip-flop, except ``rec_tready``, which also drives the
-load enables of the two-entry output buffer (interface specification, section
-4.2). That path fans out to about 130 flip-flops and fits in the 4.03 ns with
-a two-level buffer tree (about 0.6 ns at the slow corner, estimate). The
+load enable of the output buffer's first entry and the read side of the
+queue behind it (interface specification, section 4.2). That path fans out
+to about 70 flip-flops and fits in the 4.03 ns with a two-level buffer tree
+(about 0.6 ns at the slow corner, estimate). The
 minimum port delay is 0 ns, so the port registers are clocked near the mean
 arrival to keep hold at the inputs.
 

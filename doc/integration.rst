@@ -290,7 +290,14 @@ Reset           Minimum length              Released at                  First t
 At power-up both resets are held low with both clocks running for at least
 their minimum lengths. While a domain is in reset its ports accept nothing.
 ``pix_tready`` and ``rec_tvalid`` are low in a pixel-domain reset and
-``ring_sdo`` is low in a ring reset.
+``ring_sdo`` is low in a ring reset. The ring refuses and counts a
+``ring_update`` while the pixel domain is in reset, from the third rising
+edge of ``ring_clk`` after ``pix_rst_n`` falls to the third after the pixel
+domain runs again (interface specification, section 6.1), so after a joint
+reset the first update can be refused when ``ring_rst_n`` rises less than
+three ``ring_clk`` cycles after ``pix_rst_n``. A status capture returns the
+pixel-domain fields at their reset values from the pixel-domain reset until
+the first snapshot after it crosses.
 
 Either reset may be applied alone. ``pix_rst_n`` alone clears the pixel domain
 (counters, BIST, the record FIFO and the output buffer) and returns its
@@ -320,10 +327,11 @@ in the sequence below.
    17) reads 0. The pixel domain applies the word at the end of the line in
    progress, or at once when no line is in progress or BIST runs, so at the
    nominal line rate the wait is at most a line period (17.9 us) plus the
-   synchronizers.
+   synchronizers. A ``refused_updates`` count above the one read before the
+   update shows that it was refused, and the word is updated again.
 
-An update while a transfer is open is refused and counted in
-``refused_updates``. A capture overwrites the ring, so the new word is
+An update while a transfer is open or while the pixel domain is in reset is
+refused and counted in ``refused_updates``. A capture overwrites the ring, so the new word is
 shifted in after the capture. The configuration word (interface
 specification, section 5.2) holds ``enable``, the BIST start and its tag,
 the line counter's load, the threshold gains and offsets, the center-mean
@@ -339,7 +347,7 @@ Field                                           Use
 ==============================================  ==========================================================
 ``bist_done``, ``bist_tag``, ``bist_fail``      result of the last BIST run (section 8)
 ``update_pending``                              a configuration transfer is open
-``refused_updates``                             updates refused while a transfer was open
+``refused_updates``                             updates refused while a transfer was open or the pixel domain was in reset
 ``line_count``                                  lines since the pixel-domain reset or the last line load
 ``framing_errors``                              lines that broke the framing rules
 ``label_overflows``, ``table_drops``            runs left unlabelled for want of a label or of queue space
@@ -347,8 +355,9 @@ Field                                           Use
 ==============================================  ==========================================================
 
 The pixel-domain fields come from the last complete status snapshot, while
-``update_pending`` and ``refused_updates`` are live. The counters saturate
-and are cleared only by their own domain's reset.
+``update_pending`` and ``refused_updates`` are live. The event counters
+saturate and are cleared only by their own domain's reset. The line counter
+wraps from 0xFFFFFFFF to 0, after about 21 hours at the nominal line rate.
 
 8 Memory BIST
 =============
@@ -364,8 +373,9 @@ BIST runs in ``func`` on ``pix_clk`` and is started and read over the ring.
    new tag. ``bist_fail`` (status bits 16:5) then holds one bit per macro,
    in the order of the interface specification, section 5.3.
 
-A BIST run takes 71,768 cycles of ``pix_clk``, 0.62 ms or about 34.5 line
-periods (implementation plan, section 5.3). While it runs, beats are
+BIST holds the pipeline for 71,768 cycles of ``pix_clk`` from the third
+rising edge after the edge that applies the word (specification, section
+7), 0.62 ms or about 34.5 line periods. While it runs, beats are
 accepted and discarded, the FIFO's records are discarded and counted, and
 the output buffer keeps offering its records. After it, the pipeline
 restarts, and lines 0 to 5 after the restart are not classified. On the

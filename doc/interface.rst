@@ -11,7 +11,7 @@ Hurghada-WID interface
 
 Every input below goes straight into a flip-flop and every output comes
 straight from one. Four inputs also drive register enables directly.
-``rec_tready`` enables the two-entry output buffer (section 4.2),
+``rec_tready`` enables the record output buffer (section 4.2),
 ``ring_shift`` and ``ring_capture`` enable the ring's shift register, and
 ``ring_update`` enables the load of the shadow registers (section 5.1). The
 table lists all ports.
@@ -75,9 +75,12 @@ cycles after each line end. The low window starts one cycle after the edge at
 which the line-ending beat is accepted, so one further beat can be accepted in
 the cycle right after the line-ending beat. That beat is held and is taken as
 the first beat after the window: it starts the next line if it carries
-``pix_tuser`` and is discarded otherwise. ``pix_tready`` is high at all other
-times, including while BIST runs and while the block is disabled, when beats
-are accepted and discarded.
+``pix_tuser`` and is discarded otherwise. A held beat counts as accepted at
+the last edge of the window, so a held beat that ends a line is followed by
+its one-beat slot and a new window like any line-ending beat. ``pix_tready``
+is high at all other times, including while BIST runs and while the block is
+disabled, when beats are accepted and discarded. The line end at which BIST
+starts is followed by the 16-cycle window like any other.
 
 2.3 Restart
 -----------
@@ -121,10 +124,11 @@ BIST), since the pixel-domain reset, or since a configuration with ``line_load``
 applied (section 5.2), in a 32-bit counter. A line's number is the counter's
 value when its first beat is accepted.
 
-A marker record has area 0, which no region has. It is sent ahead of the
-records of the first completion line whose number differs from the previous
-marker's in bits 31:16 (the first marker after reset follows line 65,535). Its
-fields are listed below.
+A marker record has area 0, which no region has. A marker is due at the
+retire pass of every classified line, including one that sends no record,
+when the completion line's number differs from the previous marker's in bits
+31:16 (the first marker after reset follows line 65,535). It is sent ahead of
+that pass's records. Its fields are listed below.
 
 ============  ======================================================
 Bits          Content
@@ -159,11 +163,17 @@ Records enter a 512-word FIFO and leave through a two-entry output buffer.
 ``rec_tdata`` is driven by the first entry's register, which loads when
 ``rec_tvalid`` is low or ``rec_tready`` is high. While it is stalled
 (``rec_tvalid`` high and ``rec_tready`` low), the next record fills the second
-entry, which moves to the first entry at the next transfer. A record is
-therefore never sent twice, and a ready host receives one record per cycle.
-When the FIFO is full, a new record is dropped and the dropped-record counter
-increments. With ``rec_tready`` held low the block keeps exactly 514 records,
-512 in the FIFO and two in the output buffer, and drops the rest.
+entry, which moves to the first entry at the next transfer. The FIFO's next
+two records wait in registers behind the output buffer, so a host that
+becomes ready after a stall finds them there while the FIFO memory's read
+catches up. A record is never sent twice, and a ready host receives one
+record at every edge at which records wait, also from the first edge after a
+stall. A cycle in which a new record is written into the FIFO memory reads
+none from it, and a gap can follow when a record arrives while the host
+drains the FIFO. When the FIFO is full, a new record is dropped and the
+dropped-record counter increments. With ``rec_tready`` held low the block
+keeps exactly 514 records, 512 in the FIFO and two in the output buffer, and
+drops the rest.
 
 5 Configuration ring
 ====================
@@ -184,13 +194,16 @@ A transfer opens at an accepted ``ring_update`` and closes when the pixel
 domain has taken the configuration and both handshake levels are low again.
 While it is open, the shadow registers hold, a further ``ring_update`` is
 refused, the refused-update counter increments, and the ``update_pending``
-status bit is high.
+status bit is high. A ``ring_update`` while the pixel domain is in reset is
+refused and counted in the same way (section 6.1).
 
 The pixel domain applies a configuration at once when no line is in progress
 (the gap after a line end included) or while BIST runs. A configuration that
 arrives during a line waits for the line's end, or for a beat with
 ``pix_tuser`` that starts a line, in which case that line is processed with
-it.
+it. The center line of input line n (specification, section 2.1) is
+classified with the configuration in force when line n starts, including its
+padding after the line end.
 
 5.2 Configuration word
 ----------------------
@@ -221,8 +234,12 @@ Bits        Field       Format  Reset     Function
 ---------------
 
 ``ring_capture`` loads the status word below. The pixel-domain fields come
-from the last complete snapshot (section 6.3). Counters saturate at their
-maximum and are cleared only by their domain's reset.
+from the last complete snapshot (section 6.3). While ``pix_rst_n`` is low,
+and after it until the first snapshot crosses, they read their reset values:
+``bist_done``, ``bist_tag``, ``bist_fail`` and every counter 0. The event
+counters saturate at their maximum and are cleared only by their domain's
+reset. The line counter wraps from 0xFFFFFFFF to 0 and is also set by
+``line_load``.
 
 ==========  ================  ==========================================================
 Bits        Field             Content
@@ -254,11 +271,17 @@ Each reset asserts asynchronously and is released through a two-stage
 synchronizer on its own clock, bypassed when ``test_mode`` is high.
 
 ``pix_rst_n`` alone clears the pixel domain: the working configuration returns
-to its reset values, counters clear, BIST stops, the FIFO and output buffer
-empty, and ``pix_tready`` and ``rec_tvalid`` are low. The ring domain keeps
-running. A configuration transfer that is open when the pixel domain leaves
-reset is acknowledged without being applied, so the pixel domain keeps its
-reset configuration until the next ``ring_update``.
+to its reset values, counters and the BIST result (``bist_done``,
+``bist_tag``, ``bist_fail``) clear, BIST stops, the FIFO and output buffer
+empty, and ``pix_tready`` and ``rec_tvalid`` are low. The ring's copy of the
+status snapshot clears at once. The ring domain keeps running. It refuses and
+counts every ``ring_update`` from the third rising edge of ``ring_clk`` after
+``pix_rst_n`` falls, with ``update_pending`` staying 0, and accepts updates
+again from the third rising edge of ``ring_clk`` after the third rising edge
+of ``pix_clk`` after ``pix_rst_n`` rises. A configuration transfer that is open
+when the pixel domain leaves reset is acknowledged without being applied, so
+the pixel domain keeps its reset configuration until the next
+``ring_update``.
 
 ``ring_rst_n`` alone clears the ring's shift register, its handshake levels
 and its counters, and holds ``ring_sdo`` low. The shadow registers and the
@@ -277,7 +300,8 @@ pin rises, when the reset synchronizer releases. A transfer may start in the
 first cycle after that: the ring takes ``ring_shift``, ``ring_capture`` and
 ``ring_update`` from the third rising edge of ``ring_clk`` after
 ``ring_rst_n`` rises, and the pixel stream is governed by ``pix_tready``,
-which rises when the pixel domain can accept a beat.
+which rises after the third rising edge of ``pix_clk`` after ``pix_rst_n``
+rises, so the first beat is taken at the fourth.
 
 6.3 Crossings
 -------------
@@ -287,7 +311,9 @@ each through a two-stage synchronizer. The shadow registers change only while
 both levels are low. Status crosses the other way as a snapshot under a second
 four-phase handshake: the pixel domain loads the snapshot while both of its
 levels are low, raises its request, and the ring domain copies it when it sees
-the request. ``ring_capture`` uses the last complete copy.
+the request. ``ring_capture`` uses the last complete copy. ``ring_clk`` may
+stop between ring operations. The first status capture after it restarts can
+return values from before the stop.
 
 7 Outcomes of meeting requests
 ==============================
@@ -300,6 +326,7 @@ Case                                                       Outcome
 configuration update against a line start                  applied at the line start; that line uses it
 update while no line is in progress                        applied at once
 second ``ring_update`` while a transfer is open            refused, counted, ``update_pending`` stays high
+``ring_update`` while the pixel domain is in reset         refused, counted, ``update_pending`` stays low (section 6.1)
 ``ring_capture`` and ``ring_shift`` in one cycle           capture wins
 ``ring_update`` with ``ring_shift`` or ``ring_capture``    shadow takes the ring's value from before the edge
 BIST start during a line                                   BIST starts when the line ends; classes of the last center line still in the filter are discarded
@@ -313,5 +340,6 @@ new run with no free label                                 left unlabelled, ``la
 new run that needs a full region-table queue               left unlabelled, ``table_drops`` increments
 framing error                                              counted, pipeline restarts
 beat accepted in the cycle after a line end                held and used after the 16-cycle window
+line start against the end of BIST                         a beat accepted before BIST ends is discarded, and the first beat with ``pix_tuser`` after it starts line 0 after the restart
 =========================================================  =====================================================
 

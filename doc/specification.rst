@@ -190,7 +190,8 @@ Each polarity has one open region, whose features accumulate in registers.
 When a run starts with a label other than the open region's, the open region
 is merged into the region table (section 4.5) and the run's label becomes the
 open region with empty features. At the end of the line both open regions are
-merged.
+merged. Each line starts with no open region, so the first run of each
+polarity in a line queues no merge.
 
 A run is left unlabelled, so that its columns store label 0 and it adds no
 feature and joins nothing, when
@@ -262,10 +263,14 @@ sees no more drops than this rule gives.
 5 Packer
 ========
 
-A record from the grower enters the 512-word FIFO in ``u_fifo_ram`` unless
-the FIFO is full, in which case it is dropped and counted. The FIFO feeds the
-two-entry output buffer. A marker that finds the FIFO full waits as the
-interface specification, section 3, says.
+A record from the grower enters the 512-word FIFO unless the FIFO is full, in
+which case it is dropped and counted. The FIFO is ``u_fifo_ram`` and a
+read-ahead of two registers. It feeds the two-entry output buffer. The memory
+is read only when the output buffer and the read-ahead have an entry free for
+the record beside those held and those being read, so no read is ever
+refused, and ``rec_tready`` drives only the output side. A marker that finds
+the FIFO full waits as the interface specification, section 3, says. A BIST
+start discards the records in the memory and the read-ahead.
 
 6 Configuration ring
 ====================
@@ -284,10 +289,14 @@ handshake:
 
 A pixel domain that sees ``req`` fall before it has applied the configuration
 takes it as an abandoned transfer and returns to idle. A pixel domain that
-leaves reset with ``req`` high acknowledges without applying. Status crosses
-from the pixel domain in the same way, with the snapshot in place of the
-shadow registers, refreshed as often as the handshake allows. The shadow and
-snapshot registers have no reset.
+leaves reset with ``req`` high acknowledges without applying. The ring domain
+accepts an update only while the pixel domain's running level, low in its
+reset and synchronized to ``ring_clk``, is high. Status crosses from the
+pixel domain in the same way, with the snapshot in place of the shadow
+registers, refreshed as often as the handshake allows. The shadow registers
+have no reset. The snapshot is cleared by the pixel-domain reset, and the
+ring's copy of it by the pixel-domain reset taken through a reset
+synchronizer on ``ring_clk``, so a ring reset alone leaves the copy.
 
 7 Memory BIST
 =============
@@ -326,7 +335,12 @@ access.
 An applied configuration with ``bist`` set starts BIST at the end of the line
 in progress, or at once when there is none. The sequencer clears
 ``bist_done``, records ``tag``, runs the groups, then sets ``bist_done`` with
-the fail bits and restarts the pipeline.
+the fail bits and restarts the pipeline. The pipeline is held for 71,768
+cycles from the third rising edge after the edge that applies the word. A
+word that waits for a line end is applied at the edge after the line-ending
+beat. Beats accepted up to the 71,770th edge after the applying edge are
+discarded, and a beat with ``pix_tuser`` at the 71,771st edge or later starts
+line 0 after the restart.
 
 8 Test
 ======
@@ -408,7 +422,7 @@ Gate                                                  Clock         Enable      
 ``u_grower.u_end_gate``                               ``pix_clk``   ``restart | line_end | (since_end != 7)``               line_done, since_end, parity, above_valid, pass_due  38              yes
 ``u_grower.u_record_gate``                            ``pix_clk``   ``(s3_valid & s3_first) | retire_valid``                rec_data                                             64              yes
 ``u_packer.u_hold_gate``                              ``pix_clk``   ``in_valid``                                            hold_data                                            64              yes
-``u_packer.u_output.u_skid_gate``                     ``pix_clk``   ``land``                                                skid_data                                            64              yes
+``u_packer.u_output.g_queue[e].u_queue_gate``         ``pix_clk``   ``land & (queue_write == e)``                           queue entry e, e = 0 to 2 (data)                     64 each         yes
 ``u_ring.u_config.u_config_gate``                     ``pix_clk``   ``apply``                                               applied configuration (cfg_*)                        99              no
 ``u_ring.u_status.u_snapshot_gate``                   ``pix_clk``   ``load``                                                snapshot                                             113             no
 ``u_ring.u_port.u_shadow_gate``                       ``ring_clk``  ``update_accept``                                       shadow                                               99              no
