@@ -47,7 +47,6 @@ module wid_packer (
     logic [2:0]  held;
     logic [1:0]  ahead;
     logic [1:0]  trimmed;
-    logic [9:0]  fifo_count;
     logic        land;
     logic [2:0]  occupancy;
     logic        room;
@@ -87,10 +86,12 @@ module wid_packer (
     assign room      = (occupancy < 3'd4);
 
     // The FIFO holds 512 records: those in the memory and in flight, and
-    // those in the output buffer's read-ahead.
-    assign fifo_count = count + {8'd0, ahead};
-    assign unread     = (read_pointer != write_pointer);
-    assign full       = fifo_count[9];
+    // those in the output buffer's read-ahead. The sum reaches 512 only in
+    // the three cases below, which keep an adder off the memory's inputs.
+    assign unread = (read_pointer != write_pointer);
+    assign full   = (count == 10'd512)
+                  | ((count == 10'd511) & (ahead != 2'd0))
+                  | ((count == 10'd510) & (ahead == 2'd2));
 
     // -----------------------------------------------------------------------
     // Hold register and FIFO access

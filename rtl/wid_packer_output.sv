@@ -40,7 +40,6 @@ module wid_packer_output (
     logic [1:0]  queued_after;
     logic        queue_empty;
     logic        head_after;
-    logic [2:0]  held_after;
     logic        advance;
     logic        from_queue;
     logic        to_queue;
@@ -58,10 +57,13 @@ module wid_packer_output (
     assign to_queue     = land & ~(advance & queue_empty);
     assign queue_write  = wrap3({1'b0, queue_read} + {1'b0, queued});
 
-    assign queued_after = queued + 2'(to_queue) - 2'(from_queue);
+    // A trim keeps the head and the first queued record and drops the
+    // read-ahead, counted from the registered state so that rec_tready
+    // stays off the dropped-record adder.
+    assign queued_after = trim ? {1'b0, !queue_empty} - 2'(from_queue)
+                               : queued + 2'(to_queue) - 2'(from_queue);
     assign head_after   = advance ? (~queue_empty | land) : head_valid;
-    assign held_after   = 3'(head_after) + 3'(queued_after);
-    assign trimmed      = (trim && held_after > 3'd2) ? 2'(held_after - 3'd2) : 2'd0;
+    assign trimmed      = trim ? ahead : 2'd0;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -73,7 +75,7 @@ module wid_packer_output (
             if (from_queue) begin
                 queue_read <= wrap3({1'b0, queue_read} + 3'd1);
             end
-            queued <= queued_after - trimmed;
+            queued <= queued_after;
         end
     end
 
