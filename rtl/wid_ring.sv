@@ -103,8 +103,12 @@ module wid_ring (
         .q     (cfg_ack_sync)
     );
 
-    // No reset either, so that the ring side knows the pixel domain's state
-    // from the first edge on which it takes controls after its own reset.
+    // The pixel domain runs from its reset synchronizer's release. This
+    // synchronizer has no reset either, so that the ring side knows the
+    // pixel domain's state from the first edge on which it takes controls
+    // after its own reset.
+    assign pix_running = rst_n;
+
     wid_sync2 u_pix_running_sync (
         .clk   (ring_clk),
         .rst_n (1'b1),
@@ -136,7 +140,6 @@ module wid_ring (
         .test_mode      (test_mode),
         .req_sync       (cfg_req_sync),
         .ack            (cfg_ack),
-        .running        (pix_running),
         .shadow         (shadow),
         .line_active    (line_active),
         .line_start     (line_start),

@@ -10,7 +10,6 @@ module wid_ring_config (
     // handshake
     input  logic        req_sync,
     output logic        ack,
-    output logic        running,
     input  logic [98:0] shadow,
 
     // application window
@@ -47,8 +46,7 @@ module wid_ring_config (
 
     // The request synchronizer keeps running through this domain's reset.
     // A request seen in the first cycle after reset was open across the
-    // reset and is acknowledged without being applied. The ring side takes
-    // started, as running, to refuse updates while this domain is in reset.
+    // reset and is acknowledged without being applied.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             started <= 1'b0;
@@ -57,9 +55,8 @@ module wid_ring_config (
         end
     end
 
-    assign running = started;
-    assign window  = line_start | ~line_active | bist_busy;
-    assign apply   = started & req_sync & ~ack & window;
+    assign window = line_start | ~line_active | bist_busy;
+    assign apply  = started & req_sync & ~ack & window;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
