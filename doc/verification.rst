@@ -249,6 +249,12 @@ open-gates-drop     scripts/open_gates_drop.tcl,        a report, not a check: t
 scan-reopen         tests/survivors/run_scan_reopen.sh  the top-level testbench passes the scan_reopen case on the
                                                         RTL and fails it with u_grower.u_scan.root_is_open stuck at
                                                         0 (section 6.1); outside ``make own``
+``restart``         tests/restart/run_restart.sh        the top-level testbench, with the RTL's assertions on, matches
+                                                        the model's records and counters on the restart case at
+                                                        ``SCALES`` 2 and 4 (section 5.4)
+``ports``           tests/ports/run_ports.sh            the port testbench's record_gap, status_powerup and
+                                                        update_in_reset tests pass at ``SCALES`` 2 and 4 (section
+                                                        5.4)
 ==================  ==================================  ==============================================================
 
 The insertion-delay script judges the slow corner's own delays and prints
@@ -326,7 +332,43 @@ open-gates-drop     a power map that names an instance the database lacks
                     (``make own-fault-open-gates``, outside ``make own-faults``)
 scan_reopen         a rewrite of the mutated line that keeps its function, which the case must
                     let through (``make own-fault-scan-reopen``, outside ``make own-faults``)
+restart, ports      the RTL of release 1.4 (f7196bb), on which each test must fail
+                    (``make own-fault-restart own-fault-ports``, outside ``make own-faults``)
 ==================  ==============================================================================
+
+5.4 Tests at the ports
+----------------------
+
+Four faults seen at the ports of release 1.4 each have a test that fails on
+that release's RTL and passes on the present one. Each runs with ``SCALES``
+at 2 and at 4, set in a copy of the RTL for the top-level testbench and as a
+parameter of the port testbench. The tests are listed below.
+
+===================  ===================================  ==============================================================
+Test                 Input                                Pass rule
+===================  ===================================  ==============================================================
+restart              five repetitions of 15 lines after   each dot of line 7 reported once per repetition (area 15 at
+                     a restart: dots on lines 7 and 12,   ``SCALES`` 2, 27 at 4), every record and counter equal to the
+                     a short line of 1,030 + e beats      model's, no assertion fired; on release 1.4 the grower's
+                     (e = 0 to 4), then 14 flat lines     ``retired_label_written`` fires at both ``SCALES``
+record_gap           the fifo case's 790 regions with     514 records kept, one record at every edge with
+                     ``rec_tready`` low for the whole     ``rec_tready`` high while records wait, order and contents
+                     stream, then high; a second drain    equal to an unstalled run; no record is written while the
+                     with 2-of-6 and random stalls        FIFO drains. On release 1.4, 514 records took 516 edges
+status_powerup       every register random, both resets   every pixel-domain field 0 at captures at the third, fifth
+                     low, ``ring_rst_n`` released 2 to    and ninth ring edge and the three after, four seeds, and an
+                     4 pixel cycles after ``pix_rst_n``   update at the third ring edge accepted; release 1.4 returned
+                                                          random fields
+update_in_reset      a word with ``enable``, ``bist``,    the update refused and counted with ``update_pending`` 0;
+                     tag 5 and ``line_load`` 4,242,       after the release a written word runs BIST with tag 5, loads
+                     updated while ``pix_rst_n`` is low   4,242 and gives the model's records; release 1.4 accepted and
+                                                          dropped the word
+===================  ===================================  ==============================================================
+
+The port testbench (tests/ports/tb_ports.sv) starts the two stages of each
+reset synchronizer high at time zero, so that a reset pin's first fall
+clears the flip-flops behind it as the level-sensitive reset does in
+silicon. It reads no other internal state.
 
 6 Surviving mutants and known weaknesses
 ========================================

@@ -28,7 +28,7 @@ POWER_REPORT   ?= $(POWER_OUT)/levers.txt
 .PHONY: own-fault-xprop own-fault-scan own-fault-insertion own-fault-em own-fault-trunk own-fault-tm2
 .PHONY: own-fault-bist-mutant own-fault-cells scan-reopen own-fault-scan-reopen
 
-own: xprop scan-shift insertion em tm2-spacing taps bist-mutant trunk cells
+own: xprop scan-shift insertion em tm2-spacing taps bist-mutant trunk cells restart ports
 
 # $(call own_check,NAME,COMMAND) keeps the log, and a check that stops or
 # times out without its own FAIL line gets one
@@ -74,6 +74,38 @@ scan-reopen:
 own-fault-scan-reopen:
 	$(call own_fault,scan_reopen_equivalent,tests/survivors/run_scan_reopen.sh -o $(OWN_FAULTS)/scan_reopen \
 		-e 's/root_is_open\[p\] = root_is_open\[p\] | is_open\[p\]\[j\];/root_is_open[p] = is_open[p][j] | root_is_open[p];/',^FAIL scan_reopen: the mutant passes the case)
+
+# Restarts by framing errors while the grower opens a region, against the
+# model's records on the top-level testbench at SCALES 2 and 4, with the
+# RTL's assertions on
+.PHONY: restart ports own-fault-restart own-fault-ports
+restart:
+	$(call own_check,restart,tests/restart/run_restart.sh -o $(OWN_BUILD)/restart)
+
+# Port-level tests on rtl/ with SCALES 2 and 4: a record at every ready
+# edge after a stall, the status after power-up from a random state, and
+# an update while the pixel domain is in reset
+ports:
+	$(call own_check,ports,tests/ports/run_ports.sh -o $(OWN_BUILD)/ports)
+
+# Both must fail on the RTL of release 1.4 (f7196bb), which has the four
+# faults they were written for; outside make own-faults, since they need
+# the repository's history
+RELEASE_14_RTL := $(OWN_FAULTS)/rtl_f7196bb
+$(RELEASE_14_RTL)/rtl:
+	mkdir -p $(RELEASE_14_RTL)
+	git archive f7196bb rtl | tar -x -C $(RELEASE_14_RTL)
+
+own-fault-restart: $(RELEASE_14_RTL)/rtl
+	$(call own_fault,restart_release_14,tests/restart/run_restart.sh -r $(RELEASE_14_RTL)/rtl -o $(OWN_FAULTS)/restart,^FAIL restart: SCALES 2: .*retired_label_written)
+
+own-fault-ports: $(RELEASE_14_RTL)/rtl
+	$(call own_fault,ports_gap_release_14,tests/ports/run_ports.sh -r $(RELEASE_14_RTL)/rtl -s 2 -t record_gap \
+		-o $(OWN_FAULTS)/ports_gap,^FAIL ports: record_gap scales 2)
+	$(call own_fault,ports_powerup_release_14,tests/ports/run_ports.sh -r $(RELEASE_14_RTL)/rtl -s 2 -t status_powerup \
+		-o $(OWN_FAULTS)/ports_powerup,^FAIL ports: status_powerup scales 2)
+	$(call own_fault,ports_reset_release_14,tests/ports/run_ports.sh -r $(RELEASE_14_RTL)/rtl -s 2 -t update_in_reset \
+		-o $(OWN_FAULTS)/ports_reset,^FAIL ports: update_in_reset scales 2)
 
 # The read enable's mutant that the top-level testbench cannot catch,
 # against the planted-fault BIST run
