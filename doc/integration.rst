@@ -293,11 +293,11 @@ their minimum lengths. While a domain is in reset its ports accept nothing.
 ``ring_sdo`` is low in a ring reset. The ring refuses and counts a
 ``ring_update`` while the pixel domain is in reset, from the third rising
 edge of ``ring_clk`` after ``pix_rst_n`` falls to the third after the pixel
-domain runs again (interface specification, section 6.1), so after a joint
-reset the first update can be refused when ``ring_rst_n`` rises less than
-three ``ring_clk`` cycles after ``pix_rst_n``. A status capture returns the
-pixel-domain fields at their reset values from the pixel-domain reset until
-the first snapshot after it crosses.
+domain's reset ends (interface specification, section 6.1). At power-up
+``pix_rst_n`` is therefore released at least two ``pix_clk`` cycles before
+``ring_rst_n``, so that the ring's first update is accepted. A status capture
+returns the pixel-domain fields at their reset values from the pixel-domain
+reset until the first snapshot after it crosses.
 
 Either reset may be applied alone. ``pix_rst_n`` alone clears the pixel domain
 (counters, BIST, the record FIFO and the output buffer) and returns its

@@ -277,8 +277,8 @@ empty, and ``pix_tready`` and ``rec_tvalid`` are low. The ring's copy of the
 status snapshot clears at once. The ring domain keeps running. It refuses and
 counts every ``ring_update`` from the third rising edge of ``ring_clk`` after
 ``pix_rst_n`` falls, with ``update_pending`` staying 0, and accepts updates
-again from the third rising edge of ``ring_clk`` after the third rising edge
-of ``pix_clk`` after ``pix_rst_n`` rises. A configuration transfer that is open
+again from the third rising edge of ``ring_clk`` after the pixel domain's
+reset ends (section 6.2). A configuration transfer that is open
 when the pixel domain leaves reset is acknowledged without being applied, so
 the pixel domain keeps its reset configuration until the next
 ``ring_update``.
