@@ -28,7 +28,7 @@ POWER_REPORT   ?= $(POWER_OUT)/levers.txt
 .PHONY: own-fault-xprop own-fault-scan own-fault-insertion own-fault-em own-fault-trunk own-fault-tm2
 .PHONY: own-fault-bist-mutant own-fault-cells scan-reopen own-fault-scan-reopen
 
-own: xprop scan-shift insertion em tm2-spacing taps bist-mutant trunk cells restart ports
+own: xprop scan-shift insertion em tm2-spacing taps bist-mutant trunk cells restart ports packer
 
 # $(call own_check,NAME,COMMAND) keeps the log, and a check that stops or
 # times out without its own FAIL line gets one
@@ -74,6 +74,13 @@ scan-reopen:
 own-fault-scan-reopen:
 	$(call own_fault,scan_reopen_equivalent,tests/survivors/run_scan_reopen.sh -o $(OWN_FAULTS)/scan_reopen \
 		-e 's/root_is_open\[p\] = root_is_open\[p\] | is_open\[p\]\[j\];/root_is_open[p] = is_open[p][j] | root_is_open[p];/',^FAIL scan_reopen: the mutant passes the case)
+
+# The packer's two mutants that the locked testbench lets through (the
+# BIST-start trim and the full flag at 511), against the packer's unit
+# testbench built from rtl/ and from a mutated copy for each
+.PHONY: packer
+packer:
+	$(call own_check,packer,tests/packer/run_packer.sh -o $(OWN_BUILD)/packer)
 
 # Restarts by framing errors while the grower opens a region, against the
 # model's records on the top-level testbench at SCALES 2 and 4, with the
