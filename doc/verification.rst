@@ -376,13 +376,12 @@ silicon. It reads no other internal state.
 6.1 Surviving mutants
 ---------------------
 
-Five mutants of the sign-off draws of release 1.4's RTL survive: mutants
-6, 8 and 15 of the whole draw and 108 and 111 of the control draw, as the
-sign-off run numbers them. The first four survived on release 1.3's RTL
-too. Three of them make no difference at the ports in any legal use, the
-fourth changes only behaviour that the interface specification leaves
-free, and the fifth shows at the ports only when the grower's merge queue
-fills, which no case of the locked testbench does. They are listed below.
+The locked testbench's ring run fails on the present RTL (section 6.2), and
+the sign-off mutant check then judges no mutant. ``make
+function-without-ring`` runs the same check over the other fourteen runs
+and leaves seven mutants alive: 6, 10, 15, 19 and 26 of the whole draw and
+108 and 111 of the control draw, as that run numbers them (25 of 30 and 18
+of 20 caught). They are listed below.
 
 =============================================  ===============================================================
 Mutant                                         Why it is not seen at the ports
@@ -392,13 +391,24 @@ u_bist.is_write inverted in the read enable    BIST issues no read, and every co
 u_filter's classify held on after a restart    the grower drops the first two class lines after every
                                                restart as well
 u_tracker.u_ema's load held                    its result is written only two cycles after a load
-u_packer's occupancy bit 0 stuck at 0          one more read can be in flight, so records resume sooner
-                                               after ``rec_tready`` returns, which the interface does not
-                                               specify
+u_packer.u_output.from_queue stuck at 0 in     shows only when the host takes the head in the first cycle of
+the BIST-start trim (mutant 10)                a BIST start with records queued; ``make packer`` catches it
+u_packer.count bit 3 stuck at 0 in the 511     shows only when a record arrives with 511 records in the
+term of the full flag (mutant 26)              memory and one in the read-ahead; ``make packer`` catches it
+u_bist.g_label[3].u_collar.fail never reset    not analysed
+(mutant 19)
 u_grower.u_scan.root_is_open stuck at 0        a run that starts under the region already open on its line
 (rtl/wid_grower_scan.sv:312, mutant 111)       queues that region again; the merges of one label add up, so
                                                records change only when the queue fills and runs are dropped
 =============================================  ===============================================================
+
+``make packer`` (tests/packer/run_packer.sh) builds a unit testbench of
+``wid_packer`` with a scoreboard at its ports on the RTL and on a copy
+with each packer mutation, and passes only when the RTL passes and both
+mutants fail. Its checks are that every record offered is delivered
+once and in order or counted as dropped, that at most 514 records are held,
+that the outputs hold while stalled, and that a BIST start keeps the output
+buffer's records and counts the rest.
 
 With u_bist.is_write inverted, BIST issues no read, and its collars compare
 the data that each macro passes through on a write. The top-level
@@ -411,7 +421,7 @@ with tag b`` and ``not ok  fail bits 000000000000: only u_label_ram2``, so
 the mutant is caught there. It stays a survivor of the sign-off mutant run,
 which runs the top-level testbench alone.
 
-Mutant 111 is new with release 1.4's RTL. ``make scan-reopen``
+For mutant 111, ``make scan-reopen``
 (tests/survivors/run_scan_reopen.sh) builds the top-level testbench of
 ``tb/`` with Verilator on the RTL and on a copy with that line mutated, and
 runs its pinholes test on the scan_reopen case, which
@@ -434,6 +444,15 @@ The other known weaknesses of the verification are listed below.
 ==============================  ===================================================================
 Item                            Weakness
 ==============================  ===================================================================
+locked ring run                 The top-level testbench's ``ring`` run expects an update during a
+                                pixel-domain reset to be accepted and dropped. The block refuses
+                                and counts it, as the requirements ask, so the run fails at those
+                                three checks, and the sign-off coverage, mutant and gate-level
+                                checks stop on it. ``signoff/pending`` lists them, and ``make
+                                ports`` (update_in_reset) checks the refusal.
+record stream while written     A record written into the FIFO memory while the host drains it
+                                takes that cycle's read, and no test measures the gap that
+                                follows (interface specification, section 4.2).
 BIST on the final netlist       The simulation has no delays and is two-state (Verilator with the
                                 cells' Liberty functions).
 clock trunk                     The trunk script counts every wire segment of a trunk net outside
