@@ -14,7 +14,8 @@
 # - In shift and capture, pix_rst_n reaches the registers straight from
 #   the pin, and the reset synchronizer's two stages sit next to its
 #   input buffer. Their removal check failed by 29 ps at the fast corner
-#   (run r05). A delay cell now drives their reset pins.
+#   (run r05). A delay cell now drives their reset pins, and those of the
+#   second synchronizer of pix_rst_n, on ring_clk (run r15).
 # - A register placed far from its leaf buffer sees the leaf's whole wire
 #   (run r05: 162 ps at the typical corner, against 150 ps, on a register
 #   380 um from its buffer). Each register clock pin whose slew passes
@@ -186,8 +187,8 @@ proc eco_edits::gate_scan_out {} {
 # Reset release delay
 # ---------------------------------------------------------------
 
-# The synchronizer's stages are the flip-flops whose reset pins hang on
-# the pin's input buffer itself
+# The synchronizers' stages are the flip-flops whose reset pins hang on
+# the pin's input buffer itself, two on each clock
 proc eco_edits::delay_reset_release {} {
     variable reset_delay_cell
     set block [ord::get_db_block]
@@ -202,8 +203,9 @@ proc eco_edits::delay_reset_release {} {
     foreach iterm [$reset_net getITerms] {
         if {[[$iterm getMTerm] getName] eq "RESET_B"} { lappend stages $iterm }
     }
-    if {[llength $stages] != 2} {
-        error "flow: pix_rst_n's buffer drives [llength $stages] reset pins, not the synchronizer's two"
+    set names [lsort [lmap iterm $stages { [$iterm getInst] getName }]]
+    if {[llength $stages] != 4 || [llength [lsearch -all -regexp $names {^u_pix_rst_(ring_)?sync\.stage[12]}]] != 4} {
+        error "flow: pix_rst_n's buffer drives the reset pins of $names, not the two synchronizers' four stages"
     }
     set delay [add_cell pix_rst_n_release_delay $reset_delay_cell {*}[beside [[lindex $stages 0] getInst]]]
     set delayed [odb::dbNet_create $block pix_rst_n_delayed]
