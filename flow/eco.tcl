@@ -247,8 +247,12 @@ foreach {name rule_name} $ruled_nets {
     }
 }
 
+# The antennas are left to the reroute stage, which repairs them on its
+# own route: the ECO's antenna round stopped the router in run r15
+# (DRT-0053, updateGCWorker cannot find frNet) after a kept trunk net had
+# gained a diode and was routed again beside the held ones.
 route_all $tag
-repair_routed_antennas $tag
+repair_routed_antennas $tag 0
 
 # Stubs of the trunk nets that the router drew again
 restore_rules
