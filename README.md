@@ -54,34 +54,44 @@ of f9fd2d9, from the whole `signoff` run unless a command is named.
 | DRC | no violation | 3 of 3; extra rules 3 of 3 (`make extra-drc`) | closed |
 | Hand-off views | equal rebuilt | 3 of 3 | closed |
 
-## Power recovery, release 1.4 against 1.3
+## Present RTL, after release 1.4
 
-Run r14 gates 16 idle banks and sizes the clock tree to its load
-([r14](runs/r14_power/record.rst), [releases](doc/releases.rst) 2.1):
+The RTL on main mends four faults seen at the ports of release 1.4, each
+with a test that fails on f7196bb and passes now, at `SCALES` 2 and 4
+([verification](doc/verification.rst) 5.4): a restart that left a stale
+label in the grower (`make restart`), two idle edges in the record stream
+after a stall (`make ports`, record_gap), random status after power-up
+(status_powerup) and an update accepted during a pixel-domain reset and
+then dropped (update_in_reset). `make packer` catches the two packer
+mutants that the locked bench misses.
 
-| Figure | 1.3 (r13) | 1.4 (r14) |
-|---|---|---|
-| Power: clock, registers, logic, macros (mW) | 21.34, 32.39, 4.26, 9.66 | 12.45, 22.75, 4.32, 9.66 |
-| Power total, aim 54.0 mW | 67.65 | 49.18 |
-| Setup, hold | +0.069, +0.063 ns | +0.116, +0.078 ns |
-| Cells, area (um2) | 76,421, 1,300,364 | 77,006, 1,281,580 |
-| Drop peak, BIST (VSS); EM | 0.58%, 0.53%; 68.4% | 0.48%, 0.46%; 61.7% |
+The locked bench's `ring` run expects that update to be accepted, which
+the requirements forbid. It fails at those three checks, so `signoff`
+judges bench (14 of 15), coverage, mutants and gate simulation as open;
+`signoff/pending` lists them. Over the other runs, `make
+function-without-ring` gives 99.30% of lines, 97.19% of branches and 25
+of 30 mutants (bar 26) and 18 of 20 control (RTL of d103ae3).
 
-With every gate open the draw is 140.4 mW and the drop 1.13%
-(`make open-gates-drop`); EM at that draw is not covered.
+The layout of this RTL (run r15, [record](runs/r15_ports/record.rst)) is
+not finished: it passed the tree stage (+0.096 ns, hold +0.075 ns),
+global route (+0.133 ns, +0.055 ns) and the route (no marker), and its
+ECO stage stopped the router in its antenna round (DRT-0053). The views
+in `views/` are release 1.4's.
 
 ## Status
 
 Release 1.4 (commit f7196bb) is signed off: `signoff run --release` and
 a clean `make signoff` ([releases](doc/releases.rst) 2.1) ended SIGNOFF
-PASS, every own script and BIST passing, the clean rebuild equal to the
-checkout byte for byte; the kit's extra DRC rules passed on the layouts of
-releases 1.3 and 1.4. Open: the placed-cell aim (75,000, missed by
-2,006), EM with every gate open, and mutant 111, which survives the
-locked bench; `make scan-reopen` catches it with a case outside `tb/`,
-and `signoff/pending` names it in a project row (`--release` still
-passes with it). Release 1.3 stays buildable from 33fb97b. CI passed on a
-clean clone of 04d9de9 in 16 min.
+PASS, every own script and BIST passing; the kit's extra DRC rules passed
+on the layouts of releases 1.3 and 1.4. Its open items: the placed-cell
+aim (75,000, missed by 2,006), EM with every gate open, and mutant 111
+(`make scan-reopen` catches it outside `tb/`).
+
+Open on main: the layout of the present RTL and its sign-off, views and
+integration figures (the integration notes still give release 1.4's and
+earlier runs' figures), the locked bench's ring run and the checks that
+stop on it, and the mutant bar over the other runs (25 of 30).
+Release 1.3 stays buildable from 33fb97b.
 
 [Releases](doc/releases.rst), [verification](doc/verification.rst) and
 every other document are listed in [doc/index.rst](doc/index.rst).
@@ -100,8 +110,9 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make signoff` | every stage, views, the whole `signoff` run, own scripts |
 | `make handoff` | GDS, netlists, LEF, Liberty, SPEF, SDC, pin table |
 | `make eqy-gating` | the RTL against release 1.3's, clock gates as enables (EQY) |
-| `make power-estimate`, `extra-drc`, `open-gates-drop`, `scan-reopen` | power after the ECO; extra DRC rules; drop, gates open; mutant 111 case |
-| `make own-faults`, `handoff-faults`, `eqy-gating-fault`, `own-fault-scan-reopen`, `make -f flow/flow.mk flow-faults` | each check failing on a planted fault |
+| `make restart`, `ports`, `packer`, `scan-reopen` | tests at the ports and of the packer; mutant 111 case |
+| `make power-estimate`, `extra-drc`, `open-gates-drop`, `function-without-ring` | power after the ECO; extra DRC rules; drop, gates open; mutants without the ring run |
+| `make own-faults`, `handoff-faults`, `eqy-gating-fault`, `own-fault-scan-reopen`, `own-fault-restart`, `own-fault-ports`, `make -f flow/flow.mk flow-faults` | each check failing on a planted fault |
 
 Folders: `rtl/`, `tb/`, `model/`, `tests/`, `constraints/`, `flow/`,
 `scripts/`, `signoff/`, `views/` and `runs/` (run records). Every result
