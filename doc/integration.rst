@@ -13,17 +13,20 @@ Hurghada-WID is a hardened block of the web inspection chip, built flat in
 IHP SG13G2. It takes two 8-bit pixels per cycle of ``pix_clk`` at 116.48 MHz
 from the sensor interface block, which sits in the block's notch, and sends
 64-bit defect records to the host interface from its left edge. It holds
-twelve SRAM macros and 76,421 placed cells and has one supply pair. The
+twelve SRAM macros and 77,006 placed cells and has one supply pair. The
 function is given in the specification and the ports and registers in the
 interface specification.
 
-The figures in these notes come from the final database of run r13
-(release 1.3), which the flow of commit 7c70f43 made, and from the hand-off
-views that ``make handoff`` built from it (commit ff86532), unless a figure
-names an earlier run. Run r13 keeps the die, pins, macro places, grid and
-clock trunk of release 1.2 and changes the cells and wires inside: its
-abstract and pin table are byte for byte those of release 1.2's clean
-rebuild, which equal run r09's, so the pin figures of run r09 still hold.
+The figures in these notes come from the final database of run r14
+(release 1.4, f7196bb) and from the hand-off views that ``make handoff``
+built from it, committed under ``views/`` (f9fd2d9), unless a figure names
+another run. The tap currents of section 4 and the insertion tables of
+section 5 were measured on run r13 and not again on run r14, whose totals
+are given beside them. Runs r13 and r14 keep the die, pins, macro places,
+grid and clock trunk of release 1.2 and change the cells and wires inside:
+their abstract and pin table are byte for byte those of release 1.2's
+clean rebuild, which equal run r09's, so the pin figures of run r09 still
+hold. The RTL after release 1.4 has not yet been laid out.
 The README gives the state of each sign-off check.
 
 2 Placement
@@ -139,7 +142,7 @@ brings none there either.
 The current through each tap is listed below (``make taps``). It is the sum
 over the grid's resistors that leave the tap, taken from run r13's sign-off
 static drop at the workload's peak power. Each rail carries 56.36 mA (VDD)
-or 56.37 mA (VSS) in all; run r09's rails carried 56.73 mA.
+or 56.37 mA (VSS) in all; run r14's rails carry 40.99 mA.
 
 =========================  ======  ===================  ===================
 Strap pair, centre x (um)  Edge    VSS (mA)             VDD (mA)
@@ -162,20 +165,20 @@ The block itself measures 7.92 um at least (runs r06, r09 and r13, TopMetal2 spa
 The supply figures are listed below. The drop counts from the block's taps
 down to every cell and macro pin, and in a hierarchy the drops of the levels
 add. The chip keeps the drop from its pads to the taps within the rest of its
-own budget. The measured figures are those of run r13's whole sign-off
+own budget. The measured figures are those of run r14's whole sign-off
 run and its own scripts. The drop with BIST activity has a sign-off
 configuration of its own (signoff/hurghada_wid_bist.toml).
 
 =======================================  ==================================  ====================================
 Figure                                   Limit                               Measured
 =======================================  ==================================  ====================================
-static drop at peak power, VDD           1.6% (2% at 1.25 times peak)        0.39% (4.67 mV), run r13
-static drop at peak power, VSS           1.6% (2% at 1.25 times peak)        0.58% (6.90 mV), run r13
-static drop with BIST activity           1.6%                                0.52% VDD, 0.53% VSS, run r13
-supply segments and vias                 70% of the LEF DC limit derated     68.4% of it at most (a Metal5
-                                         to 50%                              strap beside a VSS tap), run r13
-power with the workload's activity                                           67.65 mW over the classified
-                                                                             lines, run r13
+static drop at peak power, VDD           1.6% (2% at 1.25 times peak)        0.32%, run r14
+static drop at peak power, VSS           1.6% (2% at 1.25 times peak)        0.48%, run r14
+static drop with BIST activity           1.6%                                0.41% VDD, 0.46% VSS, run r14
+supply segments and vias                 70% of the LEF DC limit derated     61.7% of it at most, run r14
+                                         to 50%
+power with the workload's activity                                           49.18 mW over the classified
+                                                                             lines, run r14
 =======================================  ==================================  ====================================
 
 The IR and electromigration reports come from the sign-off run and from
@@ -209,8 +212,7 @@ run's via currents, so it gives no EM figure, and the draw is 2.05 (r13)
 or 2.85 (r14) times the sign-off one, against 68.4% and 61.7% of the
 derated limit at the sign-off draw. The supply grid is signed off for EM
 at the specified peak workload; operation that holds every gate open for
-a large share of the block's life is outside that figure. Run r14's
-final database is release 1.4.
+a large share of the block's life is outside that figure.
 
 5 Clocks
 ========
@@ -252,7 +254,9 @@ Clock         Corner  Registers  Min (ns)  Mean      Max       Macro clock
 The chip's clock tree balances its own registers against the block by taking
 the mean as the insertion delay behind the block's clock pin, at each corner.
 The limits apply to ``pix_clk`` at the slow corner, as listed below. The
-macro lead is the register mean less the latest macro clock pin. Run r13's
+macro lead is the register mean less the latest macro clock pin. On run
+r14, ``make insertion`` reported 2.709 ns at the latest register clock pin
+and a lead of 1.186 ns. Run r13's
 figures come from the table above and from ``make insertion``, which
 reported 2.485 ns, 2.609 ns with the derate and a lead of 1.184 ns on the
 same database. Its lead differs from the table's because it takes the later
@@ -379,7 +383,7 @@ rising edge after the edge that applies the word (specification, section
 accepted and discarded, the FIFO's records are discarded and counted, and
 the output buffer keeps offering its records. After it, the pipeline
 restarts, and lines 0 to 5 after the restart are not classified. On the
-final netlist of run r13 BIST finds a planted stuck bit in one macro alone
+final netlist of run r14 BIST finds a planted stuck bit in one macro alone
 and runs its groups in order (BIST planted-fault script).
 
 9 Scan and test mode
@@ -448,7 +452,7 @@ pin table             every port by edge, layer and position (``hurghada_wid_pin
 10.2 Timing model
 -----------------
 
-The Liberty files of run r13 (commit ff86532) give the figures below, as
+The Liberty files of run r14 (``views/``, commit f9fd2d9) give the figures below, as
 ``python3 scripts/liberty_ports.py views/hurghada_wid_slow.lib
 views/hurghada_wid_fast.lib`` prints them. Each
 port's arcs refer to its budget clock, and setup and hold count from an
@@ -459,46 +463,46 @@ row.
 =================================  ====================  ====================  ====================
 Ports                              Figure                Slow (ns)             Fast (ns)
 =================================  ====================  ====================  ====================
-``pix_clk``                        clock tree path       0.595 to 2.428        0.296 to 1.064
-``ring_clk``                       clock tree path       0.809 to 1.036        0.355 to 0.463
-``pix_tdata``, ``pix_tvalid``,     setup                 -1.032 to -0.923      -0.499 to -0.463
-``pix_tuser``, ``pix_tlast``       hold                  1.012 to 1.118        0.492 to 0.535
-``rec_tready``                     setup                 0.791 to 0.976        0.185 to 0.265
-                                   hold                  0.845 to 0.948        0.437 to 0.471
-``ring_sdi``, ``ring_shift``,      setup                 0.128 to 3.791        0.003 to 1.396
-``ring_capture``, ``ring_update``  hold                  -0.340 to -0.015      -0.094 to 0.036
-``scan_in[0..6]``                  setup                 -1.202 to -0.457      -0.575 to -0.256
-                                   hold                  0.535 to 1.313        0.284 to 0.614
-``scan_in[7]``                     setup                 -0.273 to -0.224      -0.159 to -0.142
-                                   hold                  0.303 to 0.384        0.171 to 0.199
-``pix_rst_n``                      recovery              -0.899                -0.452
-``ring_rst_n``                     recovery              -0.228                -0.145
-``pix_tready``                     clock-to-output       2.838 to 2.921        1.220 to 1.251
-``rec_tdata``, ``rec_tvalid``      clock-to-output       2.443 to 3.216        1.073 to 1.385
-``ring_sdo``                       clock-to-output       2.318 to 2.563        0.903 to 0.993
+``pix_clk``                        clock tree path       0.646 to 2.651        0.328 to 1.157
+``ring_clk``                       clock tree path       0.881 to 1.220        0.401 to 0.537
+``pix_tdata``, ``pix_tvalid``,     setup                 -1.142 to -1.034      -0.549 to -0.486
+``pix_tuser``, ``pix_tlast``       hold                  1.112 to 1.240        0.515 to 0.585
+``rec_tready``                     setup                 0.862 to 0.915        0.214 to 0.243
+                                   hold                  1.185 to 1.191        0.561 to 0.567
+``ring_sdi``, ``ring_shift``,      setup                 -0.004 to 3.164       -0.049 to 1.078
+``ring_capture``, ``ring_update``  hold                  -0.484 to 0.117       -0.108 to 0.089
+``scan_in[0..6]``                  setup                 -1.350 to -0.698      -0.630 to -0.358
+                                   hold                  0.775 to 1.457        0.386 to 0.668
+``scan_in[7]``                     setup                 -0.389 to -0.310      -0.206 to -0.182
+                                   hold                  0.387 to 0.498        0.211 to 0.245
+``pix_rst_n``                      recovery              -1.066                -0.505
+``ring_rst_n``                     recovery              -0.296                -0.177
+``pix_tready``                     clock-to-output       3.069 to 3.181        1.281 to 1.323
+``rec_tdata``, ``rec_tvalid``      clock-to-output       2.580 to 3.263        1.127 to 1.409
+``ring_sdo``                       clock-to-output       2.048 to 2.123        0.887 to 0.918
 =================================  ====================  ====================  ====================
 
-The pin capacitances are listed below. ``ring_capture`` loads the
-chip's driver far more than the other ring inputs.
+The pin capacitances are listed below. ``test_mode`` and ``ring_clk``
+load the chip's drivers far more than the other inputs.
 
 =============================================  ====================  ====================
 Ports                                          Slow (fF)             Fast (fF)
 =============================================  ====================  ====================
-``pix_clk``                                    20.3                  21.8
-``ring_clk``                                   143.2                 118.9
-``ring_capture``                               230.4                 184.9
-``test_mode``                                  36.0                  36.6
-``scan_en``                                    7.7                   6.9
-other inputs                                   3.0 to 6.4            2.9 to 6.3
-outputs                                        0.5 to 2.6            0.4 to 2.0
+``pix_clk``                                    21.0                  22.4
+``ring_clk``                                   166.5                 135.3
+``ring_capture``                               64.4                  51.5
+``test_mode``                                  257.1                 212.6
+``scan_en``                                    6.2                   5.8
+other inputs                                   2.9 to 5.9            2.8 to 5.9
+outputs                                        0.7 to 2.9            0.5 to 2.3
 =============================================  ====================  ====================
 
-Against the views of release 1.2 (run r11), the largest move is the ring
-inputs' latest setup at the slow corner, 3.145 ns then and 3.791 ns now,
-which with the chip's 22.5 ns outside budget still fits the 50 ns period
-of ``ring_clk``. The ``scan_en`` and ``test_mode``
-pins load the chip's drivers with 7.7 fF and 36.0 fF at the slow corner,
-where release 1.2's loaded them with 80.9 fF and 102.1 fF.
+The ring inputs' latest setup at the slow corner is 3.164 ns (release
+1.2: 3.145 ns), which with the chip's 22.5 ns outside budget fits the
+50 ns period of ``ring_clk``. The ``scan_en`` and ``test_mode`` pins load
+the chip's drivers with 6.2 fF and 257.1 fF at the slow corner, where
+release 1.2's loaded them with 80.9 fF and 102.1 fF. ``test_mode`` reaches
+every clock gate of release 1.4.
 
 10.3 What the views leave out
 -----------------------------

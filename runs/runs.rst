@@ -36,6 +36,8 @@ r11    9235f22, reroute       final   +0.038    0.000     +0.059     --        0
 r12    02c8544, area          final   +0.084    0.000     +0.063     --        0      76,420  4.76
 r13    7c70f43, repairs       final   +0.069    0.000     +0.063     --        0      76,421  4.76
 r14    6ee3043, gating        final   +0.116    0.000     +0.078     --        0      77,006  4.76
+r15    d103ae3, port mends    grt     +0.133    0.000     +0.055     989       --     77,117  4.76
+r15    d103ae3, port mends    route   -0.094    -0.289    +0.023     --        0      77,196  4.76
 =====  =====================  ======  ========  ========  =========  ========  =====  ======  ============
 
 The die area is the notched outline's bounding box less the notch. From r03
@@ -92,3 +94,11 @@ which ended SIGNOFF PASS.
 The r14 row gates idle register banks, sizes the clock tree to its loads
 and runs from synthesis (runs/r14_power/record.rst). Its figures are the
 whole sign-off run's, which ended SIGNOFF PASS; it is release 1.4.
+
+The r15 rows lay out the RTL that mends four faults at the ports
+(runs/r15_ports/record.rst). The grt row is the global-route stage's report
+after repair, with the overflow that the route stage reads from the
+global route (41 of it outside the macros). The route row is the routed database that the ECO
+starts from (5_5_eco_input.txt), extracted at the sign-off corners' RC, with
+the route stage's marker count. The run has no final database: its reroute
+stage stopped in its second round.

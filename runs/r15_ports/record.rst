@@ -116,3 +116,36 @@ further. The ECO now
 leaves the antennas to the reroute stage, which checks and repairs them on
 its own route (flow/trunk_reroute.tcl), and the stage was started again
 from the routed database.
+
+The third ECO, with no antenna round, ended after 2,752 s with its route's
+64 markers and the 10 antenna nets left for the reroute stage.
+
+5 Reroute
+=========
+
+The reroute stage's first round routed again the nets with markers and
+tapered stubs, holding the other 77,122 routed nets, and left 6 tapered
+trunk stubs and 12 antenna pins. Its antenna repair (diodes and jumpers in
+the nets' guides) moved cells, and the second round stopped the router on
+the repaired nets' guides:
+
+.. code-block:: text
+
+   [WARNING DRT-0215] Pin _099416_/Y not covered by guide.
+   [ERROR DRT-0218] Guide is not connected to design for net _001284_
+   [ERROR DRT-0218] Guide is not connected to design for net long_net_0_039311
+   Error: trunk_reroute.tcl, 395 DRT-0218
+
+The stage's comment records the same error in run r14 after a second
+global route. The cause on these nets was not traced. Run r15 has no final
+database, so no sign-off run, own script on the layout, view or
+integration figure comes from it. Release 1.4's views stay in ``views/``.
+
+6 Not run
+=========
+
+The timing and final stages, the hand-off views, the whole sign-off run,
+the static drop under BIST, the own scripts on the layout and BIST on the
+final netlist were not run on r15. The tests at the ports, the packer test
+and the function checks ran on the RTL (verification plan, sections 5.4
+and 6.1).
