@@ -452,8 +452,8 @@ pin table             every port by edge, layer and position (``hurghada_wid_pin
 10.2 Timing model
 -----------------
 
-The Liberty files of run r14 (``views/``, commit f9fd2d9) give the figures below, as
-``python3 scripts/liberty_ports.py views/hurghada_wid_slow.lib
+The Liberty files of run r14 (``views/``, commit f9fd2d9) give the figures
+below, as ``python3 scripts/liberty_ports.py views/hurghada_wid_slow.lib
 views/hurghada_wid_fast.lib`` prints them. Each
 port's arcs refer to its budget clock, and setup and hold count from an
 ideal edge at the clock pin. Clock-to-output is read at the 10 fF budget
@@ -501,8 +501,7 @@ The ring inputs' latest setup at the slow corner is 3.164 ns (release
 1.2: 3.145 ns), which with the chip's 22.5 ns outside budget fits the
 50 ns period of ``ring_clk``. The ``scan_en`` and ``test_mode`` pins load
 the chip's drivers with 6.2 fF and 257.1 fF at the slow corner, where
-release 1.2's loaded them with 80.9 fF and 102.1 fF. ``test_mode`` reaches
-every clock gate of release 1.4.
+release 1.2's loaded them with 80.9 fF and 102.1 fF.
 
 10.3 What the views leave out
 -----------------------------
