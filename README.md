@@ -73,10 +73,13 @@ function-without-ring` gives 99.30% of lines, 97.19% of branches and 25
 of 30 mutants (bar 26) and 18 of 20 control (RTL of d103ae3).
 
 The layout of this RTL (run r15, [record](runs/r15_ports/record.rst)) is
-not finished: it passed the tree stage (+0.096 ns, hold +0.075 ns),
-global route (+0.133 ns, +0.055 ns) and the route (no marker), and its
-ECO stage stopped the router in its antenna round (DRT-0053). The views
-in `views/` are release 1.4's.
+not finished. It passed the tree stage (+0.096 ns, hold +0.075 ns),
+global route (+0.133 ns, +0.055 ns), the route (no marker) and the ECO
+(+0.103 ns, +0.095 ns before its route), once the ECO's reset edit took
+the new synchronizer and its antenna round, which stopped the router
+(DRT-0053), was left to the reroute stage. The reroute stage then stopped
+in its second round on the antenna-repaired nets' guides (DRT-0218).
+The views in `views/` are release 1.4's.
 
 ## Status
 
