@@ -206,6 +206,24 @@ line and branch coverage                   90% each                        99.43
 gates as enables, against 2309f38          every partition proved          2,650 of 2,650 partitions in 66 modules
 =========================================  ==============================  ==========================================
 
+4.2 RTL after release 1.4
+-------------------------
+
+The RTL that mends the faults of section 5.4 (d103ae3) gives the results
+below with the sign-off command's function checks (``make ci``) and with
+``make function-without-ring``, which runs the coverage and mutant checks
+over the runs other than ``ring`` (section 6.2).
+
+=======================================  ===============================  ========================================
+Check                                    Limit                            Measured
+=======================================  ===============================  ========================================
+function against the reference model     every run passes                 14 of 15 items; ``ring`` fails
+line and branch coverage                 90% each                         stopped on ``ring``; 99.30% of lines,
+                                                                          97.19% of branches without it
+mutants caught                           26 of 30, and 14 of 20 in        stopped on ``ring``; 25 of 30, and 18 of
+                                         control                          20 in control without it
+=======================================  ===============================  ========================================
+
 5 Own scripts
 =============
 
