@@ -146,6 +146,8 @@ integration figure comes from it. Release 1.4's views stay in ``views/``.
 
 The timing and final stages, the hand-off views, the whole sign-off run,
 the static drop under BIST, the own scripts on the layout and BIST on the
-final netlist were not run on r15. The tests at the ports, the packer test
-and the function checks ran on the RTL (verification plan, sections 5.4
-and 6.1).
+final netlist were not run on r15. On the RTL of d103ae3 the four-state
+simulation (``make xprop``), ``make scan-reopen``, ``make bist-mutant``,
+the planted-fault BIST run, ``make restart``, ``make ports`` and ``make
+packer`` pass, and the function checks give the results of the
+verification plan, section 4.2.
