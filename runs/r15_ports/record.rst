@@ -137,7 +137,12 @@ the repaired nets' guides:
    Error: trunk_reroute.tcl, 395 DRT-0218
 
 The stage's comment records the same error in run r14 after a second
-global route. The cause on these nets was not traced. Run r15 has no final
+global route. A trial that gave the second round a new global route of
+the repaired nets, with the others held (a copy of
+flow/trunk_reroute.tcl, not kept), stopped the same way on net38222,
+net30782 and three more nets, with 84 pins reported outside their guides.
+Placing the 25 diodes moved no cell. The cause on these nets was not
+traced. Run r15 has no final
 database, so no sign-off run, own script on the layout, view or
 integration figure comes from it. Release 1.4's views stay in ``views/``.
 
