@@ -94,7 +94,8 @@ Open on main: the layout of the present RTL and its sign-off, views and
 integration figures (the integration notes still give release 1.4's and
 earlier runs' figures), the locked bench's ring run and the checks that
 stop on it, and the mutant bar over the other runs (25 of 30).
-Release 1.3 stays buildable from 33fb97b.
+Release 1.3 stays buildable from 33fb97b. CI passed on a clean clone of
+c7c7c63 in 10 min.
 
 [Releases](doc/releases.rst), [verification](doc/verification.rst) and
 every other document are listed in [doc/index.rst](doc/index.rst).
