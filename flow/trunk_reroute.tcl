@@ -54,6 +54,57 @@ foreach stub $stubs {
     puts [format "flow: tapered %s (%.3f %.3f) to (%.3f %.3f)" $name [um $x0] [um $y0] [um $x1] [um $y1]]
 }
 
+# Pins that break an antenna rule in a report of check_antennas: {net
+# instance pin}
+proc antenna_pins {file} {
+    set found {}
+    set net ""
+    set pin ""
+    set handle [open $file]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+            set pin ""
+        } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+        } elseif {[string match *VIOLATED* $line]} {
+            if {$net eq "" || $pin eq ""} { error "flow: antenna report $file: violation outside a pin" }
+            set entry [list $net {*}[split_pin $pin]]
+            if {[lsearch -exact $found $entry] < 0} { lappend found $entry }
+        }
+    }
+    close $handle
+    return $found
+}
+
+proc split_pin {name} {
+    set cut [string last / $name]
+    return [list [string range $name 0 [expr {$cut - 1}]] [string range $name [expr {$cut + 1}] end]]
+}
+
+proc find_net {name} {
+    set block [ord::get_db_block]
+    set found [$block findNet $name]
+    if {$found eq "NULL"} {
+        set found [$block findNet [string map {[ {\[} ] {\]}} $name]]
+    }
+    if {$found eq "NULL"} { error "flow: the antenna report names no net $name" }
+    return $found
+}
+
+# Nets that the ECO's route left over an antenna rule (the ECO leaves its
+# antennas to this stage) are routed again in the first round, with a
+# new global route. Their later repair, if the first round leaves them
+# over the rule, then works on guides of this session's global route: in
+# run r15 the repair of the ECO's antenna nets, whose guides came from the
+# ECO's session, gave them guides that missed their pins (DRT-0215), and
+# the router stopped on them (DRT-0218, guide not connected to design).
+check_antennas -report_file $reports/${tag}_antenna_0.rpt
+set eco_antenna_nets [dict create]
+foreach entry [antenna_pins $reports/${tag}_antenna_0.rpt] {
+    set net [find_net [lindex $entry 0]]
+    dict set eco_antenna_nets [$net getName] $net
+}
+puts "flow: [dict size $eco_antenna_nets] nets over an antenna rule in the ECO's route"
+
 # ---------------------------------------------------------------
 # Nets routed again
 # ---------------------------------------------------------------
@@ -87,6 +138,7 @@ foreach marker [trunk_stubs::read_markers $reports/5_5_eco_drc.rpt] {
         foreach {name net} $nets { dict set rerouted $name $net }
     }
 }
+set rerouted [dict merge $rerouted $eco_antenna_nets]
 # With no net to route, the stage leaves no marker for the final stage
 if {![dict size $rerouted]} {
     close [open $reports/${tag}_drc.rpt w]
@@ -185,42 +237,6 @@ proc route_again {nets round {global_route 1}} {
 # ---------------------------------------------------------------
 # Antennas of the nets routed again
 # ---------------------------------------------------------------
-
-# Pins that break an antenna rule in a report of check_antennas: {net
-# instance pin}
-proc antenna_pins {file} {
-    set found {}
-    set net ""
-    set pin ""
-    set handle [open $file]
-    while {[gets $handle line] >= 0} {
-        if {[regexp {^Net:\s+(\S+)} $line -> net]} {
-            set pin ""
-        } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
-        } elseif {[string match *VIOLATED* $line]} {
-            if {$net eq "" || $pin eq ""} { error "flow: antenna report $file: violation outside a pin" }
-            set entry [list $net {*}[split_pin $pin]]
-            if {[lsearch -exact $found $entry] < 0} { lappend found $entry }
-        }
-    }
-    close $handle
-    return $found
-}
-
-proc split_pin {name} {
-    set cut [string last / $name]
-    return [list [string range $name 0 [expr {$cut - 1}]] [string range $name [expr {$cut + 1}] end]]
-}
-
-proc find_net {name} {
-    set block [ord::get_db_block]
-    set found [$block findNet $name]
-    if {$found eq "NULL"} {
-        set found [$block findNet [string map {[ {\[} ] {\]}} $name]]
-    }
-    if {$found eq "NULL"} { error "flow: the antenna report names no net $name" }
-    return $found
-}
 
 # The route stage's antenna repair on the routed wires, with the fill
 # taken out: diodes beside the gates and, where a diode is not enough,
