@@ -56,11 +56,19 @@ foreach cell [get_lib_cells *] {
 # Cells of the keep list, written by an earlier session of this stage on
 # the same input, keep their size
 set keep {}
+set free_nets {}
 set keep_cells [dict create]
 if {[file exists $::env(TIMING_KEEP)]} {
     set handle [open $::env(TIMING_KEEP)]
-    set keep [lsort -unique [split [string trim [read $handle]] "\n"]]
+    set listed [lsort -unique [split [string trim [read $handle]] "\n"]]
     close $handle
+    foreach line $listed {
+        if {[regexp {^net (.+)$} $line -> name]} {
+            lappend free_nets $name
+        } else {
+            lappend keep $line
+        }
+    }
     foreach name $keep {
         set cell [get_cells -quiet $name]
         if {[llength $cell] != 1} { error "flow: keep list names no single cell $name" }
@@ -196,7 +204,16 @@ if {[llength $boxes]} {
         }
     }
 }
-puts "flow: resized $changed cells, routes [dict size $touched] nets again, $crossing of them crossing the resized cells"
+# Nets of the keep list's "net" lines, written by an earlier session of
+# this stage, lose their wires too (see the markers below)
+foreach name $free_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getNonDefaultRule] ne "NULL"} {
+        error "flow: keep list names no free net $name"
+    }
+    dict set touched $name $net
+}
+puts "flow: resized $changed cells, routes [dict size $touched] nets again, $crossing of them crossing the resized cells, [llength $free_nets] of them beside held trunk wires"
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -274,8 +291,61 @@ if {[llength $markers]} {
         close $handle
         puts "flow: markers beside the resized cells [join $beside], listed in $::env(TIMING_KEEP)"
     }
+    # A marker between a held trunk wire and a free net that this session
+    # did not route again is the reroute stage's: its widened trunk wires
+    # are checked against the other nets only here, where those nets are
+    # no longer held. Its free nets are listed, and the next session
+    # routes them again around the held trunk wires. Run r15's reroute
+    # stage moved a 0.4 um wire of clknet_0_u_grower.u_alias.g_entry[129]
+    # .gated_clk to 0.21 um from a via of the polarity_q net beside it
+    # (0.24 um needed), and this stage's route of 8 other nets left that
+    # marker.
+    set free {}
+    foreach marker $markers {
+        set names [lindex $marker 1]
+        set held_trunk 0
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} { error "flow: the route's marker names no net $name" }
+            if {[$net getNonDefaultRule] ne "NULL"} { set held_trunk 1 }
+        }
+        if {!$held_trunk} continue
+        foreach name $names {
+            set net [$block findNet $name]
+            if {[$net isSpecial] || [$net getNonDefaultRule] ne "NULL"} continue
+            if {[dict exists $touched [$net getName]]} continue
+            if {[lsearch -exact $free [$net getName]] < 0} { lappend free [$net getName] }
+        }
+    }
+    if {[llength $free]} {
+        set handle [open $::env(TIMING_KEEP) a]
+        foreach name $free { puts $handle "net $name" }
+        close $handle
+        puts "flow: markers between held trunk wires and the free nets [join $free], listed in $::env(TIMING_KEEP)"
+    }
     write_db $build/${tag}_failed.odb
     error "flow: the detailed route left [llength $markers] markers, see $reports/${tag}_drc.rpt and ${tag}_failed.odb"
+}
+# One antenna round, as in the route stage (routing.tcl): diodes beside
+# the gates, then the router again among the held trunk wires, on guides
+# of this session's global route. Run r15's resized place33061
+# (sg13g2_buf_2 to sg13g2_buf_4) had its output net routed again to a
+# cumulative Metal4 ratio of 212 at place33039/A (limit 200).
+if {[check_antennas -report_file $reports/${tag}_antenna_1.rpt] > 0} {
+    puts "flow: antenna repair round"
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10 -allow_congestion
+    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+    check_placement -verbose
+    global_connect
+    set held [hold_wires $kept]
+    route_all $tag
+    release_wires $held
+    set markers [trunk_stubs::read_markers $reports/${tag}_drc.rpt]
+    if {[llength $markers]} {
+        write_db $build/${tag}_failed.odb
+        error "flow: the antenna round's route left [llength $markers] markers, see $reports/${tag}_drc.rpt and ${tag}_failed.odb"
+    }
 }
 if {[check_antennas -report_file $reports/${tag}_antenna.rpt] > 0} {
     error "flow: antenna violations after the route, see $reports/${tag}_antenna.rpt"
