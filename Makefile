@@ -92,16 +92,3 @@ power-estimate:
 
 clean:
 	rm -rf build/*
-
-# ---------------------------------------------------------------------------
-# Mutants and coverage without the locked testbench's ring run
-# ---------------------------------------------------------------------------
-
-.PHONY: function-without-ring
-function-without-ring:
-	mkdir -p build/function
-	$(PYTHON) -c "import json; d = json.load(open('design.json')); \
-		d['bench']['plusargs'] = [p for p in d['bench']['plusargs'] if p != '+test=ring']; \
-		json.dump(d, open('build/function/design.json', 'w'), indent=1)"
-	$(SIGNOFF) run signoff/hurghada_wid_function.toml --only design,bench,mutants,coverage -j $(THREADS) \
-		--out build/signoff/function

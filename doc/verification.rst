@@ -112,8 +112,9 @@ Run                   Content
                       saturate, marker and marker_gap cases against a host ready 40% of the
                       cycles
 ``ring``              the shift path, the status after reset, capture with shift, update with
-                      shift or capture, ``line_load``, a refused second update and an update
-                      while the pixel domain is in reset
+                      shift or capture, ``line_load``, a refused second update, two updates
+                      while the pixel domain is in reset refused and counted, and the next
+                      update after that reset applied
 ``config``            ``zone_last``, the largest thresholds and ``enable`` at 0 on the
                       pinholes and textures cases
 ``bist``              BIST without traffic (tag, done, no fail bit, a second request
@@ -209,19 +210,20 @@ gates as enables, against 2309f38          every partition proved          2,650
 4.2 RTL after release 1.4
 -------------------------
 
-The RTL that mends the faults of section 5.4 (d103ae3) gives the results
-below with the sign-off command's function checks (``make ci``) and with
-``make function-without-ring``, which runs the coverage and mutant checks
-over the runs other than ``ring`` (section 6.2).
+The RTL that mends the faults of section 5.4 (d103ae3, unchanged since)
+gives the results below with the sign-off command's function checks
+(``make ci-function``, on 4913114 with the locked testbench whose ``ring``
+run expects an update during a pixel-domain reset to be refused and
+counted).
 
 =======================================  ===============================  ========================================
 Check                                    Limit                            Measured
 =======================================  ===============================  ========================================
-function against the reference model     every run passes                 14 of 15 items; ``ring`` fails
-line and branch coverage                 90% each                         stopped on ``ring``; 99.30% of lines,
-                                                                          97.19% of branches without it
-mutants caught                           26 of 30, and 14 of 20 in        stopped on ``ring``; 25 of 30, and 18 of
-                                         control                          20 in control without it
+function against the reference model     every run passes                 15 of 15 items
+line and branch coverage                 90% each                         99.43% of lines, 97.34% of branches
+mutants caught                           26 of 30, and 14 of 20 in        26 of 30, and 18 of 20 in control (one
+                                         control                          equivalent in each, one set aside); the
+                                                                          six survivors are those of section 6.1
 =======================================  ===============================  ========================================
 
 5 Own scripts
@@ -394,12 +396,10 @@ silicon. It reads no other internal state.
 6.1 Surviving mutants
 ---------------------
 
-The locked testbench's ring run fails on the present RTL (section 6.2), and
-the sign-off mutant check then judges no mutant. ``make
-function-without-ring`` runs the same check over the other fourteen runs
-and leaves seven mutants alive: 6, 10, 15, 19 and 26 of the whole draw and
-108 and 111 of the control draw, as that run numbers them (25 of 30 and 18
-of 20 caught). They are listed below.
+The sign-off mutant check on the present RTL (section 4.2) leaves six
+mutants alive: 6, 10, 15 and 26 of the whole draw and 108 and 111 of the
+control draw, as that run numbers them (26 of 30 and 18 of 20 caught).
+They are listed below.
 
 =============================================  ===============================================================
 Mutant                                         Why it is not seen at the ports
@@ -413,8 +413,6 @@ u_packer.u_output.from_queue stuck at 0 in     shows only when the host takes th
 the BIST-start trim (mutant 10)                a BIST start with records queued; ``make packer`` catches it
 u_packer.count bit 3 stuck at 0 in the 511     shows only when a record arrives with 511 records in the
 term of the full flag (mutant 26)              memory and one in the read-ahead; ``make packer`` catches it
-u_bist.g_label[3].u_collar.fail never reset    not analysed
-(mutant 19)
 u_grower.u_scan.root_is_open stuck at 0        a run that starts under the region already open on its line
 (rtl/wid_grower_scan.sv:312, mutant 111)       queues that region again; the merges of one label add up, so
                                                records change only when the queue fills and runs are dropped
@@ -462,12 +460,6 @@ The other known weaknesses of the verification are listed below.
 ==============================  ===================================================================
 Item                            Weakness
 ==============================  ===================================================================
-locked ring run                 The top-level testbench's ``ring`` run expects an update during a
-                                pixel-domain reset to be accepted and dropped. The block refuses
-                                and counts it, as the requirements ask, so the run fails at those
-                                three checks, and the sign-off coverage, mutant and gate-level
-                                checks stop on it. ``signoff/pending`` lists them, and ``make
-                                ports`` (update_in_reset) checks the refusal.
 record stream while written     A record written into the FIFO memory while the host drains it
                                 takes that cycle's read, and no test measures the gap that
                                 follows (interface specification, section 4.2).

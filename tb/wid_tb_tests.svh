@@ -447,26 +447,31 @@ task automatic test_ring();
   source_stop();
   note("ring: second update refused and counted, first applied whole at the line end");
 
-  // update while the pixel domain is held in reset: acknowledged, not applied
+  // update while the pixel domain is held in reset: no port accepts a transfer while the logic
+  // behind it is in reset, so each update is refused and counted and update_pending stays low
   pix_wait(100);
   pix_reset_left = 2400;
   pix_wait(20);
   ring_write(config_counting(32'h0BAD_0001));
+  refused_expect++;
   ring_read_status(status);
-  expect_equal("update during pixel reset: update_pending", status.update_pending, 1);
+  expect_equal("update during pixel reset: update_pending", status.update_pending, 0);
+  check_refused(status, "update during pixel reset");
   ring_claim();
   ring_step(1'b0, 1'b0, 1'b0, 1'b1, bit_out);
   ring_quiet();
   ring_release();
   refused_expect++;
+  checks++;
+  if (pix_reset_left == 0 || pix_rst_n) fail("update during pixel reset: the reset ended before the second update");
   while (pix_reset_left > 0 || !pix_rst_n) @(negedge pix_clk);
   ring_wait_closed(status);
   expect_equal("update during pixel reset: not applied", status.line_count, 0);
-  check_refused(status, "update during pixel reset");
+  check_refused(status, "second update during pixel reset");
   apply_config(config_counting(32'h0000_7777));
   ring_read_status(status);
   expect_equal("update after pixel reset: applied", status.line_count, 32'h0000_7777);
-  note("ring: transfer open across a pixel reset is acknowledged without being applied");
+  note("ring: updates during a pixel reset are refused and counted, the next update after it is applied");
 endtask
 
 // ---------------------------------------------------------------

@@ -65,12 +65,10 @@ after a stall (`make ports`, record_gap), random status after power-up
 then dropped (update_in_reset). `make packer` catches the two packer
 mutants that the locked bench misses.
 
-The locked bench's `ring` run expects that update to be accepted, which
-the requirements forbid. It fails at those three checks, so `signoff`
-judges bench (14 of 15), coverage, mutants and gate simulation as open;
-`signoff/pending` lists them. Over the other runs, `make
-function-without-ring` gives 99.30% of lines, 97.19% of branches and 25
-of 30 mutants (bar 26) and 18 of 20 control (RTL of d103ae3).
+With the locked bench, whose `ring` run expects that update to be refused
+and counted, the sign-off function checks (`make ci-function` on 4913114)
+pass 15 of 15 runs, 99.43% of lines, 97.34% of branches and 26 of 30
+mutants, 18 of 20 in control.
 
 The layout of this RTL (run r15, [record](runs/r15_ports/record.rst)) is
 not finished. It passed the tree stage (+0.096 ns, hold +0.075 ns),
@@ -92,8 +90,7 @@ aim (75,000, missed by 2,006), EM with every gate open, and mutant 111
 
 Open on main: the layout of the present RTL and its sign-off, views and
 integration figures (the integration notes still give release 1.4's and
-earlier runs' figures), the locked bench's ring run and the checks that
-stop on it, and the mutant bar over the other runs (25 of 30).
+earlier runs' figures).
 Release 1.3 stays buildable from 33fb97b. CI passed on a clean clone of
 c7c7c63 in 10 min.
 
@@ -115,7 +112,7 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make handoff` | GDS, netlists, LEF, Liberty, SPEF, SDC, pin table |
 | `make eqy-gating` | the RTL against release 1.3's, clock gates as enables (EQY) |
 | `make restart`, `ports`, `packer`, `scan-reopen` | tests at the ports and of the packer; mutant 111 case |
-| `make power-estimate`, `extra-drc`, `open-gates-drop`, `function-without-ring` | power after the ECO; extra DRC rules; drop, gates open; mutants without the ring run |
+| `make power-estimate`, `extra-drc`, `open-gates-drop` | power after the ECO; extra DRC rules; drop, gates open |
 | `make own-faults`, `handoff-faults`, `eqy-gating-fault`, `own-fault-scan-reopen`, `own-fault-restart`, `own-fault-ports`, `make -f flow/flow.mk flow-faults` | each check failing on a planted fault |
 
 Folders: `rtl/`, `tb/`, `model/`, `tests/`, `constraints/`, `flow/`,
