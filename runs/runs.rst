@@ -12,33 +12,34 @@ before the clock tree the clocks are ideal and the macro clock pins are
 modelled 1.1 ns early. Dashes mark figures that the stage reached does not
 give.
 
-=====  =====================  ======  ========  ========  =========  ========  =====  ======  ============
-Run    Commit / change        Stage   WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Cells   Area (mm2)
-=====  =====================  ======  ========  ========  =========  ========  =====  ======  ============
-r01    a2457e0, SCALES = 3    place   +0.051    0.000     +0.202     --        --     81,809  4.86
-r02    SCALES = 2             place   +0.077    0.000     +0.203     --        --     77,904  4.73
-r03    b42b51c, 100.8 um      cts     +0.179    0.000     +0.066     --        --     82,049  4.74
-r03    channels, grt trials   grt     -0.408    -20.485   +0.042     19,282    --     82,040  4.74
-r04    2309f38, channels      place   +0.020    0.000     +0.209     399       --     77,508  4.76
-r04    aad8165, 300 um tree   cts     +0.111    0.000     +0.070     268       --     81,020  4.76
-r05    c9b448e, grt repair    grt     +0.039    0.000     +0.025     602       --     81,576  4.76
-r05    fa59beb, ECO round 1   final   -1.604    -42.876   +0.001     --        1,697  81,711  4.76
-r06    e6db345, trunk rule    route   -1.917    -37.995   +0.042     --        0      81,639  4.76
-r06    b7efaac, one ECO       final   -0.483    -5.132    -0.042     --        67     81,744  4.76
-r08    939c6e5, fitted RC     place   +0.116    0.000     +0.212     --        --     77,945  4.76
-r08    channel blockages      cts     +0.152    0.000     +0.074     --        --     81,323  4.76
-r08    margins at grt         grt     +0.154    0.000     +0.056     863       --     82,148  4.76
-r08    route, extracted       route   -0.223    -1.106    +0.055     --        0      82,209  4.76
-r08    bd0f4f2, held trunk    final   -0.503    -7.696    +0.054     --        0      82,277  4.76
-r09    d3d27e7, ECO on ext.   final   +0.038    0.000     +0.054     --        0      82,270  4.76
-r10    d47e43f, stub shapes   final   +0.038    0.000     +0.054     --        0      82,270  4.76
-r11    9235f22, reroute       final   +0.038    0.000     +0.059     --        0      82,270  4.76
-r12    02c8544, area          final   +0.084    0.000     +0.063     --        0      76,420  4.76
-r13    7c70f43, repairs       final   +0.069    0.000     +0.063     --        0      76,421  4.76
-r14    6ee3043, gating        final   +0.116    0.000     +0.078     --        0      77,006  4.76
-r15    d103ae3, port mends    grt     +0.133    0.000     +0.055     989       --     77,117  4.76
-r15    d103ae3, port mends    route   -0.094    -0.289    +0.023     --        0      77,196  4.76
-=====  =====================  ======  ========  ========  =========  ========  =====  ======  ============
+=====  =====================  =======  ========  ========  =========  ========  =====  ======  ============
+Run    Commit / change        Stage    WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Cells   Area (mm2)
+=====  =====================  =======  ========  ========  =========  ========  =====  ======  ============
+r01    a2457e0, SCALES = 3    place    +0.051    0.000     +0.202     --        --     81,809  4.86
+r02    SCALES = 2             place    +0.077    0.000     +0.203     --        --     77,904  4.73
+r03    b42b51c, 100.8 um      cts      +0.179    0.000     +0.066     --        --     82,049  4.74
+r03    channels, grt trials   grt      -0.408    -20.485   +0.042     19,282    --     82,040  4.74
+r04    2309f38, channels      place    +0.020    0.000     +0.209     399       --     77,508  4.76
+r04    aad8165, 300 um tree   cts      +0.111    0.000     +0.070     268       --     81,020  4.76
+r05    c9b448e, grt repair    grt      +0.039    0.000     +0.025     602       --     81,576  4.76
+r05    fa59beb, ECO round 1   final    -1.604    -42.876   +0.001     --        1,697  81,711  4.76
+r06    e6db345, trunk rule    route    -1.917    -37.995   +0.042     --        0      81,639  4.76
+r06    b7efaac, one ECO       final    -0.483    -5.132    -0.042     --        67     81,744  4.76
+r08    939c6e5, fitted RC     place    +0.116    0.000     +0.212     --        --     77,945  4.76
+r08    channel blockages      cts      +0.152    0.000     +0.074     --        --     81,323  4.76
+r08    margins at grt         grt      +0.154    0.000     +0.056     863       --     82,148  4.76
+r08    route, extracted       route    -0.223    -1.106    +0.055     --        0      82,209  4.76
+r08    bd0f4f2, held trunk    final    -0.503    -7.696    +0.054     --        0      82,277  4.76
+r09    d3d27e7, ECO on ext.   final    +0.038    0.000     +0.054     --        0      82,270  4.76
+r10    d47e43f, stub shapes   final    +0.038    0.000     +0.054     --        0      82,270  4.76
+r11    9235f22, reroute       final    +0.038    0.000     +0.059     --        0      82,270  4.76
+r12    02c8544, area          final    +0.084    0.000     +0.063     --        0      76,420  4.76
+r13    7c70f43, repairs       final    +0.069    0.000     +0.063     --        0      76,421  4.76
+r14    6ee3043, gating        final    +0.116    0.000     +0.078     --        0      77,006  4.76
+r15    d103ae3, port mends    grt      +0.133    0.000     +0.055     989       --     77,117  4.76
+r15    d103ae3, port mends    route    -0.094    -0.289    +0.023     --        0      77,196  4.76
+r15    21d7eea, antennas      reroute  -0.047    -0.047    +0.090     --        0      77,429  4.76
+=====  =====================  =======  ========  ========  =========  ========  =====  ======  ============
 
 The die area is the notched outline's bounding box less the notch. From r03
 on, hold is the worse of the slow and fast corners. The r03 global-route row
@@ -100,5 +101,7 @@ The r15 rows lay out the RTL that mends four faults at the ports
 after repair, with the overflow that the route stage reads from the
 global route (41 of it outside the macros). The route row is the routed database that the ECO
 starts from (5_5_eco_input.txt), extracted at the sign-off corners' RC, with
-the route stage's marker count. The run has no final database: its reroute
-stage stopped in its second round.
+the route stage's marker count. The reroute row is that stage's report
+after its mend, with nominal parasitics and its route's marker count; the
+second build from synthesis at 4913114 gave the same report. The run has
+no final database yet.

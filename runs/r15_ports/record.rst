@@ -8,7 +8,8 @@ Run r15: four faults at the ports mended and laid out
 
 Four faults were seen at the ports of release 1.4 (f7196bb). Run r15 lays
 out the mended RTL from synthesis to the final stage with release 1.4's
-flow, floorplan, grid and trunk. Nothing in the flow changed.
+floorplan, grid and trunk. The flow changed where its ECO, reroute and
+timing stages stopped on this layout (sections 4 to 6).
 
 1 RTL
 =====
@@ -47,11 +48,13 @@ than its reset synchronizer, which left the first update after a joint
 power-up reset refused when ``ring_rst_n`` rose within a pixel cycle of it
 (d103ae3).
 
-The locked testbench passes 14 of its 15 items. Its ``ring`` run expects
-an update during a pixel-domain reset to be accepted (``update_pending``
-1) and then dropped, which the requirements forbid, and fails at those
-three checks. ``signoff/pending`` lists it, and the coverage and mutant
-checks that stop on it.
+The locked testbench of that time passed 14 of its 15 items: its
+``ring`` run expected an update during a pixel-domain reset to be
+accepted (``update_pending`` 1) and then dropped, which the requirements
+forbid. The renewed locked testbench expects the update to be refused and
+counted, and on 4913114 the function checks pass 15 of 15 runs, 99.43% of
+lines, 97.34% of branches and 26 of 30 mutants, 18 of 20 in control
+(verification plan, section 4.2).
 
 2 Tree stage and global route
 =============================
@@ -136,23 +139,65 @@ the repaired nets' guides:
    [ERROR DRT-0218] Guide is not connected to design for net long_net_0_039311
    Error: trunk_reroute.tcl, 395 DRT-0218
 
-The stage's comment records the same error in run r14 after a second
-global route. A trial that gave the second round a new global route of
-the repaired nets, with the others held (a copy of
-flow/trunk_reroute.tcl, not kept), stopped the same way on net38222,
-net30782 and three more nets, with 84 pins reported outside their guides.
-Placing the 25 diodes moved no cell. The cause on these nets was not
-traced. Run r15 has no final
-database, so no sign-off run, own script on the layout, view or
-integration figure comes from it. Release 1.4's views stay in ``views/``.
+A trial that gave the second round a new global route of the repaired
+nets, with the others held (a copy of flow/trunk_reroute.tcl, not kept),
+stopped the same way on net38222, net30782 and three more nets, with 84
+pins reported outside their guides. The cause was that the ECO's 10
+antenna nets had not been routed in the stage's first round: their guides
+were those of the ECO's session, and the antenna repair built its new
+guides from them, which missed pins. The stage now checks the antennas of
+the ECO's database (report 5_6_reroute_antenna_0.rpt) and routes those
+nets again in its first round, on a new global route (21d7eea).
 
-6 Not run
+The stage then passed in 851 s: the first round, with 77,112 nets held,
+left 1 antenna pin; the second round inserted 1 diode on net38353 and
+routed with no marker; no supply stub was left, and 6 tapered trunk stubs
+remain. Its report gives setup -0.047 ns at the slow corner and hold
++0.294 ns (slow) and +0.090 ns (fast), with 77,429 cells.
+
+6 Timing stage
+==============
+
+The timing stage resizes the cells of the setup misses on the extracted
+wires and routes their nets again among the held wires of every other
+net. Its first session resized 3 cells and routed 8 nets again, and its
+route left one marker: the reroute stage had widened a 0.4 um Metal2 wire
+of the held trunk net clknet_0_u_grower.u_alias.g_entry[129].gated_clk to
+0.21 um from a via of the free net polarity_q (0.24 um needed), which is
+checked against the other nets only where they are no longer held. The
+stage now lists such a free net in its keep file, and the next session
+routes it again around the held trunk wires. The resized place33061
+(``sg13g2_buf_2`` to ``sg13g2_buf_4``) had its output net routed to a
+cumulative Metal4 antenna ratio of 212 at place33039/A (limit 200), so the
+stage now runs one antenna round after its route (4913114).
+
+Its second session resized _106354_ (``sg13g2_inv_1`` to ``_2``),
+place33061 (``sg13g2_buf_2`` to ``_4``) and _186209_ (``sg13g2_inv_2`` to
+``_4``), routed 9 nets again with no marker, and reported extracted slack
+of +0.109 ns (setup) and +0.090 ns (hold).
+
+7 Second build
+==============
+
+The stages were run again from synthesis at 4913114 in a new build
+folder on another host, with the same thread counts. The tree-stage and
+global-route reports equal those of section 2 byte for byte. The route
+stage ended as in section 3, with no marker after two antenna rounds (49
+nets, then 1), in 6,820 s (3,485 s in the first build). The ECO again
+changed 251 cells and routed 683 nets again, and its route ended its 12
+passes with 64 markers and 10 antenna nets, in 5,481 s (2,752 s). The
+reroute stage ended as in section 5, with the same report (setup
+-0.047 ns, hold +0.294 ns slow and +0.090 ns fast, 77,429 cells), in
+1,633 s (851 s).
+
+8 Not run
 =========
 
-The timing and final stages, the hand-off views, the whole sign-off run,
-the static drop under BIST, the own scripts on the layout and BIST on the
-final netlist were not run on r15. On the RTL of d103ae3 the four-state
-simulation (``make xprop``), ``make scan-reopen``, ``make bist-mutant``,
-the planted-fault BIST run, ``make restart``, ``make ports`` and ``make
-packer`` pass, and the function checks give the results of the
-verification plan, section 4.2.
+The final stage, the hand-off views, the whole sign-off run, the static
+drop under BIST, the own scripts on the layout and BIST on the final
+netlist have not been run on r15, so no sign-off figure, view or
+integration figure comes from it, and release 1.4's views stay in
+``views/``. The second build's timing stage was running when this record
+was last written. On the RTL of d103ae3 ``make restart``, ``make ports``
+and ``make packer`` pass (4913114), and the function checks give the
+results of the verification plan, section 4.2.

@@ -71,12 +71,15 @@ pass 15 of 15 runs, 99.43% of lines, 97.34% of branches and 26 of 30
 mutants, 18 of 20 in control.
 
 The layout of this RTL (run r15, [record](runs/r15_ports/record.rst)) is
-not finished. It passed the tree stage (+0.096 ns, hold +0.075 ns),
-global route (+0.133 ns, +0.055 ns), the route (no marker) and the ECO
-(+0.103 ns, +0.095 ns before its route), once the ECO's reset edit took
-the new synchronizer and its antenna round, which stopped the router
-(DRT-0053), was left to the reroute stage. The reroute stage then stopped
-in its second round on the antenna-repaired nets' guides (DRT-0218).
+not finished. In its first build it passed the tree stage (+0.096 ns, hold
++0.075 ns), global route (+0.133 ns, +0.055 ns), the route (no marker),
+the ECO (+0.103 ns, +0.095 ns before its route), the reroute stage (no
+marker, antennas repaired) and the timing stage (+0.109 ns, hold
++0.090 ns, extracted), after the ECO's reset edit, the reroute stage's
+antenna round and the timing stage's route were mended (record, sections
+4 to 6). The final stage, the views and the whole sign-off run have not
+been run on it. A second build from synthesis at 4913114 gave the same
+reports up to the reroute stage (record, section 7).
 The views in `views/` are release 1.4's.
 
 ## Status
@@ -88,9 +91,11 @@ on the layouts of releases 1.3 and 1.4. Its open items: the placed-cell
 aim (75,000, missed by 2,006), EM with every gate open, and mutant 111
 (`make scan-reopen` catches it outside `tb/`).
 
-Open on main: the layout of the present RTL and its sign-off, views and
-integration figures (the integration notes still give release 1.4's and
-earlier runs' figures).
+Open on main: the final stage of the present RTL's layout, its whole
+sign-off run (with the bench, coverage, mutant and gate-level checks of
+the renewed bench), own scripts and BIST on its final netlist, its views
+and integration figures (the integration notes still give release 1.4's
+and earlier runs' figures).
 Release 1.3 stays buildable from 33fb97b. CI passed on a clean clone of
 c7c7c63 in 10 min.
 
