@@ -97,7 +97,7 @@ the renewed bench), own scripts and BIST on its final netlist, its views
 and integration figures (the integration notes still give release 1.4's
 and earlier runs' figures).
 Release 1.3 stays buildable from 33fb97b. CI passed on a clean clone of
-8b27332 in 24 min, beside a flow run on the same host.
+8b27332 in 20 min, beside a flow run on the same host.
 
 [Releases](doc/releases.rst), [verification](doc/verification.rst) and
 every other document are listed in [doc/index.rst](doc/index.rst).
