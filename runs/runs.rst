@@ -39,6 +39,7 @@ r14    6ee3043, gating        final    +0.116    0.000     +0.078     --        
 r15    d103ae3, port mends    grt      +0.133    0.000     +0.055     989       --     77,117  4.76
 r15    d103ae3, port mends    route    -0.094    -0.289    +0.023     --        0      77,196  4.76
 r15    21d7eea, antennas      reroute  -0.047    -0.047    +0.090     --        0      77,429  4.76
+r15    4913114, resizes       timing   +0.109    0.000     +0.090     --        0      77,435  4.76
 =====  =====================  =======  ========  ========  =========  ========  =====  ======  ============
 
 The die area is the notched outline's bounding box less the notch. From r03
@@ -101,7 +102,8 @@ The r15 rows lay out the RTL that mends four faults at the ports
 after repair, with the overflow that the route stage reads from the
 global route (41 of it outside the macros). The route row is the routed database that the ECO
 starts from (5_5_eco_input.txt), extracted at the sign-off corners' RC, with
-the route stage's marker count. The reroute row is that stage's report
-after its mend, with nominal parasitics and its route's marker count; the
-second build from synthesis at 4913114 gave the same report. The run has
+the route stage's marker count. The reroute and timing rows are those
+stages' reports after their mends, with nominal parasitics and their
+routes' marker counts, from the second build from synthesis at 4913114
+(the first build gave the same figures). The run has
 no final database yet.

@@ -188,7 +188,9 @@ changed 251 cells and routed 683 nets again, and its route ended its 12
 passes with 64 markers and 10 antenna nets, in 5,481 s (2,752 s). The
 reroute stage ended as in section 5, with the same report (setup
 -0.047 ns, hold +0.294 ns slow and +0.090 ns fast, 77,429 cells), in
-1,633 s (851 s).
+1,633 s (851 s). The timing stage again failed its first session on the
+polarity_q marker (940 s) and passed its second (2,247 s), with setup
++0.109 ns and hold +0.090 ns (fast) in its report and 77,435 cells.
 
 8 Not run
 =========
@@ -197,7 +199,7 @@ The final stage, the hand-off views, the whole sign-off run, the static
 drop under BIST, the own scripts on the layout and BIST on the final
 netlist have not been run on r15, so no sign-off figure, view or
 integration figure comes from it, and release 1.4's views stay in
-``views/``. The second build's timing stage was running when this record
+``views/``. The second build's final stage had started when this record
 was last written. On the RTL of d103ae3 ``make restart``, ``make ports``
 and ``make packer`` pass (4913114), and the function checks give the
 results of the verification plan, section 4.2.

@@ -79,7 +79,7 @@ marker, antennas repaired) and the timing stage (+0.109 ns, hold
 antenna round and the timing stage's route were mended (record, sections
 4 to 6). The final stage, the views and the whole sign-off run have not
 been run on it. A second build from synthesis at 4913114 gave the same
-reports up to the reroute stage (record, section 7).
+reports up to the timing stage (record, section 7).
 The views in `views/` are release 1.4's.
 
 ## Status
