@@ -144,7 +144,7 @@ handoff-faults:
 	@sed 's/$(DESIGN_TOP)_slow/$(DESIGN_TOP)_fast/' $(HANDOFF_BUILD)/$(DESIGN_TOP)_slow.lib > $(HANDOFF_FAULTS)/fast_as_slow.lib
 	$(call handoff_fault,timing_corners,HANDOFF_LIB_FAST=$(HANDOFF_FAULTS)/fast_as_slow.lib \
 		$(OPENROAD) $(HANDOFF_DIR)/check_timing_model.tcl,^FAIL timing_model: .* fast .* not below slow)
-	@awk '!done && /related_pin : "ring_clk"/ { sub(/ring_clk/, "pix_clk"); done = 1 } { print }' \
+	@awk '/^ *pin\("ring_/ { ring = 1 } !done && ring && /related_pin : "ring_clk"/ { sub(/ring_clk/, "pix_clk"); done = 1 } { print }' \
 		$(HANDOFF_BUILD)/$(DESIGN_TOP)_slow.lib > $(HANDOFF_FAULTS)/wrong_clock.lib
 	$(call handoff_fault,timing_clock,HANDOFF_LIB_SLOW=$(HANDOFF_FAULTS)/wrong_clock.lib \
 		$(OPENROAD) $(HANDOFF_DIR)/check_timing_model.tcl,^FAIL timing_model: slow model times .* from pix_clk, its budget from ring_clk)

@@ -103,7 +103,7 @@ foreach corner $corners {
 
     set clock_ports {}
     foreach budget [dict get $budgets $corner] {
-        lassign $budget port direction clock sources
+        lassign $budget port direction clock sources captured
         lappend clock_ports {*}$sources
         if {![dict exists $pins $port]} {
             fail $tag "$corner model has no pin $port"
@@ -120,8 +120,8 @@ foreach corner $corners {
             incr arcs_seen
             if {$clock eq ""} {
                 fail $tag "$corner model times $port ($type from $related), which has no constrained path"
-            } elseif {$related ni $sources} {
-                fail $tag "$corner model times $port from $related, its budget from $clock ($sources)"
+            } elseif {$related ni $sources && $related ni $captured} {
+                fail $tag "$corner model times $port from $related, its budget from $clock ($sources)[expr {[llength $captured] ? ", its paths captured on $captured" : ""}]"
             }
             if {[regexp $wanted $type]} { set found 1 }
         }
@@ -168,5 +168,5 @@ dict for {name entry} $slow {
     }
 }
 
-finish $tag [format "%d ports at both corners, %d arcs each on its port's budget clock, %d delays faster at the fast corner" \
+finish $tag [format "%d ports at both corners, %d arcs each on its port's budget or capture clock, %d delays faster at the fast corner" \
     [llength [$block getBTerms]] $arcs_seen $compared]

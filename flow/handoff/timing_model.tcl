@@ -52,29 +52,46 @@ foreach clock [all_clocks] {
 # ---------------------------------------------------------------
 
 # The clock of each port's constrained paths, which the model's arcs
-# must refer to
+# must refer to: the clock of its budget and, for an input, the clock
+# of each register that its constrained paths reach. An asynchronous
+# reset that releases through synchronizers on both clocks has arcs on
+# both.
+proc clock_sources {clock_object} {
+    return [lmap source [get_property $clock_object sources] {get_full_name $source}]
+}
 set budgets $checks/budgets_$corner.txt
 set handle [open $budgets w]
 foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
     set direction [get_property $port direction]
     if {$direction eq "input"} {
-        set path [find_timing_paths -from $port -path_delay max]
+        # The worst path to each endpoint: the bound on a reset's paths
+        # puts both clocks' synchronizers in one path group
+        set paths [find_timing_paths -from $port -path_delay max -group_path_count 1000 -endpoint_path_count 1]
         set property startpoint_clock
     } else {
-        set path [find_timing_paths -to $port -path_delay max]
+        set paths [find_timing_paths -to $port -path_delay max]
         set property endpoint_clock
     }
     set clock ""
-    if {[llength $path]} {
-        set clock_object [get_property [lindex $path 0] $property]
+    if {[llength $paths]} {
+        set clock_object [get_property [lindex $paths 0] $property]
         if {$clock_object ne "" && $clock_object ne "NULL"} {
             set clock [get_name $clock_object]
-            set sources [lmap source [get_property $clock_object sources] {get_full_name $source}]
-            puts $handle [list [get_full_name $port] $direction $clock $sources]
+            set sources [clock_sources $clock_object]
+            set captured {}
+            if {$direction eq "input"} {
+                foreach path $paths {
+                    set capture [get_property $path endpoint_clock]
+                    if {$capture ne "" && $capture ne "NULL"} {
+                        lappend captured {*}[clock_sources $capture]
+                    }
+                }
+            }
+            puts $handle [list [get_full_name $port] $direction $clock $sources [lsort -unique $captured]]
             continue
         }
     }
-    puts $handle [list [get_full_name $port] $direction "" ""]
+    puts $handle [list [get_full_name $port] $direction "" "" ""]
 }
 close $handle
 
