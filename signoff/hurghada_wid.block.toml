@@ -77,10 +77,11 @@ reason = "test_mode bypasses the reset synchronizers so the tester drives the re
 # The two handshakes between the ring and pixel clocks (Interface, section
 # 6.3 Crossings): each request and acknowledge is a level held until
 # answered, taken into two-stage synchronizers. The pixel domain's running
-# level, low while it is in reset, crosses the same way.
+# level, low while it is in reset, crosses the same way: it is the output
+# register of the pixel reset synchronizer (u_pix_rst_sync.stage2).
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring.cfg_ack", "u_ring.cfg_req", "u_ring.stat_ack", "u_ring.stat_req", "u_ring.pix_running"]
+from   = ["u_ring.cfg_ack", "u_ring.cfg_req", "u_ring.stat_ack", "u_ring.stat_req", "u_pix_rst_sync.stage2"]
 reason = "four-phase request and acknowledge levels of the configuration and status transfers, and the pixel domain's running level, each into a two-stage synchronizer"
 
 # The configuration shadow (ring clock) stays stable while the request is
