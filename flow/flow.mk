@@ -173,7 +173,7 @@ $(FLOW_BUILD)/4_place_ci.odb: $(FLOW_STAMPS)/place_ci
 # Stages after placement
 # ---------------------------------------------------------------
 
-.PHONY: scan cts grt route eco reroute timing final
+.PHONY: scan cts grt route eco reroute timing stubs final
 
 scan: $(FLOW_BUILD)/5_1_scan.odb
 cts: $(FLOW_BUILD)/5_2_cts.odb
@@ -182,6 +182,7 @@ route: $(FLOW_BUILD)/5_4_route.odb
 eco: $(FLOW_BUILD)/5_5_eco.odb
 reroute: $(FLOW_BUILD)/5_6_reroute.odb
 timing: $(FLOW_BUILD)/5_7_timing.odb
+stubs: $(FLOW_BUILD)/5_8_stubs.odb
 final: $(FLOW_BUILD)/6_final.gds $(FLOW_REPORTS)/6_final.png
 
 POST_PLACE_INPUTS := $(SETUP_FILES) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/report.tcl $(FUNC_SDC)
@@ -291,11 +292,24 @@ $(FLOW_BUILD)/5_7_timing.odb: $(FLOW_STAMPS)/timing
 		[ $$now -gt $$listed ] || exit 1; listed=$$now; \
 	done; test -f $@
 
-$(FLOW_STAMPS)/final: $(FLOW_BUILD)/5_7_timing.odb FORCE
+# Trunk nets that the timing stage leaves with a tapered stub, and the
+# nets in the way of each stub, routed again among the held wires of
+# every other net, then the cells under the stubs left mirrored and their
+# nets routed again, in a second session (flow/stub_reroute.tcl)
+$(FLOW_STAMPS)/stubs: $(FLOW_BUILD)/5_7_timing.odb FORCE
+	$(call flow_stamp,stubs,$< $(FLOW_DIR)/stub_reroute.tcl $(FLOW_DIR)/trunk_reroute.tcl $(FLOW_DIR)/held_wires.tcl $(FLOW_DIR)/trunk_stubs.tcl $(FLOW_DIR)/trunk_sides.tcl $(FLOW_DIR)/routing.tcl $(FLOW_DIR)/rcx.tcl $(POST_PLACE_INPUTS),$(GRT_ADJUSTMENT) $(ECO_DRT_END_ITERATION) $(FLOW_ROUTE_THREADS))
+
+$(FLOW_BUILD)/5_8_stubs.odb: $(FLOW_STAMPS)/stubs
+	$(call flow_run,5_8_stubs_route,STAGE_INPUT=$(FLOW_BUILD)/5_7_timing.odb STAGE_OUTPUT=$(FLOW_BUILD)/5_8_stubs_route.odb \
+		STUB_PASS=route DRT_END_ITERATION=$(ECO_DRT_END_ITERATION) $(OPENROAD) $(FLOW_DIR)/stub_reroute.tcl)
+	$(call flow_run,5_8_stubs,STAGE_INPUT=$(FLOW_BUILD)/5_8_stubs_route.odb STAGE_OUTPUT=$@ \
+		STUB_PASS=mirror DRT_END_ITERATION=$(ECO_DRT_END_ITERATION) $(OPENROAD) $(FLOW_DIR)/stub_reroute.tcl)
+
+$(FLOW_STAMPS)/final: $(FLOW_BUILD)/5_8_stubs.odb FORCE
 	$(call flow_stamp,final,$< $(FLOW_DIR)/final.tcl $(FLOW_DIR)/net_names.tcl $(FLOW_DIR)/trunk_stubs.tcl $(FLOW_DIR)/trunk_sides.tcl $(FLOW_DIR)/top_grid.tcl $(FLOW_DIR)/rcx.tcl $(POST_PLACE_INPUTS),)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_STAMPS)/final
-	$(call flow_stage,6_final,$(FLOW_BUILD)/5_7_timing.odb,$@,$(FLOW_DIR)/final.tcl)
+	$(call flow_stage,6_final,$(FLOW_BUILD)/5_8_stubs.odb,$@,$(FLOW_DIR)/final.tcl)
 
 # GDS from the final DEF, the cells' and the SRAMs' layouts
 STREAM_LEFS := $(TECH_LEF) $(STD_LEF) $(MACRO_LEFS)
