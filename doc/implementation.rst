@@ -844,6 +844,22 @@ session), so that the stub stands off the landing and can be widened. A
 stub that still cannot be widened is listed in the stage's log. The stage extracts the
 result and reports the slew, load and slack of the nets routed again.
 
+The stub stage after the timing stage (flow/stub_reroute.tcl) takes up
+what the reroute and timing stages leave, in two OpenROAD sessions. The
+first routes every net that joins two pins or more and has no wire, and
+each trunk net that keeps a tapered stub together with every net within
+the wide-wire spacing of that stub drawn at the rule's width, under a
+keep-out over each supply landing beside a stub, from a new global route
+among the held wires of all other nets. The second mirrors the cell under
+each stub that is still tapered, which keeps its footprint and row and
+moves its pins, and routes that cell's nets and the nets over it again.
+A second global route in the first session gave a net guides that missed
+its pins (DRT-0218), hence the second process. The stage fails on a net
+left without a wire or open, on a router marker and on an antenna. In run
+r15 it routed 14 nets that the timing stage's antenna round had left
+without a wire and cleared the last six tapered stubs of three trunk nets
+(runs/r15_ports/record.rst, section 9).
+
 8.5 Trunk pins and supply via stacks
 ------------------------------------
 

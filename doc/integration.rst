@@ -13,20 +13,17 @@ Hurghada-WID is a hardened block of the web inspection chip, built flat in
 IHP SG13G2. It takes two 8-bit pixels per cycle of ``pix_clk`` at 116.48 MHz
 from the sensor interface block, which sits in the block's notch, and sends
 64-bit defect records to the host interface from its left edge. It holds
-twelve SRAM macros and 77,006 placed cells and has one supply pair. The
+twelve SRAM macros and 77,435 placed cells and has one supply pair. The
 function is given in the specification and the ports and registers in the
 interface specification.
 
-The figures in these notes come from the final database of run r14
-(release 1.4, f7196bb) and from the hand-off views that ``make handoff``
-built from it, committed under ``views/`` (f9fd2d9), unless a figure names
-another run. The tap currents of section 4 and the insertion tables of
-section 5 were measured on run r13 and not again on run r14, whose totals
-are given beside them. Runs r13 and r14 keep the die, pins, macro places,
-grid and clock trunk of release 1.2 and change the cells and wires inside:
-their abstract and pin table are byte for byte those of release 1.2's
-clean rebuild, which equal run r09's, so the pin figures of run r09 still
-hold. The RTL after release 1.4 has not yet been laid out.
+The figures in these notes come from the final database of run r15 (the
+RTL of d103ae3 and the flow of b038802) and from the hand-off views that
+``make handoff`` built from it, committed under ``views/`` (0d14534), unless
+a figure names another run. Run r15 keeps the die, pins, macro places, grid
+and clock trunk of release 1.2 and changes the cells and wires inside: its
+abstract is byte for byte the committed one of release 1.2's clean rebuild,
+which equals run r09's, so the pin figures of run r09 still hold.
 The README gives the state of each sign-off check.
 
 2 Placement
@@ -36,8 +33,8 @@ The outline is a 2,725.44 um by 1,950.48 um rectangle less a notch of
 817.44 um by 684.18 um at its lower-right corner. With the origin at the
 lower-left corner, the notch spans x from 1,908.00 um to 2,725.44 um and y
 from 0 to 684.18 um. The sensor interface block is placed in the notch. The
-abstract of run r09, which run r13 keeps, puts no pin or obstruction over
-the notch, and its check on run r13's layout finds every cell, supply shape
+abstract of run r09, which run r15 keeps, puts no pin or obstruction over
+the notch, and its check on run r15's layout finds every cell, supply shape
 and routed wire inside the outline. The whole notch is free for that block.
 
 The block uses Metal1 to Metal5 for signals and Metal5, TopMetal1 and
@@ -140,18 +137,18 @@ static drop run. No strap of the block runs over the notch, and the chip
 brings none there either.
 
 The current through each tap is listed below (``make taps``). It is the sum
-over the grid's resistors that leave the tap, taken from run r13's sign-off
-static drop at the workload's peak power. Each rail carries 56.36 mA (VDD)
-or 56.37 mA (VSS) in all; run r14's rails carry 40.99 mA.
+over the grid's resistors that leave the tap, taken from run r15's sign-off
+static drop at the workload's peak power. Each rail carries 40.76 mA (VDD)
+or 40.77 mA (VSS) in all.
 
 =========================  ======  ===================  ===================
 Strap pair, centre x (um)  Edge    VSS (mA)             VDD (mA)
 =========================  ======  ===================  ===================
-470.96 and 486.08          bottom  8.74 (15.5%)         11.02 (19.6%)
-470.96 and 486.08          top     8.95 (15.9%)         11.33 (20.1%)
-1,378.16 and 1,393.28      bottom  10.38 (18.4%)        8.85 (15.7%)
-1,378.16 and 1,393.28      top     11.92 (21.2%)        12.71 (22.6%)
-2,285.36 and 2,300.48      top     16.38 (29.1%)        12.45 (22.1%)
+470.96 and 486.08          bottom  5.19 (12.7%)         6.51 (16.0%)
+470.96 and 486.08          top     5.94 (14.6%)         7.65 (18.8%)
+1,378.16 and 1,393.28      bottom  7.10 (17.4%)         6.21 (15.2%)
+1,378.16 and 1,393.28      top     8.95 (22.0%)         9.90 (24.3%)
+2,285.36 and 2,300.48      top     13.59 (33.3%)        10.49 (25.7%)
 =========================  ======  ===================  ===================
 
 The chip's TopMetal2 straps land on these pins at the same positions. Each
@@ -160,7 +157,7 @@ block's strap. The two straps of a pair stand 15.12 um apart centre to
 centre, which leaves 7.92 um between them. TopMetal2 lines wider than 5 um
 must keep 5 um apart where they run side by side for more than 50 um (the
 kit's TM2.bR), and chip straps that continue a pair must keep that gap too.
-The block itself measures 7.92 um at least (runs r06, r09 and r13, TopMetal2 spacing script).
+The block itself measures 7.92 um at least (runs r06, r09, r13 and r15, TopMetal2 spacing script).
 
 The supply figures are listed below. The drop counts from the block's taps
 down to every cell and macro pin, and in a hierarchy the drops of the levels
@@ -234,7 +231,7 @@ the block, through two-stage synchronizers. The chip times nothing between
 them at the block's ports.
 
 The insertion delays below were measured by ``make handoff`` on the
-extracted final layout of run r13 and are written into the functional SDC
+extracted final layout of run r15 and are written into the functional SDC
 (build/handoff/sdc/func.sdc). Each is the rising edge from the clock port to
 a register clock pin, with the port's budget driver (``sg13g2_buf_4``)
 included and the derates left out. The macros' clock pins
@@ -245,31 +242,28 @@ nothing from the chip.
 Clock         Corner  Registers  Min (ns)  Mean      Max       Macro clock
                                            (ns)      (ns)      pins (ns)
 ============  ======  =========  ========  ========  ========  ================
-``pix_clk``   slow    10,179     1.630     2.001     2.485     0.652 to 0.818
-``pix_clk``   fast    10,179     0.732     0.890     1.085     0.316 to 0.429
-``ring_clk``  slow    356        1.043     1.149     1.264     none
-``ring_clk``  fast    356        0.418     0.473     0.524     none
+``pix_clk``   slow    10,299     1.612     2.174     2.684     0.666 to 0.846
+``pix_clk``   fast    10,299     0.746     0.965     1.201     0.323 to 0.451
+``ring_clk``  slow    360        1.119     1.211     1.314     none
+``ring_clk``  fast    360        0.441     0.481     0.521     none
 ============  ======  =========  ========  ========  ========  ================
 
 The chip's clock tree balances its own registers against the block by taking
 the mean as the insertion delay behind the block's clock pin, at each corner.
 The limits apply to ``pix_clk`` at the slow corner, as listed below. The
-macro lead is the register mean less the latest macro clock pin. On run
-r14, ``make insertion`` reported 2.709 ns at the latest register clock pin
-and a lead of 1.186 ns. Run r13's
-figures come from the table above and from ``make insertion``, which
-reported 2.485 ns, 2.609 ns with the derate and a lead of 1.184 ns on the
-same database. Its lead differs from the table's because it takes the later
-of the two edges at each pin. Run r09's come from the same two sources.
+macro lead is the register mean less the latest macro clock pin. The
+figures of run r15 come from the table above and from ``make insertion``
+on the same database, which reported 2.684 ns at the latest register clock
+pin and a lead of 1.328 ns (it takes the later of the two edges at each
+pin). Run r14's come from ``make insertion`` on its final database.
 
 ==============================================  ================  ==========  ==========
-Figure                                          Limit             Run r13     Run r09
+Figure                                          Limit             Run r15     Run r14
 ==============================================  ================  ==========  ==========
-latest register clock pin                       3.0 ns            2.485 ns    2.696 ns
-the same with the 5% late derate                                  2.609 ns    2.831 ns
-mean of the register clock pins                                   2.001 ns    1.997 ns
-latest macro clock pin                                            0.818 ns    0.834 ns
-macro lead, register mean less latest macro     at least 1.1 ns   1.183 ns    1.163 ns
+latest register clock pin                       3.0 ns            2.684 ns    2.709 ns
+mean of the register clock pins                                   2.174 ns
+latest macro clock pin                                            0.846 ns
+macro lead, register mean less latest macro     at least 1.1 ns   1.328 ns    1.186 ns
 ==============================================  ================  ==========  ==========
 
 6 Resets
@@ -383,7 +377,7 @@ rising edge after the edge that applies the word (specification, section
 accepted and discarded, the FIFO's records are discarded and counted, and
 the output buffer keeps offering its records. After it, the pipeline
 restarts, and lines 0 to 5 after the restart are not classified. On the
-final netlist of run r14 BIST finds a planted stuck bit in one macro alone
+final netlist of run r15 BIST finds a planted stuck bit in one macro alone
 and runs its groups in order (BIST planted-fault script).
 
 9 Scan and test mode
@@ -392,18 +386,18 @@ and runs its groups in order (BIST planted-fault script).
 For scan the tester holds ``test_mode`` high and drives both clock ports at
 25 MHz. ``scan_en`` is high to shift and low to capture. Chain k runs from
 ``scan_in[k]`` to ``scan_out[k]``, and no chain crosses between the clocks.
-The chain lengths of run r13 are listed below.
+The chain lengths of run r15 are listed below.
 
 =====================  ============  ============
 Chains                 Clock         Flip-flops
 =====================  ============  ============
-0, 1, 2, 4, 5, 6       ``pix_clk``   1,454
-3                      ``pix_clk``   1,455
-7                      ``ring_clk``  356
+0, 2, 3, 4, 6          ``pix_clk``   1,471
+1, 5                   ``pix_clk``   1,472
+7                      ``ring_clk``  360
 =====================  ============  ============
 
-A full load takes 1,455 shift cycles, 58.2 us at 40 ns. The scan shift
-simulation passes through all eight chains on the final netlist of run r13.
+A full load takes 1,472 shift cycles, 58.88 us at 40 ns. The scan shift
+simulation passes through all eight chains on the final netlist of run r15.
 
 In test mode the reset synchronizers are bypassed and every clock gate is
 open. The SRAM wrappers hold the macros' enables low and pass their write
@@ -452,10 +446,11 @@ pin table             every port by edge, layer and position (``hurghada_wid_pin
 10.2 Timing model
 -----------------
 
-The Liberty files of run r14 (``views/``, commit f9fd2d9) give the figures
+The Liberty files of run r15 (``views/``, commit 0d14534) give the figures
 below, as ``python3 scripts/liberty_ports.py views/hurghada_wid_slow.lib
-views/hurghada_wid_fast.lib`` prints them. Each
-port's arcs refer to its budget clock, and setup and hold count from an
+views/hurghada_wid_fast.lib`` prints them. Each port's arcs refer to its
+budget clock, and those of ``pix_rst_n`` to both clocks, since it is
+released through a synchronizer on each. Setup and hold count from an
 ideal edge at the clock pin. Clock-to-output is read at the 10 fF budget
 load. The range covers the rising and falling values of every port in the
 row.
@@ -463,45 +458,47 @@ row.
 =================================  ====================  ====================  ====================
 Ports                              Figure                Slow (ns)             Fast (ns)
 =================================  ====================  ====================  ====================
-``pix_clk``                        clock tree path       0.646 to 2.651        0.328 to 1.157
-``ring_clk``                       clock tree path       0.881 to 1.220        0.401 to 0.537
-``pix_tdata``, ``pix_tvalid``,     setup                 -1.142 to -1.034      -0.549 to -0.486
-``pix_tuser``, ``pix_tlast``       hold                  1.112 to 1.240        0.515 to 0.585
-``rec_tready``                     setup                 0.862 to 0.915        0.214 to 0.243
-                                   hold                  1.185 to 1.191        0.561 to 0.567
-``ring_sdi``, ``ring_shift``,      setup                 -0.004 to 3.164       -0.049 to 1.078
-``ring_capture``, ``ring_update``  hold                  -0.484 to 0.117       -0.108 to 0.089
-``scan_in[0..6]``                  setup                 -1.350 to -0.698      -0.630 to -0.358
-                                   hold                  0.775 to 1.457        0.386 to 0.668
-``scan_in[7]``                     setup                 -0.389 to -0.310      -0.206 to -0.182
-                                   hold                  0.387 to 0.498        0.211 to 0.245
-``pix_rst_n``                      recovery              -1.066                -0.505
-``ring_rst_n``                     recovery              -0.296                -0.177
-``pix_tready``                     clock-to-output       3.069 to 3.181        1.281 to 1.323
-``rec_tdata``, ``rec_tvalid``      clock-to-output       2.580 to 3.263        1.127 to 1.409
-``ring_sdo``                       clock-to-output       2.048 to 2.123        0.887 to 0.918
+``pix_clk``                        clock tree path       0.609 to 2.627        0.303 to 1.181
+``ring_clk``                       clock tree path       0.810 to 1.082        0.353 to 0.459
+``pix_tdata``, ``pix_tvalid``,     setup                 -1.078 to -0.841      -0.513 to -0.420
+``pix_tuser``, ``pix_tlast``       hold                  0.932 to 1.176        0.449 to 0.549
+``rec_tready``                     setup                 0.766 to 1.002        0.144 to 0.191
+                                   hold                  0.943 to 1.099        0.489 to 0.542
+``ring_sdi``, ``ring_shift``,      setup                 -0.055 to 3.575       -0.048 to 1.331
+``ring_capture``, ``ring_update``  hold                  -0.337 to 0.168       -0.097 to 0.087
+``scan_in[0..6]``                  setup                 -1.265 to -0.657      -0.600 to -0.307
+                                   hold                  0.735 to 1.374        0.334 to 0.639
+``scan_in[7]``                     setup                 -0.230 to -0.158      -0.127 to -0.104
+                                   hold                  0.235 to 0.338        0.132 to 0.166
+``pix_rst_n``                      recovery              -0.420 to 0.534       -0.230 to 0.224
+``ring_rst_n``                     recovery              -0.193                -0.113
+``pix_tready``                     clock-to-output       2.983 to 3.076        1.264 to 1.300
+``rec_tdata``, ``rec_tvalid``      clock-to-output       2.668 to 3.130        1.156 to 1.310
+``ring_sdo``                       clock-to-output       2.438 to 2.680        0.928 to 1.015
 =================================  ====================  ====================  ====================
 
-The pin capacitances are listed below. ``test_mode`` and ``ring_clk``
-load the chip's drivers far more than the other inputs.
+The range of ``pix_rst_n`` spans its two arcs: against ``pix_clk`` -0.420 ns
+(slow) and -0.230 ns (fast), against ``ring_clk`` 0.534 ns and 0.224 ns. The
+pin capacitances are listed below. ``scan_en``, ``ring_capture`` and
+``ring_clk`` load the chip's drivers far more than the other inputs.
 
 =============================================  ====================  ====================
 Ports                                          Slow (fF)             Fast (fF)
 =============================================  ====================  ====================
-``pix_clk``                                    21.0                  22.4
-``ring_clk``                                   166.5                 135.3
-``ring_capture``                               64.4                  51.5
-``test_mode``                                  257.1                 212.6
-``scan_en``                                    6.2                   5.8
-other inputs                                   2.9 to 5.9            2.8 to 5.9
-outputs                                        0.7 to 2.9            0.5 to 2.3
+``pix_clk``                                    20.5                  22.0
+``ring_clk``                                   139.8                 114.0
+``ring_capture``                               195.5                 154.6
+``test_mode``                                  34.6                  35.3
+``scan_en``                                    331.2                 263.9
+other inputs                                   2.9 to 5.9            2.7 to 5.9
+outputs                                        0.5 to 3.0            0.4 to 2.3
 =============================================  ====================  ====================
 
-The ring inputs' latest setup at the slow corner is 3.164 ns (release
-1.2: 3.145 ns), which with the chip's 22.5 ns outside budget fits the
-50 ns period of ``ring_clk``. The ``scan_en`` and ``test_mode`` pins load
-the chip's drivers with 6.2 fF and 257.1 fF at the slow corner, where
-release 1.2's loaded them with 80.9 fF and 102.1 fF.
+The ring inputs' latest setup at the slow corner is 3.575 ns (release 1.4:
+3.164 ns), which with the chip's 22.5 ns outside budget fits the 50 ns
+period of ``ring_clk``. The ``scan_en`` and ``test_mode`` pins load the
+chip's drivers with 331.2 fF and 34.6 fF at the slow corner, where release
+1.4's loaded them with 6.2 fF and 257.1 fF.
 
 10.3 What the views leave out
 -----------------------------

@@ -40,6 +40,8 @@ r15    d103ae3, port mends    grt      +0.133    0.000     +0.055     989       
 r15    d103ae3, port mends    route    -0.094    -0.289    +0.023     --        0      77,196  4.76
 r15    21d7eea, antennas      reroute  -0.047    -0.047    +0.090     --        0      77,429  4.76
 r15    4913114, resizes       timing   +0.109    0.000     +0.090     --        0      77,435  4.76
+r15    b038802, stubs         stubs    +0.109    0.000     +0.090     --        0      77,435  4.76
+r15    b038802, sign-off      final    +0.108    0.000     +0.090     --        0      77,435  4.76
 =====  =====================  =======  ========  ========  =========  ========  =====  ======  ============
 
 The die area is the notched outline's bounding box less the notch. From r03
@@ -105,5 +107,7 @@ starts from (5_5_eco_input.txt), extracted at the sign-off corners' RC, with
 the route stage's marker count. The reroute and timing rows are those
 stages' reports after their mends, with nominal parasitics and their
 routes' marker counts, from the second build from synthesis at 4913114
-(the first build gave the same figures). The run has
-no final database yet.
+(the first build gave the same figures). The stubs row is the stub
+stage's report (section 9 of the record). The final row gives the whole sign-off run's
+figures on the final database after the stub stage, which ended SIGNOFF
+PASS (sections 10 and 11).

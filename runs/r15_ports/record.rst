@@ -192,14 +192,156 @@ reroute stage ended as in section 5, with the same report (setup
 polarity_q marker (940 s) and passed its second (2,247 s), with setup
 +0.109 ns and hold +0.090 ns (fast) in its report and 77,435 cells.
 
-8 Not run
-=========
+8 First final database and sign-off run
+=======================================
 
-The final stage, the hand-off views, the whole sign-off run, the static
-drop under BIST, the own scripts on the layout and BIST on the final
-netlist have not been run on r15, so no sign-off figure, view or
-integration figure comes from it, and release 1.4's views stay in
-``views/``. The second build's final stage had started when this record
-was last written. On the RTL of d103ae3 ``make restart``, ``make ports``
-and ``make packer`` pass (4913114), and the function checks give the
-results of the verification plan, section 4.2.
+The final stage read the timing stage's database in 273 s; its report
+gave setup +0.108 ns (slow) and hold +0.090 ns (fast), 77,435 cells and
+55.7% utilization. ``make handoff`` then stopped in its timing-model
+check:
+
+.. code-block:: text
+
+   FAIL timing_model: slow model times pix_rst_n from ring_clk, its budget from pix_clk (pix_clk)
+   FAIL timing_model: fast model times pix_rst_n from ring_clk, its budget from pix_clk (pix_clk)
+
+The mend of the fourth fault releases ``pix_rst_n`` through a synchronizer
+on ``ring_clk`` as well (``u_pix_rst_ring_sync``), so the model holds a
+``ring_clk`` recovery arc for it (0.534 ns slow) beside the ``pix_clk`` one.
+The check took the clock of the port's budget as the only clock of its
+arcs. It now also accepts the clock of every register that the port's
+constrained paths reach, found from the worst path to each endpoint: the
+bound on the reset's paths puts both synchronizers in one path group, and
+a first trial that took the worst path of each group found only
+``pix_clk`` at the slow corner. The planted wrong-clock fault moved to a
+ring port's arc, and ``make handoff-faults`` catches all eight faults
+(acc0b34).
+
+The whole sign-off run on that database (``signoff run
+signoff/hurghada_wid.toml --record -j 8``, 3,546 s, excerpt in
+runs/r15_ports/signoff_first.txt) ended ``SIGNOFF FAIL`` with 26 checks
+passing, bench (15 of 15), gate-level simulation (22 of 22), coverage,
+mutants, timing, IR and DRC among them. It failed four:
+
+* crossings: the pixel domain's running level, which the ring takes
+  through ``u_ring.u_pix_running_sync``, was listed by its wire
+  ``u_ring.pix_running``, which names no register. The entry now names the
+  register, ``u_pix_rst_sync.stage2``, and ``signoff run --only crossings``
+  passed 9 of 9 (92ceab3).
+* routing, LVS and parasitics, all on the same 14 signal nets of the
+  grower's alias file (net33033, net31402, ``u_grower.u_alias.entry_values[2017]``
+  and 11 more), which had no wire. They had wires in the reroute stage's
+  database and none in the timing stage's: that stage's antenna round
+  (one net, six diodes) left them unrouted without an error, since its
+  own check covers only the nets that it routed.
+
+Of the own scripts on that database, every one passed but the trunk
+script, which found 3 of 972 trunk nets with a tapered Metal2 stub
+(``clock_split8``, ``clknet_3_2__leaf_u_grower.u_free.free_clk`` and
+``clknet_4_10__leaf_clock_register_tap3_0_regs``), the six stubs that the
+reroute stage's log lists after its route. The same script reads 909
+such nets on the route stage's database, 21 on the ECO's and 3 on the
+reroute and timing stages'.
+
+9 Stub stage
+============
+
+A new stage, 5_8_stubs (flow/stub_reroute.tcl, b038802), takes the timing
+stage's database to the final stage in two sessions. The route session
+routes every net that joins two pins or more and has no wire, and the
+trunk nets with tapered stubs together with every net within the
+wide-wire spacing of a stub drawn at the rule's width, from a new global
+route among the held wires of all other nets, with a Metal2 keep-out
+over each supply landing beside a stub. The mirror session mirrors the
+cell under the end of each stub that is left (its footprint and row
+stay) and routes its nets, and those with Metal1 or Metal2 over it,
+again. The stage fails if any net is left without a wire or open, if
+the router leaves a marker, or on an antenna. Both sessions use the
+reroute stage's procedures, read from its script.
+
+A single session that did both failed on its second global route, as
+the reroute stage's comments record for that case:
+
+.. code-block:: text
+
+   [ERROR DRT-0218] Guide is not connected to design for net _023383_
+
+so the mirroring runs in a process of its own. The stage's log reads:
+
+.. code-block:: text
+
+   flow: 14 nets without a wire in the input
+   flow: 6 tapered trunk stubs before the route
+   flow: Metal2 keep-out (946.180 1111.035) to (948.300 1111.605) beside a stub of clock_split8
+   flow: 4 tapered trunk stubs after the route                      (route session, 631 s)
+   flow: mirrored clkbuf_leaf_25_u_grower.u_free.free_clk from MX to R180 at a stub of clknet_3_2__leaf_u_grower.u_free.free_clk
+   flow: mirrored clkbuf_4_10__f_clock_register_tap3_0_regs from MX to R180 at a stub of clknet_4_10__leaf_clock_register_tap3_0_regs
+   flow: 0 tapered trunk stubs after the route                      (mirror session, 929 s)
+
+The keep-out cleared the stub of ``clock_split8`` beside a VSS landing.
+The other two came back on the same pin access after the first session:
+the output of ``clkbuf_4_10__f_clock_register_tap3_0_regs`` beside the
+trunk net on its own input, and the input of
+``clkbuf_leaf_25_u_grower.u_free.free_clk`` beside a signal net. Mirrored,
+both cells' stubs were drawn at the rule's width. The stage's report
+gives setup +0.109 ns (slow) and hold +0.090 ns (fast), 77,435 cells and
+55.7% utilization, as the timing stage's.
+
+10 Final stage and sign-off
+===========================
+
+The final stage read the stub stage's database in 281 s. Its report
+(runs/r15_ports/6_final.txt) gives setup +0.108 ns (slow), hold +0.090 ns
+(fast), 77,435 cells and 55.7% utilization. ``make handoff`` passed every
+check; the abstract equals the committed one byte for byte, and the
+Liberty files, committed as 0d14534, differ from those of the first final
+database by a few entries of up to 2 ps.
+
+The whole sign-off run (``signoff run signoff/hurghada_wid.toml --record
+-j 8``, runs/r15_ports/signoff_record.txt) ended ``SIGNOFF PASS
+hurghada_wid: 30 passed`` with the lock applying, and wrote
+runs/signoff.csv. Its figures:
+
+==================================  ==================================================
+Item                                Run r15
+==================================  ==================================================
+bench, gate-level simulation        15 of 15 items; 22 of 22 (the ``ring`` run in)
+coverage                            99.43% of lines, 97.34% of branches
+mutants                             26 of 30, 18 of 20 in control
+equivalence, RTL                    6 of 6; 6 of 6, 10,887 registers' next states
+setup, slow                         +0.1078 ns
+hold                                +0.0905 ns (fast)
+electrical                          0.4396 ns (limit 0.5952), 295.5 fF (300)
+clock-pin slew, typical             112.43 ps (150)
+routing, LVS, parasitics            0 opens, 0 violations; 13 of 13; 0 of 77,209 nets
+IR, peak                            0.32133% VDD, 0.47708% VSS (1.6)
+power                               48.919 mW
+wire length                         5,633,733 um
+cell area                           1,292,814 um2
+==================================  ==================================================
+
+The drop under BIST activity (``signoff run
+signoff/hurghada_wid_bist.toml --only ir``) is 0.42442% on VDD and
+0.45217% on VSS (runs/r15_ports/signoff_bist.txt).
+
+11 Own scripts
+==============
+
+Every own script passed on the final database and netlist
+(runs/r15_ports/own_scripts.txt): four-state simulation of the RTL and
+the netlist, scan shift through the eight chains (1,471 to 1,472 and 360
+flip-flops), insertion (2.684 ns, macro lead 1.328 ns), EM (67.4% of the
+derated limit at most, a 0.26 um Metal1 piece at a VDD via), TopMetal2
+spacing (7.92 um), the read-enable mutant, the trunk script (972 of 972
+nets at twice the minimum width, 15.1% of the current limit), the cell
+report (77,435 cells), the tap report (40.76 mA on VDD, 40.77 mA on VSS)
+and BIST with a planted fault on the final netlist. ``make restart``,
+``ports`` and ``packer`` passed on the RTL of d103ae3.
+
+12 Not run
+==========
+
+``make signoff`` has not been run from a clean checkout at this flow:
+the stages were run one by one into one build folder, the stub and final
+stages from the timing stage's database of the second build. The kit's
+extra DRC rules (``make extra-drc``) have not been run on r15.

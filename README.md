@@ -9,55 +9,56 @@ each region with a seed. It is one flat block, `hurghada_wid`, in IHP SG13G2
 with twelve SRAM macros, full scan, clock gating and memory BIST, configured
 over a register ring.
 
-![Routed layout, run r14](runs/r14_power/6_final.png)
+![Routed layout, run r15](runs/r15_ports/6_final.png)
 
-Final GDS of run r14: the macros stand in an L along the top and left
+Final GDS of run r15: the macros stand in an L along the top and left
 edges, the logic fills the band inside the L, and the lower-right notch is
 left for the sensor interface block.
 
 ## Targets
 
-Release 1.4 (commit f7196bb): the flow of 6ee3043 (run r14) with the views
-of f9fd2d9, from the whole `signoff` run unless a command is named.
+Main, with the figures of the build at 0d14534: the RTL of d103ae3 laid out by the flow of b038802 (run
+r15, [record](runs/r15_ports/record.rst)) with the views of 0d14534, from
+the whole `signoff` run unless a command is named.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
 | Function, reference model | every run passes | 15 of 15 | closed |
 | Throughput | <= 2,080 cycles a line | 2,080 | closed |
 | Peak activity | >= 50% above low threshold | 70.24% | closed |
-| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | closed |
-| Line, branch coverage | 90% each | 99.43%, 97.36% | closed |
+| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | closed |
+| Line, branch coverage | 90% each | 99.43%, 97.34% | closed |
 | Final vs synthesized netlist | equivalent | 6 of 6 | closed |
-| Final netlist vs RTL | equivalent | 6 of 6, 10,763 registers | closed |
-| Setup, slow, 5% OCV, 0.26 ns | WNS >= 0 | +0.116 ns | closed |
-| Hold, all corners and modes | >= 0 | +0.078 ns (fast) | closed |
+| Final netlist vs RTL | equivalent | 6 of 6, 10,887 registers | closed |
+| Setup, slow, 5% OCV, 0.26 ns | WNS >= 0 | +0.108 ns | closed |
+| Hold, all corners and modes | >= 0 | +0.090 ns (fast) | closed |
 | Port budgets 3.0, 4.3, 22.5 ns; test 25% | in the SDC | 30 of 30 | closed |
-| Clock insertion, slow | <= 3.0 ns | 2.709 ns (`make insertion`) | closed |
-| Clock-pin slew, typical | 150 ps | 112.3 ps | closed |
-| Macro clock lead | >= 1.1 ns | 1.186 ns (`make insertion`) | closed |
+| Clock insertion, slow | <= 3.0 ns | 2.684 ns (`make insertion`) | closed |
+| Clock-pin slew, typical | 150 ps | 112.4 ps | closed |
+| Macro clock lead | >= 1.1 ns | 1.328 ns (`make insertion`) | closed |
 | Die outline | <= 5,316,000 um2 | 5,315,916 um2 | closed |
-| Synthesized cells | <= 1.5 x 64,000 | 60,422; 77,006 placed | closed |
+| Synthesized cells | <= 1.5 x 64,000 | 60,660; 77,435 placed | closed |
 | Routing | no marker, no open | 6 of 6 | closed |
 | LVS | every pin on its net | 13 of 13 | closed |
 | Parasitics | every loaded net | 3 of 3 | closed |
 | Antennas | none | passes | closed |
 | Crossings, structure, placement, macros, grid, power, corners, gate sim | pass | pass | closed |
-| Slew, load, fanout | Liberty limits | 0.454 ns (0.595), 292.3 fF (300) | closed |
-| Scan chains | within 10%, 7 on ring_clk | 1,454-1,455 and 356; shift passes | closed |
-| IR drop, peak 49.18 mW | 1.6% | 0.32% VDD, 0.48% VSS | closed |
-| IR drop, BIST | 1.6% | 0.41% VDD, 0.46% VSS (`hurghada_wid_bist.toml`) | closed |
-| Supply EM | 70% of derated | 61.7% (`make em`) | closed |
-| Clock trunk | 2x min width, derated current | 977 of 977 nets at 2x; current 15.2% (`make trunk`) | closed |
+| Slew, load, fanout | Liberty limits | 0.440 ns (0.595), 295.5 fF (300) | closed |
+| Scan chains | within 10%, 7 on ring_clk | 1,471-1,472 and 360; shift passes | closed |
+| IR drop, peak 48.92 mW | 1.6% | 0.32% VDD, 0.48% VSS | closed |
+| IR drop, BIST | 1.6% | 0.42% VDD, 0.45% VSS (`hurghada_wid_bist.toml`) | closed |
+| Supply EM | 70% of derated | 67.4% (`make em`) | closed |
+| Clock trunk | 2x min width, derated current | 972 of 972 nets at 2x; current 15.1% (`make trunk`) | closed |
 | TopMetal2 spacing | 5 um | 7.92 um (`make tm2-spacing`) | closed |
 | Four-state reset | no unknown output | RTL and netlist pass (`make xprop`) | closed |
 | BIST, planted fault | found alone | passes on netlist (`run_bist_fault.sh -n`) | closed |
-| DRC | no violation | 3 of 3; extra rules 3 of 3 (`make extra-drc`) | closed |
+| DRC | no violation | 3 of 3; extra rules not run on r15 | closed |
 | Hand-off views | equal rebuilt | 3 of 3 | closed |
 
-## Present RTL, after release 1.4
+## Design state
 
-The RTL on main mends four faults seen at the ports of release 1.4, each
-with a test that fails on f7196bb and passes now, at `SCALES` 2 and 4
+The RTL mends four faults seen at the ports of release 1.4 (f7196bb),
+each with a test that fails on f7196bb and passes now, at `SCALES` 2 and 4
 ([verification](doc/verification.rst) 5.4): a restart that left a stale
 label in the grower (`make restart`), two idle edges in the record stream
 after a stall (`make ports`, record_gap), random status after power-up
@@ -65,39 +66,33 @@ after a stall (`make ports`, record_gap), random status after power-up
 then dropped (update_in_reset). `make packer` catches the two packer
 mutants that the locked bench misses.
 
-With the locked bench, whose `ring` run expects that update to be refused
-and counted, the sign-off function checks (`make ci-function` on 4913114)
-pass 15 of 15 runs, 99.43% of lines, 97.34% of branches and 26 of 30
-mutants, 18 of 20 in control.
-
-The layout of this RTL (run r15, [record](runs/r15_ports/record.rst)) is
-not finished. In its first build it passed the tree stage (+0.096 ns, hold
-+0.075 ns), global route (+0.133 ns, +0.055 ns), the route (no marker),
-the ECO (+0.103 ns, +0.095 ns before its route), the reroute stage (no
-marker, antennas repaired) and the timing stage (+0.109 ns, hold
-+0.090 ns, extracted), after the ECO's reset edit, the reroute stage's
-antenna round and the timing stage's route were mended (record, sections
-4 to 6). The final stage, the views and the whole sign-off run have not
-been run on it. A second build from synthesis at 4913114 gave the same
-reports up to the timing stage (record, section 7).
-The views in `views/` are release 1.4's.
+Run r15 lays this RTL out from synthesis with release 1.4's floorplan,
+grid and trunk. Its ECO, reroute and timing stages were mended where they
+stopped on it, and a new stub stage routes the 14 nets that the timing
+stage's antenna round left without a wire and the last three trunk nets
+with tapered stubs (record, sections 4 to 9). Its final database passed the whole sign-off run (SIGNOFF PASS, 30 checks,
+the lock applying), with the bench's `ring` run and the gate-level runs of
+the renewed bench in, and every own script and BIST on its final netlist
+passed ([record](runs/r15_ports/record.rst), sections 10 and 11). The
+integration notes give its figures.
 
 ## Status
 
+Main is signed off at run r15: the whole `signoff` run ended SIGNOFF PASS
+(runs/r15_ports/signoff_record.txt), the static drop under BIST passed,
+and every own script passed on its final database and netlist (the
+four-state, scan shift, insertion, EM, trunk, TopMetal2 spacing, tap,
+cell, read-enable mutant and BIST fault scripts, and `make restart`,
+`ports` and `packer` on its RTL). These runs were made one by one, as
+`make signoff` runs them, from a build folder that had reached the timing
+stage; `make signoff` has not been run from a clean checkout at this
+commit. The kit's extra DRC rules (`make extra-drc`) have not been run on
+r15. Open: the placed-cell aim (75,000, missed by 2,435), EM with every
+gate open, and mutant 111 (`make scan-reopen` catches it outside `tb/`).
+
 Release 1.4 (commit f7196bb) is signed off: `signoff run --release` and
 a clean `make signoff` ([releases](doc/releases.rst) 2.1) ended SIGNOFF
-PASS, every own script and BIST passing; the kit's extra DRC rules passed
-on the layouts of releases 1.3 and 1.4. Its open items: the placed-cell
-aim (75,000, missed by 2,006), EM with every gate open, and mutant 111
-(`make scan-reopen` catches it outside `tb/`).
-
-Open on main: the final stage of the present RTL's layout, its whole
-sign-off run (with the bench, coverage, mutant and gate-level checks of
-the renewed bench), own scripts and BIST on its final netlist, its views
-and integration figures (the integration notes still give release 1.4's
-and earlier runs' figures).
-Release 1.3 stays buildable from 33fb97b. CI passed on a clean clone of
-8b27332 in 20 min, beside a flow run on the same host.
+PASS. Release 1.3 stays buildable from 33fb97b. @CI@
 
 [Releases](doc/releases.rst), [verification](doc/verification.rst) and
 every other document are listed in [doc/index.rst](doc/index.rst).
@@ -112,7 +107,7 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 |---|---|
 | `make ci` | the test command: function checks, placement, `signoff run --early` |
 | `make bench`, `cases` | the testbench through `signoff`; cases from the model |
-| `make place` ... `timing`, `final` | flow stages into `build/flow/` |
+| `make place` ... `timing`, `stubs`, `final` | flow stages into `build/flow/` |
 | `make signoff` | every stage, views, the whole `signoff` run, own scripts |
 | `make handoff` | GDS, netlists, LEF, Liberty, SPEF, SDC, pin table |
 | `make eqy-gating` | the RTL against release 1.3's, clock gates as enables (EQY) |
