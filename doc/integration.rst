@@ -162,20 +162,20 @@ The block itself measures 7.92 um at least (runs r06, r09, r13 and r15, TopMetal
 The supply figures are listed below. The drop counts from the block's taps
 down to every cell and macro pin, and in a hierarchy the drops of the levels
 add. The chip keeps the drop from its pads to the taps within the rest of its
-own budget. The measured figures are those of run r14's whole sign-off
+own budget. The measured figures are those of run r15's whole sign-off
 run and its own scripts. The drop with BIST activity has a sign-off
 configuration of its own (signoff/hurghada_wid_bist.toml).
 
 =======================================  ==================================  ====================================
 Figure                                   Limit                               Measured
 =======================================  ==================================  ====================================
-static drop at peak power, VDD           1.6% (2% at 1.25 times peak)        0.32%, run r14
-static drop at peak power, VSS           1.6% (2% at 1.25 times peak)        0.48%, run r14
-static drop with BIST activity           1.6%                                0.41% VDD, 0.46% VSS, run r14
-supply segments and vias                 70% of the LEF DC limit derated     61.7% of it at most, run r14
+static drop at peak power, VDD           1.6% (2% at 1.25 times peak)        0.32%, run r15
+static drop at peak power, VSS           1.6% (2% at 1.25 times peak)        0.48%, run r15
+static drop with BIST activity           1.6%                                0.42% VDD, 0.45% VSS, run r15
+supply segments and vias                 70% of the LEF DC limit derated     67.4% of it at most, run r15
                                          to 50%
-power with the workload's activity                                           49.18 mW over the classified
-                                                                             lines, run r14
+power with the workload's activity                                           48.92 mW over the classified
+                                                                             lines, run r15
 =======================================  ==================================  ====================================
 
 The IR and electromigration reports come from the sign-off run and from
@@ -195,18 +195,18 @@ at that draw and at the sign-off powers, scales the sign-off drop node by
 node. It is an estimate, not a sign-off figure.
 
 ==========================================  =======================  =======================
-Figure                                      Run r13 (release 1.3)    Run r14 (final)
+Figure                                      Run r14 (release 1.4)    Run r15
 ==========================================  =======================  =======================
-sign-off draw                               67.649 mW, 56.37 mA      49.184 mW, 40.99 mA
-every gate open, 95th percentile            122.524 mW, 102.10 mA    115.185 mW, 95.99 mA
-the same with the logic estimate            138.395 mW, 115.33 mA    140.395 mW, 117.00 mA
-static drop at the last row, VDD / VSS      0.993% / 1.087%          0.935% / 1.126%
+sign-off draw                               49.184 mW, 40.99 mA      48.919 mW, 40.77 mA
+every gate open, 95th percentile            115.185 mW, 95.99 mA     116.508 mW, 97.09 mA
+the same with the logic estimate            140.395 mW, 117.00 mA    142.748 mW, 118.96 mA
+static drop at the last row, VDD / VSS      0.935% / 1.126%          1.055% / 1.132%
 ==========================================  =======================  =======================
 
 The drop at the last row stays under the 1.6% limit. Electromigration at
 that draw is not covered: the grid model does not reproduce the sign-off
-run's via currents, so it gives no EM figure, and the draw is 2.05 (r13)
-or 2.85 (r14) times the sign-off one, against 68.4% and 61.7% of the
+run's via currents, so it gives no EM figure, and the draw is 2.85 (r14)
+or 2.92 (r15) times the sign-off one, against 61.7% and 67.4% of the
 derated limit at the sign-off draw. The supply grid is signed off for EM
 at the specified peak workload; operation that holds every gate open for
 a large share of the block's life is outside that figure.

@@ -160,24 +160,26 @@ with the RTL. The testbench may not reach inside the
 design, which is a rule of the command's bench. The test command
 (``make ci``) runs the lock, design, bench, mutants and coverage checks.
 
-The results of run r13's whole sign-off run are listed below.
+The results of run r15's whole sign-off run (runs/r15_ports/record.rst,
+section 10), on the RTL of section 4.2 and the renewed locked testbench,
+are listed below.
 
 =======================================  ===============================  ========================================
 Check                                    Limit                            Measured
 =======================================  ===============================  ========================================
 function against the reference model     every run passes                 15 of 15 items
-gate-level simulation                    every run passes                 passes
-line and branch coverage                 90% each                         99.43% of lines, 98.43% of branches
-mutants caught                           26 of 30, and 14 of 20 in        27 of 30, and 19 of 20 in control
+gate-level simulation                    every run passes                 22 of 22 items, the ``ring`` run in
+line and branch coverage                 90% each                         99.43% of lines, 97.34% of branches
+mutants caught                           26 of 30, and 14 of 20 in        26 of 30, and 18 of 20 in control
                                          control
 final netlist against synthesized        equivalent                       6 of 6 items
-final netlist against RTL                equivalent                       6 of 6 items, 10,763 of 10,763
-                                                                          registers
+final netlist against RTL                equivalent                       6 of 6 items, 10,887 of 10,887
+                                                                          registers' next states
 throughput (``line_cycles``)             2,080 cycles a line at most      2,080
 peak activity (``low_share_pct``)        at least 50%                     70.24%
 =======================================  ===============================  ========================================
 
-The four mutants that survive are described in section 6.
+The mutants that survive are described in section 6.1.
 
 4.1 Release 1.4 RTL
 -------------------
@@ -321,6 +323,18 @@ ns, lead 1.186 ns), EM (61.7%), TopMetal2 spacing, the read-enable
 mutant, the tap currents, the trunk script (977 of 977 nets) and the cell
 report, BIST on the final netlist, and the static drop under BIST (0.41%
 VDD, 0.46% VSS); the whole sign-off run ends ``SIGNOFF PASS``.
+
+On run r15's first final database every own script passed but the trunk
+script, which failed on 3 of 972 trunk nets with tapered stubs that the
+reroute stage had left; the stub stage cleared them (runs/r15_ports/record.rst,
+sections 8 and 9). On its final database every own script passes
+(runs/r15_ports/own_scripts.txt): four-state simulation of the RTL and
+the final netlist, scan shift (1,471 to 1,472 and 360 flip-flops),
+insertion (2.684 ns, lead 1.328 ns), EM (67.4%), TopMetal2 spacing (7.92
+um), the read-enable mutant, the tap currents (40.76 mA on VDD), the
+trunk script (972 of 972 nets), the cell report, BIST on the final
+netlist and the static drop under BIST (0.42% VDD, 0.45% VSS); the whole
+sign-off run ends ``SIGNOFF PASS``.
 
 Runs r08 to r10 failed the trunk script on 28, 28 and 4 of 940 trunk nets.
 Run r11 routes the last four again (runs/r11_reroute/record.rst). The

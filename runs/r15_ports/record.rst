@@ -345,3 +345,13 @@ and BIST with a planted fault on the final netlist. ``make restart``,
 the stages were run one by one into one build folder, the stub and final
 stages from the timing stage's database of the second build. The kit's
 extra DRC rules (``make extra-drc``) have not been run on r15.
+
+Two weaknesses are left as they stand. The timing stage itself still does
+not check that its antenna round leaves every net with a wire; the stub
+stage after it checks every net and routes those without one, and the
+cause inside the repair (six diodes for one net, 14 nets of the alias
+file left bare) was not traced. The comment over the resets in
+constraints/func.sdc says that each reset releases through a synchronizer
+on its own clock, while ``pix_rst_n`` now also releases through one on
+``ring_clk``; the constraint lines are right for both, and the comment was
+left, since any change to that file starts the flow again at placement.
