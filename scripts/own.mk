@@ -19,6 +19,7 @@ TM2_ODB        ?= build/flow/6_final.odb
 CELLS_ODB      ?= build/flow/6_final.odb
 CELLS_REPORT   ?= $(OWN_BUILD)/cells/cells.txt
 POWER_ODB      ?= build/flow/6_final.odb
+ANTENNA_GDS    ?= build/flow/6_final.gds
 POWER_RUN      ?= build/signoff/hurghada_wid
 POWER_SPEF     ?= $(POWER_RUN)/parasitics/typ_1p20V_25C.spef
 POWER_OUT      ?= $(OWN_BUILD)/power_levers
@@ -27,8 +28,9 @@ POWER_REPORT   ?= $(POWER_OUT)/levers.txt
 .PHONY: own xprop scan-shift insertion em trunk tm2-spacing taps bist-mutant cells power-levers own-faults
 .PHONY: own-fault-xprop own-fault-scan own-fault-insertion own-fault-em own-fault-trunk own-fault-tm2
 .PHONY: own-fault-bist-mutant own-fault-cells scan-reopen own-fault-scan-reopen
+.PHONY: antenna-strict own-fault-antenna-strict
 
-own: xprop scan-shift insertion em tm2-spacing taps bist-mutant trunk cells restart ports packer
+own: xprop scan-shift insertion em tm2-spacing taps bist-mutant trunk cells restart ports packer antenna-strict
 
 # $(call own_check,NAME,COMMAND) keeps the log, and a check that stops or
 # times out without its own FAIL line gets one
@@ -113,6 +115,12 @@ own-fault-ports: $(RELEASE_14_RTL)/rtl
 		-o $(OWN_FAULTS)/ports_powerup,^FAIL ports: status_powerup scales 2)
 	$(call own_fault,ports_reset_release_14,tests/ports/run_ports.sh -r $(RELEASE_14_RTL)/rtl -s 2 -t update_in_reset \
 		-o $(OWN_FAULTS)/ports_reset,^FAIL ports: update_in_reset scales 2)
+
+# The kit's antenna deck with each diode and driver counted only from
+# the metal that joins it, on the final GDS. It takes about half an hour.
+antenna-strict: OWN_TIME_LIMIT := 7200
+antenna-strict:
+	$(call own_check,antenna_strict,scripts/check_antenna_strict.sh -g $(ANTENNA_GDS) -o $(OWN_BUILD)/antenna_strict)
 
 # The read enable's mutant that the top-level testbench cannot catch,
 # against the planted-fault BIST run
@@ -200,7 +208,14 @@ own_fault = @mkdir -p $(OWN_FAULTS); \
 	fi
 
 own-faults: own-fault-xprop own-fault-scan own-fault-insertion own-fault-em own-fault-trunk own-fault-tm2 \
-	own-fault-bist-mutant own-fault-cells
+	own-fault-bist-mutant own-fault-cells own-fault-antenna-strict
+
+# A gate under a Metal2 plate with no diode (ratio 900)
+own-fault-antenna-strict:
+	@mkdir -p $(OWN_FAULTS)
+	klayout -zz -r tests/antenna/antenna_fault_gds.py -rd out=$(OWN_FAULTS)/antenna_fault.gds
+	$(call own_fault,antenna_strict_plate,scripts/check_antenna_strict.sh -g $(OWN_FAULTS)/antenna_fault.gds \
+		-t antenna_fault -o $(OWN_FAULTS)/antenna_strict,^FAIL antenna_strict: 1 gates over 220)
 
 own-fault-xprop:
 	@mkdir -p $(OWN_FAULTS)
