@@ -56,7 +56,9 @@ ci-flow:
 	$(MAKE) ci-place
 	$(SIGNOFF) run $(CONFIG) --early $(CI_ODB) -j $(THREADS) --out build/signoff/ci-early
 
-ci: ci-function ci-flow
+# The union_valid case at the ports, for the grower's mutant that the
+# locked testbench lets through
+ci: ci-function ci-flow union-valid
 
 # ---------------------------------------------------------------------------
 # Full sign-off

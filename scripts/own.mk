@@ -27,7 +27,7 @@ POWER_REPORT   ?= $(POWER_OUT)/levers.txt
 
 .PHONY: own xprop scan-shift insertion em trunk tm2-spacing taps bist-mutant cells power-levers own-faults
 .PHONY: own-fault-xprop own-fault-scan own-fault-insertion own-fault-em own-fault-trunk own-fault-tm2
-.PHONY: own-fault-bist-mutant own-fault-cells scan-reopen own-fault-scan-reopen
+.PHONY: own-fault-bist-mutant own-fault-cells scan-reopen own-fault-scan-reopen union-valid own-fault-union-valid
 .PHONY: antenna-strict own-fault-antenna-strict
 
 own: xprop scan-shift insertion em tm2-spacing taps bist-mutant trunk cells restart ports packer antenna-strict
@@ -76,6 +76,20 @@ scan-reopen:
 own-fault-scan-reopen:
 	$(call own_fault,scan_reopen_equivalent,tests/survivors/run_scan_reopen.sh -o $(OWN_FAULTS)/scan_reopen \
 		-e 's/root_is_open\[p\] = root_is_open\[p\] | is_open\[p\]\[j\];/root_is_open[p] = is_open[p][j] | root_is_open[p];/',^FAIL scan_reopen: the mutant passes the case)
+
+# The grower's mutant that sets union_valid for every valid beat, which
+# the locked testbench lets through, against the union_valid case, on the
+# top-level testbench built from rtl/ and from a mutated copy; outside
+# make own
+union-valid:
+	$(call own_check,union_valid,tests/union_valid/run_union_valid.sh -o $(OWN_BUILD)/union_valid)
+
+# The same logic with its operands swapped survives the case, and a line
+# without the expression's match changes nothing; outside make own-faults
+own-fault-union-valid:
+	$(call own_fault,union_valid_equivalent,tests/union_valid/run_union_valid.sh -o $(OWN_FAULTS)/union_valid \
+		-e 's/{2{s2_valid}} & union_now;/union_now \& {2{s2_valid}};/',^FAIL union_valid: the mutant passes the case)
+	$(call own_fault,union_valid_unmatched,tests/union_valid/run_union_valid.sh -o $(OWN_FAULTS)/union_valid -l 419,^FAIL union_valid: .* changes 0 lines)
 
 # The packer's two mutants that the locked testbench lets through (the
 # BIST-start trim and the full flag at 511), against the packer's unit

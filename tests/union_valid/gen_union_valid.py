@@ -1,0 +1,134 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# gen_union_valid.py: case for unlabelled runs that touch a region
+# ---------------------------------------------------------------------------
+#
+# usage: gen_union_valid.py OUT_DIR
+#
+# Writes OUT_DIR/union_valid.{cfg,beats,exp,cnt} from the reference model,
+# in the form of the testbench's cases. 255 bright posts hold every label,
+# so a dash that starts between two posts stays unlabelled, and in its last
+# beat it touches the shoulder of the next post, whose own run starts a
+# beat or two later. That beat joins the shoulder without a union, so a
+# union valid set for it would rename the shoulder in the held roots to the
+# open post on the left, and the two posts would come out as one record.
+
+import os
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
+sys.path.insert(0, os.path.join(HERE, "..", "cases"))
+
+import wid_model as model  # noqa: E402
+import gen_cases as cases  # noqa: E402
+
+NAME       = "union_valid"
+LINES      = 17
+PITCH      = 16
+POSTS      = 255
+TOP        = 5
+BOTTOM     = 11
+DASH_ROW   = 10
+LEVEL      = 80
+MIN_PLACES = 100
+
+
+def image():
+    picture = cases.web(LINES, 31)
+    for post in range(1, POSTS + 1):
+        base = PITCH * post
+        cases.add_box(picture, TOP, base + 8, BOTTOM - TOP + 1, 2, LEVEL)
+        if post > 1:
+            cases.add_box(picture, TOP, base, DASH_ROW - TOP, 9, LEVEL)
+            cases.add_box(picture, DASH_ROW, base - 3, 1, 8, LEVEL)
+    return picture
+
+
+# ---------------------------------------------------------------------------
+# Places of the fault in the model's labels
+# ---------------------------------------------------------------------------
+def spans(classes, polarity):
+    found = []
+    start = None
+    for column, value in enumerate(list(classes) + [-1]):
+        if value == polarity and start is None:
+            start = column
+        elif value != polarity and start is not None:
+            found.append((start, column - 1))
+            start = None
+    return found
+
+
+# Under the fault, a region joined in one beat is fixed up to the open
+# label in the next one and looks open there, so an unlabelled run that
+# stays under it joins it only in every other beat.
+def absorbed_last(classes_above, labels_above, polarity, first, last, open_label):
+    absorbed = 0
+    for beat in range(first // 2, last // 2 + 1):
+        reach = set()
+        for column in (2 * beat, 2 * beat + 1):
+            if first <= column <= last:
+                reach.update((column - 1, column, column + 1))
+        joined = [labels_above[column] for column in sorted(reach)
+                  if 0 <= column < model.COLUMNS and classes_above[column] == polarity
+                  and labels_above[column] not in (0, absorbed, open_label)]
+        absorbed = joined[0] if joined else 0
+    return absorbed
+
+
+# An unlabelled run after a labelled one of its polarity whose last beat
+# joins a region above, followed within two beats by a run that the model
+# gives that region's label.
+def fault_places(trace):
+    count = 0
+    for above, below in zip(trace, trace[1:]):
+        labels = below["labels"]
+        for polarity in (model.DARK, model.BRIGHT):
+            runs = spans(below["polarity"], polarity)
+            for (_, open_end), (first, last), (start, _) in zip(runs, runs[1:], runs[2:]):
+                open_label = labels[open_end]
+                if not open_label or labels[last] or not labels[start] or labels[start] == open_label:
+                    continue
+                neighbours = [column for column in (start - 1, start, start + 1)
+                              if above["polarity"][column] == polarity and above["labels"][column]]
+                beat = last // 2
+                if not neighbours or first // 2 == beat:
+                    continue
+                if start > 2 * beat + 5 or neighbours[0] > 2 * beat + 4:
+                    continue
+                if absorbed_last(above["polarity"], above["labels"], polarity, first, last,
+                                 open_label) == above["labels"][neighbours[0]]:
+                    count += 1
+    return count
+
+
+def main(argv):
+    if len(argv) != 2:
+        print("usage: gen_union_valid.py OUT_DIR")
+        return 2
+    out = argv[1]
+    os.makedirs(out, exist_ok=True)
+    config = model.Config(**cases.WEB_CONFIG)
+    entries = cases.stream(image())
+    result = model.run_case(config.word(), entries, 2, trace=True)
+    counters = result.counters()
+    count = fault_places(result.trace)
+    if not counters["label_overflows"] or counters["table_drops"] or not result.packer.records or count < MIN_PLACES:
+        print(f"FAIL union_valid: the model's case misses its pattern: {counters}, "
+              f"{len(result.packer.records)} records, {count} places")
+        return 1
+    cases.HEADER = "// generated by tests/union_valid/gen_union_valid.py"
+    base = os.path.join(out, NAME)
+    cases.write_lines(base + ".cfg", [config.word()], 32)
+    cases.write_lines(base + ".beats", entries, 5)
+    cases.write_lines(base + ".exp", result.packer.records + [0xFFFFFFFFFFFFFFFF], 16)
+    cases.write_lines(base + ".cnt", [counters[key] for key in ("line_count", "framing_errors", "label_overflows",
+                                                               "table_drops", "dropped_records")], 8)
+    print(f"union_valid: {len(entries)} entries, {len(result.packer.records)} records, {count} places, "
+          f"counters {counters}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))
