@@ -237,8 +237,9 @@ mutants caught                           26 of 30, and 14 of 20 in        26 of 
 ``make own`` runs the scripts in the order below, and ``make signoff`` runs
 them on the final database after the whole sign-off run and the static drop
 under BIST activity, followed by the planted-fault BIST run on the final
-netlist. A script that stops or runs over 3,600 s without printing its own
-``FAIL`` line is given one, so a check that cannot run fails.
+netlist. A script that stops or runs over 3,600 s (7,200 s for
+``antenna-strict``) without printing its own ``FAIL`` line is given one,
+so a check that cannot run fails.
 
 ==================  ==================================  ==============================================================
 Target              Script                              Pass rule
@@ -277,6 +278,14 @@ scan-reopen         tests/survivors/run_scan_reopen.sh  the top-level testbench 
 ``ports``           tests/ports/run_ports.sh            the port testbench's record_gap, status_powerup and
                                                         update_in_reset tests pass at ``SCALES`` 2 and 4 (section
                                                         5.4)
+``antenna-strict``  scripts/check_antenna_strict.sh     the kit's antenna deck on the final GDS, with each diode and
+                                                        driver counted only from the metal that joins it, leaves no
+                                                        gate over 220 on a metal step (the limit is 200; the
+                                                        sign-off tool's guide lets up to 220 stand for this deck)
+                                                        and no marker of another rule
+union-valid         tests/union_valid/                  the top-level testbench passes the union_valid case on the
+                    run_union_valid.sh                  RTL and fails it with ``union_valid`` set on every valid
+                                                        beat (section 5.4); in ``make ci``, outside ``make own``
 ==================  ==================================  ==============================================================
 
 The insertion-delay script judges the slow corner's own delays and prints
@@ -368,6 +377,10 @@ scan_reopen         a rewrite of the mutated line that keeps its function, which
                     let through (``make own-fault-scan-reopen``, outside ``make own-faults``)
 restart, ports      the RTL of release 1.4 (f7196bb), on which each test must fail
                     (``make own-fault-restart own-fault-ports``, outside ``make own-faults``)
+antenna-strict      a GDS of one gate under a Metal2 plate with no diode, a ratio of 900
+union_valid         a rewrite of the mutated line that keeps its function, and a line that the
+                    mutation does not match (``make own-fault-union-valid``, outside
+                    ``make own-faults``)
 ==================  ==============================================================================
 
 5.4 Tests at the ports
@@ -398,6 +411,21 @@ update_in_reset      a word with ``enable``, ``bist``,    the update refused and
                      updated while ``pix_rst_n`` is low   4,242 and gives the model's records; release 1.4 accepted and
                                                           dropped the word
 ===================  ===================================  ==============================================================
+
+The union_valid test covers a grower fault that every other test lets
+through: ``union_valid`` set on every valid beat instead of on a union
+(rtl/wid_grower_scan.sv, line 420). ``make union-valid``, which ``make
+ci`` runs, builds the top-level testbench of ``tb/`` with Verilator on the
+RTL and on a copy with that line mutated, and runs its pinholes test on
+the union_valid case, which tests/union_valid/gen_union_valid.py writes
+from the reference model. In that case 255 bright posts at a pitch of 16
+pixels hold every label, so a short dash on row 10 between two posts is
+never labelled. In its last beat the dash touches the shoulder of the next
+post without a union, and a spurious union then renames that shoulder in
+the held roots to the open post on its left. The RTL passes the case (12
+checks, 285 records); the mutant fails it with three posts reported as one
+region from record 38 on. The generator refuses to write a case in which
+the model shows fewer than 100 such beats (it finds 186).
 
 The port testbench (tests/ports/tb_ports.sv) starts the two stages of each
 reset synchronizer high at time zero, so that a reset pin's first fall

@@ -234,7 +234,7 @@ $(FLOW_BUILD)/5_2_cts.odb: $(FLOW_STAMPS)/cts
 	$(call flow_stage,5_2_cts,$(FLOW_BUILD)/5_1_scan.odb,$@,$(FLOW_DIR)/cts.tcl)
 
 $(FLOW_STAMPS)/grt: $(FLOW_BUILD)/5_2_cts.odb FORCE
-	$(call flow_stamp,grt,$< $(FLOW_DIR)/groute.tcl $(POST_PLACE_INPUTS),$(GRT_ADJUSTMENT))
+	$(call flow_stamp,grt,$< $(FLOW_DIR)/groute.tcl $(FLOW_DIR)/diodes.tcl $(POST_PLACE_INPUTS),$(GRT_ADJUSTMENT))
 
 $(FLOW_BUILD)/5_3_grt.odb: $(FLOW_STAMPS)/grt
 	$(call flow_stage,5_3_grt,$(FLOW_BUILD)/5_2_cts.odb,$@,$(FLOW_DIR)/groute.tcl)

@@ -5,6 +5,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/diodes.tcl
 
 load_corner_design $::env(STAGE_INPUT)
 set_cell_limits
@@ -40,6 +41,15 @@ foreach net [$block getNets] {
     }
 }
 puts "flow: non-default rules off [expr {[llength $ruled_nets] / 2}] nets for global routing"
+
+# ---------------------------------------------------------------
+# Macro diodes
+# ---------------------------------------------------------------
+
+place_macro_diodes
+detailed_placement
+check_placement -verbose
+global_connect
 
 # A congested result is kept, with its report, so that it can be judged;
 # detailed routing refuses to start from more than the accepted overflow.
@@ -100,6 +110,16 @@ incremental_legalize
 # ---------------------------------------------------------------
 # Antennas
 # ---------------------------------------------------------------
+
+# Buffers from the repairs can stand between a macro and the gates
+# that had its diodes
+global_route -start_incremental
+if {[place_macro_diodes] > 0} {
+    detailed_placement
+}
+global_connect
+global_route -end_incremental -allow_congestion
+check_macro_diodes
 
 # Repair reroutes each net that it touches; with overflow left over
 # the macros the incremental router needs -allow_congestion.

@@ -32,6 +32,7 @@ set flow_prefixes {
     reset_tree               reset      "reset buffer tree"
     scan_out_gate_           scan       "scan-out gates, ECO"
     ANTENNA_                 antenna    "repair_antennas"
+    macro_diode_             antenna    "diodes at macro pins and loads"
     tie_shared               tie        "shared tie cells"
 }
 
