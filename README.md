@@ -17,9 +17,10 @@ left for the sensor interface block.
 
 ## Targets
 
-Main, with the figures of the build at 0d14534: the RTL of d103ae3 laid out by the flow of b038802 (run
-r15, [record](runs/r15_ports/record.rst)) with the views of 0d14534, from
-the whole `signoff` run unless a command is named.
+Main: the RTL of d103ae3 laid out by the flow of b038802 (run r15,
+[record](runs/r15_ports/record.rst)) with the views of 0d14534; the
+figures are from the whole `signoff` run on that build unless a command
+is named.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
@@ -42,6 +43,7 @@ the whole `signoff` run unless a command is named.
 | LVS | every pin on its net | 13 of 13 | closed |
 | Parasitics | every loaded net | 3 of 3 | closed |
 | Antennas | none | passes | closed |
+| Antennas, drivers joined low only (`make antenna-strict`) | 200, up to 220 may stand | not run on r15; r16 not finished | open |
 | Crossings, structure, placement, macros, grid, power, corners, gate sim | pass | pass | closed |
 | Slew, load, fanout | Liberty limits | 0.440 ns (0.595), 295.5 fF (300) | closed |
 | Scan chains | within 10%, 7 on ring_clk | 1,471-1,472 and 360; shift passes | closed |
@@ -70,15 +72,25 @@ Run r15 lays this RTL out from synthesis with release 1.4's floorplan,
 grid and trunk. Its ECO, reroute and timing stages were mended where they
 stopped on it, and a new stub stage routes the 14 nets that the timing
 stage's antenna round left without a wire and the last three trunk nets
-with tapered stubs (record, sections 4 to 9). Its final database passed the whole sign-off run (SIGNOFF PASS, 30 checks,
-the lock applying), with the bench's `ring` run and the gate-level runs of
+with tapered stubs (record, sections 4 to 9). Its final database passed
+the whole sign-off run (SIGNOFF PASS, 30 checks, the lock applying), with the bench's `ring` run and the gate-level runs of
 the renewed bench in, and every own script and BIST on its final netlist
 passed ([record](runs/r15_ports/record.rst), sections 10 and 11). The
 integration notes give its figures.
 
 ## Status
 
-Main is signed off at run r15: the whole `signoff` run ended SIGNOFF PASS
+The flow now puts a diode beside every SRAM input pin and every gate that
+an SRAM drives ([implementation](doc/implementation.rst) 7.4), and
+`make antenna-strict` runs the kit's antenna deck on the final GDS with
+each diode and driver counted only from the metal that joins it. Run r16
+lays out the same RTL with these diodes and has not reached its final
+stage; the figures above are r15's, whose GDS has not been through
+`make antenna-strict`. `make ci` runs the union_valid test
+([verification](doc/verification.rst) 5.4), which catches a grower
+mutant that the locked testbench misses.
+
+Run r15 was signed off: the whole `signoff` run ended SIGNOFF PASS
 (runs/r15_ports/signoff_record.txt), the static drop under BIST passed,
 and every own script passed on its final database and netlist (the
 four-state, scan shift, insertion, EM, trunk, TopMetal2 spacing, tap,
@@ -92,7 +104,7 @@ gate open, and mutant 111 (`make scan-reopen` catches it outside `tb/`).
 
 Release 1.4 (commit f7196bb) is signed off: `signoff run --release` and
 a clean `make signoff` ([releases](doc/releases.rst) 2.1) ended SIGNOFF
-PASS. Release 1.3 stays buildable from 33fb97b. @CI@
+PASS. Release 1.3 stays buildable from 33fb97b.
 
 [Releases](doc/releases.rst), [verification](doc/verification.rst) and
 every other document are listed in [doc/index.rst](doc/index.rst).
@@ -111,9 +123,10 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make signoff` | every stage, views, the whole `signoff` run, own scripts |
 | `make handoff` | GDS, netlists, LEF, Liberty, SPEF, SDC, pin table |
 | `make eqy-gating` | the RTL against release 1.3's, clock gates as enables (EQY) |
-| `make restart`, `ports`, `packer`, `scan-reopen` | tests at the ports and of the packer; mutant 111 case |
+| `make restart`, `ports`, `packer`, `scan-reopen`, `union-valid` | tests at the ports and of the packer; mutant 111 case; union_valid case |
+| `make antenna-strict` | the kit's antenna deck on the final GDS, drivers and diodes counted from the metal that joins them |
 | `make power-estimate`, `extra-drc`, `open-gates-drop` | power after the ECO; extra DRC rules; drop, gates open |
-| `make own-faults`, `handoff-faults`, `eqy-gating-fault`, `own-fault-scan-reopen`, `own-fault-restart`, `own-fault-ports`, `make -f flow/flow.mk flow-faults` | each check failing on a planted fault |
+| `make own-faults`, `handoff-faults`, `eqy-gating-fault`, `own-fault-scan-reopen`, `own-fault-restart`, `own-fault-ports`, `own-fault-union-valid`, `make -f flow/flow.mk flow-faults` | each check failing on a planted fault |
 
 Folders: `rtl/`, `tb/`, `model/`, `tests/`, `constraints/`, `flow/`,
 `scripts/`, `signoff/`, `views/` and `runs/` (run records). Every result
