@@ -42,6 +42,8 @@ r15    21d7eea, antennas      reroute  -0.047    -0.047    +0.090     --        
 r15    4913114, resizes       timing   +0.109    0.000     +0.090     --        0      77,435  4.76
 r15    b038802, stubs         stubs    +0.109    0.000     +0.090     --        0      77,435  4.76
 r15    b038802, sign-off      final    +0.108    0.000     +0.090     --        0      77,435  4.76
+r16    ab3610c, SRAM diodes   grt      +0.067    0.000     +0.060     999       --     81,319  4.76
+r16    ab3610c, SRAM diodes   route    -0.291    -1.393    +0.007     --        0      81,407  4.76
 =====  =====================  =======  ========  ========  =========  ========  =====  ======  ============
 
 The die area is the notched outline's bounding box less the notch. From r03
@@ -111,3 +113,11 @@ routes' marker counts, from the second build from synthesis at 4913114
 stage's report (section 9 of the record). The final row gives the whole sign-off run's
 figures on the final database after the stub stage, which ended SIGNOFF
 PASS (sections 10 and 11).
+
+The r16 rows lay out the same RTL with a diode beside every SRAM input
+pin and every gate that an SRAM drives (runs/r16_diodes/record.rst). The
+grt row is the global-route stage's report after repair, with the first
+global route's overflow (47 of it outside the macros). The route row is
+the routed database that the ECO starts from, extracted at the sign-off
+corners' RC, with the route stage's marker count. Later stages have not
+been run.

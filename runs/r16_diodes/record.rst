@@ -1,0 +1,97 @@
+.. ---------------------------------------------------------------------------
+.. record.rst: run r16, diodes at the SRAM pins
+.. ---------------------------------------------------------------------------
+
+==========================================
+Run r16: diodes at the SRAM pins and loads
+==========================================
+
+Run r15's GDS breaks the antenna rule on a net into an SRAM when each
+driver and diode counts only from the metal that joins it (the kit's deck
+counts a driver that only a higher metal joins). The SRAMs' gates and
+their own wire are outside check_antennas' model, so neither the flow nor
+the sign-off antenna check sees such a net. Run r16 lays out the RTL of
+d103ae3 from synthesis with the flow of ab3610c, which puts a diode
+beside every SRAM input pin and every gate that an SRAM drives
+(implementation, section 7.4). ``make antenna-strict`` judges the final
+GDS with the strict deck.
+
+1 Global route
+==============
+
+The stage added 3,450 diodes before the first global route and 674 after
+the repairs, for pins and gates that repair_design's buffers had moved
+onto new nets. The stage's first two attempts failed its own diode check:
+the first measured the distance from each diode to the pins that its net
+still served, which a split net leaves far away, and the second keyed the
+served pins by name alone, so 50 SRAM pins whose nets a buffer had split
+kept no diode. The check now counts, for every pin and gate, the nearest
+diode on its present net.
+
+====================================  ============  ============
+Figure                                r15           r16
+====================================  ============  ============
+setup WNS, slow (ns)                  +0.133        +0.067
+hold WNS, fast (ns)                   +0.055        +0.060
+overflow outside / over the macros    41 / 948      47 / 952
+cells                                 77,117        81,319
+cell area (um2)                       1,288,512     1,311,626
+utilization                           55.6%         56.1%
+====================================  ============  ============
+
+The median diode lay 10.0 um from its pin or gate and the farthest
+77.4 um; 83 of 3,450 lay over 30 um away. repair_antennas then added 267
+diodes in three rounds (208 violations before), against the stage's
+report of no violation at its end.
+
+2 Detailed route
+================
+
+The route stage took 6,042 s (3,485 s in run r15). Its first detailed
+route ended with no marker. Its antenna round found 56 nets (58 pins),
+added 88 diodes and routed again to no marker, after which check_antennas
+found no violation. The routed database, extracted at the sign-off
+corners' RC (5_5_eco_input.txt), is compared below.
+
+=====================  ============  ============
+Figure                 r15           r16
+=====================  ============  ============
+setup WNS, slow (ns)   -0.094        -0.291
+setup TNS (ns)         -0.289        -1.393
+hold WNS, fast (ns)    +0.023        +0.007
+cells                  77,196        81,407
+cell area (um2)        1,288,943     1,312,105
+=====================  ============  ============
+
+3 Strict antenna deck on the routed database
+============================================
+
+The route stage's database was written to DEF and streamed with
+flow/stream.py as the final stage streams its own, SRAM and cell layouts
+included, and ``scripts/check_antenna_strict.sh`` ran the strict deck on
+it at four threads (runs/r16_diodes/antenna_strict_route.txt). The deck
+took 2,715 s and reported no gate at or over 200 on any metal step and no
+marker of another rule. The layout picture of that GDS is
+runs/r16_diodes/5_4_route.png (flow/gds_image.py); it has no top grid,
+which the final stage adds::
+
+    antenna_strict: deck took 2715 s
+    antenna_strict: 0 gates at or over 200, 0 over 220, 0 markers of other rules
+    PASS antenna_strict
+
+This is a probe of the routed database, not of the final GDS: the ECO,
+reroute, timing and stub stages route about 900 nets again and add
+buffers, some of them behind SRAM outputs, which get no diode of their
+own from those stages.
+
+4 Not run
+=========
+
+The ECO stage was running when this record was written; the reroute,
+timing, stub and final stages, the whole sign-off run, the own scripts
+(``make antenna-strict`` on the final GDS among them) and the hand-off
+views have not been run on r16. The synthetic fault of
+``make own-fault-antenna-strict`` (one gate under a Metal2 plate, ratio
+900) is the only input on which the strict check has been seen to fail;
+the project has not run it on run r15's GDS, which no longer exists in
+the build folder.
