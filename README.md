@@ -43,7 +43,7 @@ is named.
 | LVS | every pin on its net | 13 of 13 | closed |
 | Parasitics | every loaded net | 3 of 3 | closed |
 | Antennas | none | passes | closed |
-| Antennas, drivers joined low only (`make antenna-strict`) | 200, up to 220 may stand | not run on r15; r16 not finished | open |
+| Antennas, drivers joined low only (`make antenna-strict`) | 200, up to 220 may stand | not run on r15; r16's routed database: no gate at 200 or over | open |
 | Crossings, structure, placement, macros, grid, power, corners, gate sim | pass | pass | closed |
 | Slew, load, fanout | Liberty limits | 0.440 ns (0.595), 295.5 fF (300) | closed |
 | Scan chains | within 10%, 7 on ring_clk | 1,471-1,472 and 360; shift passes | closed |
@@ -84,9 +84,11 @@ The flow now puts a diode beside every SRAM input pin and every gate that
 an SRAM drives ([implementation](doc/implementation.rst) 7.4), and
 `make antenna-strict` runs the kit's antenna deck on the final GDS with
 each diode and driver counted only from the metal that joins it. Run r16
-lays out the same RTL with these diodes and has not reached its final
-stage; the figures above are r15's, whose GDS has not been through
-`make antenna-strict`. `make ci` runs the union_valid test
+lays out the same RTL with these diodes. Its routed database passed the
+strict deck with no gate at 200 or over ([record](runs/r16_diodes/record.rst),
+section 3), but its ECO and later stages, its whole sign-off run and its
+own scripts have not been run. The figures above are therefore r15's,
+whose GDS has not been through `make antenna-strict`. `make ci` runs the union_valid test
 ([verification](doc/verification.rst) 5.4), which catches a grower
 mutant that the locked testbench misses.
 
