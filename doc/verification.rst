@@ -345,6 +345,11 @@ trunk script (972 of 972 nets), the cell report, BIST on the final
 netlist and the static drop under BIST (0.42% VDD, 0.45% VSS); the whole
 sign-off run ends ``SIGNOFF PASS``.
 
+``antenna-strict`` has been run only on a GDS streamed from run r16's
+routed database, before its ECO, where it found no gate at 200 or over
+and no marker of another rule (runs/r16_diodes/record.rst, section 3).
+It has not been run on a final GDS.
+
 Runs r08 to r10 failed the trunk script on 28, 28 and 4 of 940 trunk nets.
 Run r11 routes the last four again (runs/r11_reroute/record.rst). The
 placement of runs r12 and r13 gives the clock tree 914 trunk nets.
