@@ -79,18 +79,37 @@ which the final stage adds::
     antenna_strict: 0 gates at or over 200, 0 over 220, 0 markers of other rules
     PASS antenna_strict
 
-This is a probe of the routed database, not of the final GDS: the ECO,
+This is a probe of the routed database, not of the final GDS. The ECO,
 reroute, timing and stub stages route about 900 nets again and add
-buffers, some of them behind SRAM outputs, which get no diode of their
-own from those stages.
+buffers, some of them behind SRAM outputs, and those buffers get no
+diode of their own.
 
-4 Not run
+4 ECO and reroute
+=================
+
+The ECO stage took 4,282 s (2,752 s in run r15). It changed 360 cells and
+routed 879 nets again, and its route ended its 12 passes with 80 markers
+and 7 nets over an antenna rule (64 and 10 in r15), which it leaves to the
+reroute stage. The reroute stage took 1,837 s (851 s). Its first round
+routed those nets again, its antenna round left 2 pins and then none, and
+its route ended with no marker; 4 tapered trunk stubs are left for the
+stub stage. Its report (5_6_reroute.txt) is compared below.
+
+=====================  ============  ============
+Figure                 r15           r16
+=====================  ============  ============
+setup WNS, slow (ns)   -0.047        +0.084
+setup TNS (ns)         -0.047        0.000
+hold WNS, fast (ns)    +0.090        +0.089
+cells                  77,429        81,720
+=====================  ============  ============
+
+5 Not run
 =========
 
-The ECO stage was running when this record was written; the reroute,
-timing, stub and final stages, the whole sign-off run, the own scripts
-(``make antenna-strict`` on the final GDS among them) and the hand-off
-views have not been run on r16. The synthetic fault of
+The timing, stub and final stages, the whole sign-off run, the own
+scripts (``make antenna-strict`` on the final GDS among them) and the
+hand-off views have not been run on r16. The synthetic fault of
 ``make own-fault-antenna-strict`` (one gate under a Metal2 plate, ratio
 900) is the only input on which the strict check has been seen to fail;
 the project has not run it on run r15's GDS, which no longer exists in

@@ -86,8 +86,9 @@ an SRAM drives ([implementation](doc/implementation.rst) 7.4), and
 each diode and driver counted only from the metal that joins it. Run r16
 lays out the same RTL with these diodes. Its routed database passed the
 strict deck with no gate at 200 or over ([record](runs/r16_diodes/record.rst),
-section 3), but its ECO and later stages, its whole sign-off run and its
-own scripts have not been run. The figures above are therefore r15's,
+section 3). Its reroute stage, after the ECO, ended with no marker and setup at
++0.084 ns (section 4), but its timing, stub and final stages, its whole
+sign-off run and its own scripts have not been run. The figures above are therefore r15's,
 whose GDS has not been through `make antenna-strict`. `make ci` runs the union_valid test
 ([verification](doc/verification.rst) 5.4), which catches a grower
 mutant that the locked testbench misses.
