@@ -701,7 +701,7 @@ the macro edge at every macro input pin, and one beside every gate that a
 macro drives, before the first global route. It legalizes them and repeats
 the step after the global-route repairs, since a buffer can then stand
 between a macro and the gates that had its diodes. The stage fails if a pin
-or gate is left without a diode within 60 um on its net. The twelve macros
+or gate is left without a diode within 150 um on its net. The twelve macros
 have 2,826 input pins and drive 624 gates. In run r16 the first step added
 3,450 diodes and the second 674, for pins and gates that the repairs had
 moved onto new nets; the median diode then lay 10.0 um from its pin or

@@ -43,7 +43,7 @@ is named.
 | LVS | every pin on its net | 13 of 13 | closed |
 | Parasitics | every loaded net | 3 of 3 | closed |
 | Antennas | none | passes | closed |
-| Antennas, drivers joined low only (`make antenna-strict`) | 200, up to 220 may stand | not run on r15; r16's routed database: no gate at 200 or over | open |
+| Antennas, drivers joined low only (`make antenna-strict`) | 200, up to 220 may stand | 241 on Metal4, gate at A_ADDR[1] of u_grower.u_region_ram0 | missed |
 | Crossings, structure, placement, macros, grid, power, corners, gate sim | pass | pass | closed |
 | Slew, load, fanout | Liberty limits | 0.440 ns (0.595), 295.5 fF (300) | closed |
 | Scan chains | within 10%, 7 on ring_clk | 1,471-1,472 and 360; shift passes | closed |
@@ -89,7 +89,9 @@ strict deck with no gate at 200 or over ([record](runs/r16_diodes/record.rst),
 section 3). Its reroute stage, after the ECO, ended with no marker and setup at
 +0.084 ns (section 4), but its timing, stub and final stages, its whole
 sign-off run and its own scripts have not been run. The figures above are therefore r15's,
-whose GDS has not been through `make antenna-strict`. `make ci` runs the union_valid test
+whose final GDS misses the strict antenna target: one gate at 241 on Metal4
+against 200, on address input A_ADDR[1] of the region-table SRAM
+u_grower.u_region_ram0. `make ci` runs the union_valid test
 ([verification](doc/verification.rst) 5.4), which catches a grower
 mutant that the locked testbench misses.
 
@@ -102,7 +104,8 @@ cell, read-enable mutant and BIST fault scripts, and `make restart`,
 `make signoff` runs them, from a build folder that had reached the timing
 stage; `make signoff` has not been run from a clean checkout at this
 commit. The kit's extra DRC rules (`make extra-drc`) have not been run on
-r15. Open: the placed-cell aim (75,000, missed by 2,435), EM with every
+r15. Open: the strict antenna target (241 on Metal4 against 200, above),
+the placed-cell aim (75,000, missed by 2,435), EM with every
 gate open, and mutant 111 (`make scan-reopen` catches it outside `tb/`).
 
 Release 1.4 (commit f7196bb) is signed off: `signoff run --release` and
