@@ -104,13 +104,53 @@ hold WNS, fast (ns)    +0.090        +0.089
 cells                  77,429        81,720
 =====================  ============  ============
 
-5 Not run
+5 Timing, stub and final stages
+===============================
+
+The timing stage took 1,150 s. On the reroute's extracted wires it
+resized 3 buffers one size up and routed 7 nets again, one of them
+crossing the resized cells; its route ended with no marker and its
+antenna round found no violation (5_7_timing). The stub stage's first
+session (687 s) found 4 tapered trunk stubs on two clock nets, routed
+those nets and one net in the way again, drew 19 tapered Metal2 wires
+and 11 stubs at the trunk rule's width, and ended with no marker, no
+tapered stub and no antenna violation; its second session (218 s) found
+nothing left to mirror (5_8_stubs_log.txt). The final stage took 353 s
+and streaming the GDS 26 s. Its report (6_final.txt) is compared below.
+
+=====================  ============  ============
+Figure                 r15           r16
+=====================  ============  ============
+setup WNS, slow (ns)   +0.108        +0.110
+setup TNS (ns)         0.000         0.000
+hold WNS, fast (ns)    +0.090        +0.089
+cells                  77,435        81,720
+cell area (um2)        1,292,814     1,317,278
+utilization            55.7%         56.2%
+=====================  ============  ============
+
+The final layout (6_final.png) keeps r15's floorplan. ``make handoff``
+rebuilt the views: the abstract equals the committed one byte for byte.
+The Liberty arcs moved from r15's (median 29 ps; at most 442 ps, on
+scan_in[4]'s setup and hold at the slow corner, since the chains were
+stitched anew), so the Liberty files were committed again.
+
+6 Strict antenna deck on the final GDS
+======================================
+
+``make antenna-strict`` ran the strict copy of the kit's deck on the
+final GDS (build/flow/6_final.gds) at 4 threads in 2,624 s. It found no
+gate at or over 200 and no marker of another rule, and passed
+(antenna_strict_final.txt). The net into A_ADDR[1] of
+u_grower.u_region_ram0, at 241 in run r15, is below 200 here, as is every
+other net into or out of a macro.
+
+7 Not run
 =========
 
-The timing, stub and final stages, the whole sign-off run, the own
-scripts (``make antenna-strict`` on the final GDS among them) and the
-hand-off views have not been run on r16. The synthetic fault of
-``make own-fault-antenna-strict`` (one gate under a Metal2 plate, ratio
-900) is the only input on which the strict check has been seen to fail;
-the project has not run it on run r15's GDS, which no longer exists in
-the build folder.
+The whole sign-off run, the drop under BIST activity and the other own
+scripts have not yet been run on r16's final database. The synthetic
+fault of ``make own-fault-antenna-strict`` (one gate under a Metal2
+plate, ratio 900) is the only input on which the strict check has been
+seen to fail; the project has not run it on run r15's GDS, which no
+longer exists in the build folder.
