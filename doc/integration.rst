@@ -13,14 +13,14 @@ Hurghada-WID is a hardened block of the web inspection chip, built flat in
 IHP SG13G2. It takes two 8-bit pixels per cycle of ``pix_clk`` at 116.48 MHz
 from the sensor interface block, which sits in the block's notch, and sends
 64-bit defect records to the host interface from its left edge. It holds
-twelve SRAM macros and 77,435 placed cells and has one supply pair. The
+twelve SRAM macros and 81,720 placed cells and has one supply pair. The
 function is given in the specification and the ports and registers in the
 interface specification.
 
-The figures in these notes come from the final database of run r15 (the
-RTL of d103ae3 and the flow of b038802) and from the hand-off views that
-``make handoff`` built from it, committed under ``views/`` (0d14534), unless
-a figure names another run. Run r15 keeps the die, pins, macro places, grid
+The figures in these notes come from the final database of run r16 (the
+RTL of d103ae3 and the flow of ab3610c) and from the hand-off views that
+``make handoff`` built from it, committed under ``views/`` (8d1ebc5), unless
+a figure names another run. Run r16 keeps the die, pins, macro places, grid
 and clock trunk of release 1.2 and changes the cells and wires inside: its
 abstract is byte for byte the committed one of release 1.2's clean rebuild,
 which equals run r09's, so the pin figures of run r09 still hold.
@@ -33,8 +33,8 @@ The outline is a 2,725.44 um by 1,950.48 um rectangle less a notch of
 817.44 um by 684.18 um at its lower-right corner. With the origin at the
 lower-left corner, the notch spans x from 1,908.00 um to 2,725.44 um and y
 from 0 to 684.18 um. The sensor interface block is placed in the notch. The
-abstract of run r09, which run r15 keeps, puts no pin or obstruction over
-the notch, and its check on run r15's layout finds every cell, supply shape
+abstract of run r09, which run r16 keeps, puts no pin or obstruction over
+the notch, and its check on run r16's layout finds every cell, supply shape
 and routed wire inside the outline. The whole notch is free for that block.
 
 The block uses Metal1 to Metal5 for signals and Metal5, TopMetal1 and
@@ -137,18 +137,18 @@ static drop run. No strap of the block runs over the notch, and the chip
 brings none there either.
 
 The current through each tap is listed below (``make taps``). It is the sum
-over the grid's resistors that leave the tap, taken from run r15's sign-off
-static drop at the workload's peak power. Each rail carries 40.76 mA (VDD)
-or 40.77 mA (VSS) in all.
+over the grid's resistors that leave the tap, taken from run r16's sign-off
+static drop at the workload's peak power. Each rail carries 40.83 mA in
+all.
 
 =========================  ======  ===================  ===================
 Strap pair, centre x (um)  Edge    VSS (mA)             VDD (mA)
 =========================  ======  ===================  ===================
-470.96 and 486.08          bottom  5.19 (12.7%)         6.51 (16.0%)
-470.96 and 486.08          top     5.94 (14.6%)         7.65 (18.8%)
-1,378.16 and 1,393.28      bottom  7.10 (17.4%)         6.21 (15.2%)
-1,378.16 and 1,393.28      top     8.95 (22.0%)         9.90 (24.3%)
-2,285.36 and 2,300.48      top     13.59 (33.3%)        10.49 (25.7%)
+470.96 and 486.08          bottom  5.20 (12.7%)         6.52 (16.0%)
+470.96 and 486.08          top     5.96 (14.6%)         7.66 (18.8%)
+1,378.16 and 1,393.28      bottom  7.11 (17.4%)         6.22 (15.2%)
+1,378.16 and 1,393.28      top     8.96 (22.0%)         9.92 (24.3%)
+2,285.36 and 2,300.48      top     13.61 (33.3%)        10.51 (25.7%)
 =========================  ======  ===================  ===================
 
 The chip's TopMetal2 straps land on these pins at the same positions. Each
@@ -157,25 +157,25 @@ block's strap. The two straps of a pair stand 15.12 um apart centre to
 centre, which leaves 7.92 um between them. TopMetal2 lines wider than 5 um
 must keep 5 um apart where they run side by side for more than 50 um (the
 kit's TM2.bR), and chip straps that continue a pair must keep that gap too.
-The block itself measures 7.92 um at least (runs r06, r09, r13 and r15, TopMetal2 spacing script).
+The block itself measures 7.92 um at least (runs r06, r09, r13, r15 and r16, TopMetal2 spacing script).
 
 The supply figures are listed below. The drop counts from the block's taps
 down to every cell and macro pin, and in a hierarchy the drops of the levels
 add. The chip keeps the drop from its pads to the taps within the rest of its
-own budget. The measured figures are those of run r15's whole sign-off
+own budget. The measured figures are those of run r16's whole sign-off
 run and its own scripts. The drop with BIST activity has a sign-off
 configuration of its own (signoff/hurghada_wid_bist.toml).
 
 =======================================  ==================================  ====================================
 Figure                                   Limit                               Measured
 =======================================  ==================================  ====================================
-static drop at peak power, VDD           1.6% (2% at 1.25 times peak)        0.32%, run r15
-static drop at peak power, VSS           1.6% (2% at 1.25 times peak)        0.48%, run r15
-static drop with BIST activity           1.6%                                0.42% VDD, 0.45% VSS, run r15
-supply segments and vias                 70% of the LEF DC limit derated     67.4% of it at most, run r15
+static drop at peak power, VDD           1.6% (2% at 1.25 times peak)        0.32%, run r16
+static drop at peak power, VSS           1.6% (2% at 1.25 times peak)        0.48%, run r16
+static drop with BIST activity           1.6%                                0.44% VDD, 0.45% VSS, run r16
+supply segments and vias                 70% of the LEF DC limit derated     66.2% of it at most, run r16
                                          to 50%
-power with the workload's activity                                           48.92 mW over the classified
-                                                                             lines, run r15
+power with the workload's activity                                           48.99 mW over the classified
+                                                                             lines, run r16
 =======================================  ==================================  ====================================
 
 The IR and electromigration reports come from the sign-off run and from
@@ -194,20 +194,20 @@ comes from ``make open-gates-drop``: the project's own grid model, solved
 at that draw and at the sign-off powers, scales the sign-off drop node by
 node. It is an estimate, not a sign-off figure.
 
-==========================================  =======================  =======================
-Figure                                      Run r14 (release 1.4)    Run r15
-==========================================  =======================  =======================
-sign-off draw                               49.184 mW, 40.99 mA      48.919 mW, 40.77 mA
-every gate open, 95th percentile            115.185 mW, 95.99 mA     116.508 mW, 97.09 mA
-the same with the logic estimate            140.395 mW, 117.00 mA    142.748 mW, 118.96 mA
-static drop at the last row, VDD / VSS      0.935% / 1.126%          1.055% / 1.132%
-==========================================  =======================  =======================
+==========================================  =======================  =======================  =======================
+Figure                                      Run r14 (release 1.4)    Run r15                  Run r16
+==========================================  =======================  =======================  =======================
+sign-off draw                               49.184 mW, 40.99 mA      48.919 mW, 40.77 mA      48.995 mW, 40.83 mA
+every gate open, 95th percentile            115.185 mW, 95.99 mA     116.508 mW, 97.09 mA     116.627 mW, 97.19 mA
+the same with the logic estimate            140.395 mW, 117.00 mA    142.748 mW, 118.96 mA    142.904 mW, 119.09 mA
+static drop at the last row, VDD / VSS      0.935% / 1.126%          1.055% / 1.132%          1.063% / 1.124%
+==========================================  =======================  =======================  =======================
 
 The drop at the last row stays under the 1.6% limit. Electromigration at
 that draw is not covered: the grid model does not reproduce the sign-off
-run's via currents, so it gives no EM figure, and the draw is 2.85 (r14)
-or 2.92 (r15) times the sign-off one, against 61.7% and 67.4% of the
-derated limit at the sign-off draw. The supply grid is signed off for EM
+run's via currents, so it gives no EM figure, and the draw is 2.85 (r14),
+2.92 (r15) or 2.92 (r16) times the sign-off one, against 61.7%, 67.4% and
+66.2% of the derated limit at the sign-off draw. The supply grid is signed off for EM
 at the specified peak workload; operation that holds every gate open for
 a large share of the block's life is outside that figure.
 
@@ -231,7 +231,7 @@ the block, through two-stage synchronizers. The chip times nothing between
 them at the block's ports.
 
 The insertion delays below were measured by ``make handoff`` on the
-extracted final layout of run r15 and are written into the functional SDC
+extracted final layout of run r16 and are written into the functional SDC
 (build/handoff/sdc/func.sdc). Each is the rising edge from the clock port to
 a register clock pin, with the port's budget driver (``sg13g2_buf_4``)
 included and the derates left out. The macros' clock pins
@@ -242,29 +242,30 @@ nothing from the chip.
 Clock         Corner  Registers  Min (ns)  Mean      Max       Macro clock
                                            (ns)      (ns)      pins (ns)
 ============  ======  =========  ========  ========  ========  ================
-``pix_clk``   slow    10,299     1.612     2.174     2.684     0.666 to 0.846
-``pix_clk``   fast    10,299     0.746     0.965     1.201     0.323 to 0.451
-``ring_clk``  slow    360        1.119     1.211     1.314     none
-``ring_clk``  fast    360        0.441     0.481     0.521     none
+``pix_clk``   slow    10,299     1.588     2.149     2.717     0.674 to 0.889
+``pix_clk``   fast    10,299     0.723     0.945     1.220     0.326 to 0.476
+``ring_clk``  slow    360        1.120     1.219     1.320     none
+``ring_clk``  fast    360        0.441     0.484     0.524     none
 ============  ======  =========  ========  ========  ========  ================
 
 The chip's clock tree balances its own registers against the block by taking
 the mean as the insertion delay behind the block's clock pin, at each corner.
 The limits apply to ``pix_clk`` at the slow corner, as listed below. The
 macro lead is the register mean less the latest macro clock pin. The
-figures of run r15 come from the table above and from ``make insertion``
-on the same database, which reported 2.684 ns at the latest register clock
-pin and a lead of 1.328 ns (it takes the later of the two edges at each
-pin). Run r14's come from ``make insertion`` on its final database.
+figures of run r16 come from the table above and from ``make insertion``
+on the same database, which reported 2.717 ns at the latest register clock
+pin and a lead of 1.260 ns (it takes the later of the two edges at each
+pin). Run r15's and run r14's come from ``make insertion`` on their final
+databases.
 
-==============================================  ================  ==========  ==========
-Figure                                          Limit             Run r15     Run r14
-==============================================  ================  ==========  ==========
-latest register clock pin                       3.0 ns            2.684 ns    2.709 ns
-mean of the register clock pins                                   2.174 ns
-latest macro clock pin                                            0.846 ns
-macro lead, register mean less latest macro     at least 1.1 ns   1.328 ns    1.186 ns
-==============================================  ================  ==========  ==========
+==============================================  ================  ==========  ==========  ==========
+Figure                                          Limit             Run r16     Run r15     Run r14
+==============================================  ================  ==========  ==========  ==========
+latest register clock pin                       3.0 ns            2.717 ns    2.684 ns    2.709 ns
+mean of the register clock pins                                   2.149 ns    2.174 ns
+latest macro clock pin                                            0.889 ns    0.846 ns
+macro lead, register mean less latest macro     at least 1.1 ns   1.260 ns    1.328 ns    1.186 ns
+==============================================  ================  ==========  ==========  ==========
 
 6 Resets
 ========
@@ -377,7 +378,7 @@ rising edge after the edge that applies the word (specification, section
 accepted and discarded, the FIFO's records are discarded and counted, and
 the output buffer keeps offering its records. After it, the pipeline
 restarts, and lines 0 to 5 after the restart are not classified. On the
-final netlist of run r15 BIST finds a planted stuck bit in one macro alone
+final netlist of run r16 BIST finds a planted stuck bit in one macro alone
 and runs its groups in order (BIST planted-fault script).
 
 9 Scan and test mode
@@ -386,7 +387,7 @@ and runs its groups in order (BIST planted-fault script).
 For scan the tester holds ``test_mode`` high and drives both clock ports at
 25 MHz. ``scan_en`` is high to shift and low to capture. Chain k runs from
 ``scan_in[k]`` to ``scan_out[k]``, and no chain crosses between the clocks.
-The chain lengths of run r15 are listed below.
+The chain lengths of run r16 are listed below.
 
 =====================  ============  ============
 Chains                 Clock         Flip-flops
@@ -397,7 +398,7 @@ Chains                 Clock         Flip-flops
 =====================  ============  ============
 
 A full load takes 1,472 shift cycles, 58.88 us at 40 ns. The scan shift
-simulation passes through all eight chains on the final netlist of run r15.
+simulation passes through all eight chains on the final netlist of run r16.
 
 In test mode the reset synchronizers are bypassed and every clock gate is
 open. The SRAM wrappers hold the macros' enables low and pass their write
@@ -446,7 +447,7 @@ pin table             every port by edge, layer and position (``hurghada_wid_pin
 10.2 Timing model
 -----------------
 
-The Liberty files of run r15 (``views/``, commit 0d14534) give the figures
+The Liberty files of run r16 (``views/``, commit 8d1ebc5) give the figures
 below, as ``python3 scripts/liberty_ports.py views/hurghada_wid_slow.lib
 views/hurghada_wid_fast.lib`` prints them. Each port's arcs refer to its
 budget clock, and those of ``pix_rst_n`` to both clocks, since it is
@@ -458,46 +459,46 @@ row.
 =================================  ====================  ====================  ====================
 Ports                              Figure                Slow (ns)             Fast (ns)
 =================================  ====================  ====================  ====================
-``pix_clk``                        clock tree path       0.609 to 2.627        0.303 to 1.181
-``ring_clk``                       clock tree path       0.810 to 1.082        0.353 to 0.459
-``pix_tdata``, ``pix_tvalid``,     setup                 -1.078 to -0.841      -0.513 to -0.420
-``pix_tuser``, ``pix_tlast``       hold                  0.932 to 1.176        0.449 to 0.549
-``rec_tready``                     setup                 0.766 to 1.002        0.144 to 0.191
-                                   hold                  0.943 to 1.099        0.489 to 0.542
-``ring_sdi``, ``ring_shift``,      setup                 -0.055 to 3.575       -0.048 to 1.331
-``ring_capture``, ``ring_update``  hold                  -0.337 to 0.168       -0.097 to 0.087
-``scan_in[0..6]``                  setup                 -1.265 to -0.657      -0.600 to -0.307
-                                   hold                  0.735 to 1.374        0.334 to 0.639
-``scan_in[7]``                     setup                 -0.230 to -0.158      -0.127 to -0.104
-                                   hold                  0.235 to 0.338        0.132 to 0.166
-``pix_rst_n``                      recovery              -0.420 to 0.534       -0.230 to 0.224
-``ring_rst_n``                     recovery              -0.193                -0.113
-``pix_tready``                     clock-to-output       2.983 to 3.076        1.264 to 1.300
-``rec_tdata``, ``rec_tvalid``      clock-to-output       2.668 to 3.130        1.156 to 1.310
-``ring_sdo``                       clock-to-output       2.438 to 2.680        0.928 to 1.015
+``pix_clk``                        clock tree path       0.618 to 2.661        0.306 to 1.201
+``ring_clk``                       clock tree path       0.808 to 1.087        0.352 to 0.461
+``pix_tdata``, ``pix_tvalid``,     setup                 -1.053 to -0.812      -0.489 to -0.394
+``pix_tuser``, ``pix_tlast``       hold                  0.903 to 1.152        0.423 to 0.526
+``rec_tready``                     setup                 0.920 to 1.009        0.198 to 0.207
+                                   hold                  0.886 to 1.046        0.459 to 0.514
+``ring_sdi``, ``ring_shift``,      setup                 0.011 to 3.430        -0.024 to 1.280
+``ring_capture``, ``ring_update``  hold                  -0.233 to 0.106       -0.059 to 0.064
+``scan_in[0..6]``                  setup                 -1.249 to -0.583      -0.580 to -0.242
+                                   hold                  0.660 to 1.357        0.269 to 0.619
+``scan_in[7]``                     setup                 -0.247 to -0.175      -0.136 to -0.112
+                                   hold                  0.252 to 0.355        0.141 to 0.175
+``pix_rst_n``                      recovery              -0.374 to 0.553       -0.200 to 0.231
+``ring_rst_n``                     recovery              -0.179                -0.107
+``pix_tready``                     clock-to-output       2.944 to 3.038        1.234 to 1.270
+``rec_tdata``, ``rec_tvalid``      clock-to-output       2.669 to 3.106        1.146 to 1.291
+``ring_sdo``                       clock-to-output       2.352 to 2.571        0.901 to 0.980
 =================================  ====================  ====================  ====================
 
-The range of ``pix_rst_n`` spans its two arcs: against ``pix_clk`` -0.420 ns
-(slow) and -0.230 ns (fast), against ``ring_clk`` 0.534 ns and 0.224 ns. The
+The range of ``pix_rst_n`` spans its two arcs: against ``pix_clk`` -0.374 ns
+(slow) and -0.200 ns (fast), against ``ring_clk`` 0.553 ns and 0.231 ns. The
 pin capacitances are listed below. ``scan_en``, ``ring_capture`` and
 ``ring_clk`` load the chip's drivers far more than the other inputs.
 
 =============================================  ====================  ====================
 Ports                                          Slow (fF)             Fast (fF)
 =============================================  ====================  ====================
-``pix_clk``                                    20.5                  22.0
-``ring_clk``                                   139.8                 114.0
-``ring_capture``                               195.5                 154.6
-``test_mode``                                  34.6                  35.3
-``scan_en``                                    331.2                 263.9
-other inputs                                   2.9 to 5.9            2.7 to 5.9
-outputs                                        0.5 to 3.0            0.4 to 2.3
+``pix_clk``                                    20.0                  21.6
+``ring_clk``                                   142.5                 116.3
+``ring_capture``                               143.9                 114.0
+``test_mode``                                  34.9                  35.6
+``scan_en``                                    314.8                 251.4
+other inputs                                   2.9 to 6.1            2.8 to 6.0
+outputs                                        0.5 to 2.4            0.4 to 1.9
 =============================================  ====================  ====================
 
-The ring inputs' latest setup at the slow corner is 3.575 ns (release 1.4:
+The ring inputs' latest setup at the slow corner is 3.430 ns (release 1.4:
 3.164 ns), which with the chip's 22.5 ns outside budget fits the 50 ns
 period of ``ring_clk``. The ``scan_en`` and ``test_mode`` pins load the
-chip's drivers with 331.2 fF and 34.6 fF at the slow corner, where release
+chip's drivers with 314.8 fF and 34.9 fF at the slow corner, where release
 1.4's loaded them with 6.2 fF and 257.1 fF.
 
 10.3 What the views leave out

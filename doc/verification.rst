@@ -160,8 +160,8 @@ with the RTL. The testbench may not reach inside the
 design, which is a rule of the command's bench. The test command
 (``make ci``) runs the lock, design, bench, mutants and coverage checks.
 
-The results of run r15's whole sign-off run (runs/r15_ports/record.rst,
-section 10), on the RTL of section 4.2 and the renewed locked testbench,
+The results of run r16's whole sign-off run (runs/r16_diodes/record.rst,
+section 7), on the RTL of section 4.2 and the renewed locked testbench,
 are listed below.
 
 =======================================  ===============================  ========================================
@@ -345,10 +345,18 @@ trunk script (972 of 972 nets), the cell report, BIST on the final
 netlist and the static drop under BIST (0.42% VDD, 0.45% VSS); the whole
 sign-off run ends ``SIGNOFF PASS``.
 
-``antenna-strict`` has been run only on a GDS streamed from run r16's
-routed database, before its ECO, where it found no gate at 200 or over
-and no marker of another rule (runs/r16_diodes/record.rst, section 3).
-It has not been run on a final GDS.
+On run r16's final database every own script passes
+(runs/r16_diodes/own_scripts.txt): ``antenna-strict`` on the final GDS
+(no gate at 200 or over, no marker of another rule), four-state
+simulation of the RTL and the final netlist, scan shift (1,471 to 1,472
+and 360 flip-flops), insertion (2.717 ns, lead 1.260 ns), EM (66.2%),
+TopMetal2 spacing (7.92 um), the read-enable mutant, the tap currents
+(40.83 mA on VDD), the trunk script (972 of 972 nets), the cell report,
+BIST on the final netlist and the static drop under BIST (0.44% VDD,
+0.45% VSS); the whole sign-off run ends ``SIGNOFF PASS``
+(runs/r16_diodes/record.rst, sections 6 to 8). ``antenna-strict`` also passed on a GDS streamed from
+r16's routed database, before its ECO (section 3). It has not been run
+on run r15's final GDS.
 
 Runs r08 to r10 failed the trunk script on 28, 28 and 4 of 940 trunk nets.
 Run r11 routes the last four again (runs/r11_reroute/record.rst). The

@@ -45,6 +45,8 @@ r15    b038802, sign-off      final    +0.108    0.000     +0.090     --        
 r16    ab3610c, SRAM diodes   grt      +0.067    0.000     +0.060     999       --     81,319  4.76
 r16    ab3610c, SRAM diodes   route    -0.291    -1.393    +0.007     --        0      81,407  4.76
 r16    ab3610c, SRAM diodes   reroute  +0.084    0.000     +0.089     --        0      81,720  4.76
+r16    ab3610c, SRAM diodes   timing   +0.115    0.000     +0.089     --        0      81,720  4.76
+r16    ab3610c, sign-off      final    +0.110    0.000     +0.089     --        0      81,720  4.76
 =====  =====================  =======  ========  ========  =========  ========  =====  ======  ============
 
 The die area is the notched outline's bounding box less the notch. From r03
@@ -120,6 +122,8 @@ pin and every gate that an SRAM drives (runs/r16_diodes/record.rst). The
 grt row is the global-route stage's report after repair, with the first
 global route's overflow (47 of it outside the macros). The route row is
 the routed database that the ECO starts from, extracted at the sign-off
-corners' RC, with the route stage's marker count. The reroute row is that
-stage's report, with nominal parasitics and its route's marker count.
-Later stages have not been run.
+corners' RC, with the route stage's marker count. The reroute and timing
+rows are those stages' reports, with nominal parasitics and their routes'
+marker counts. The final row gives the whole sign-off run's figures on the
+final database after the stub stage, which ended SIGNOFF PASS (sections 5
+to 8 of the record).

@@ -145,12 +145,70 @@ gate at or over 200 and no marker of another rule, and passed
 u_grower.u_region_ram0, at 241 in run r15, is below 200 here, as is every
 other net into or out of a macro.
 
-7 Not run
+7 Sign-off
+==========
+
+The whole sign-off run (``signoff run signoff/hurghada_wid.toml --record
+-j 8``, signoff_record.txt) read the final database with the views
+committed from it and ended ``SIGNOFF PASS hurghada_wid: 30 passed``
+with the lock applying, in 3,243 s; it wrote runs/signoff.csv. Its
+figures beside run r15's:
+
+==================================  ==========================  ==========================
+Item                                Run r15                     Run r16
+==================================  ==========================  ==========================
+bench, gate-level simulation        15 of 15; 22 of 22          15 of 15; 22 of 22
+coverage                            99.43%, 97.34%              99.43%, 97.34%
+mutants                             26 of 30, 18 of 20          26 of 30, 18 of 20
+equivalence, RTL                    6 of 6; 6 of 6, 10,887      6 of 6; 6 of 6, 10,887
+setup, slow                         +0.1078 ns                  +0.1099 ns
+hold                                +0.0905 ns (fast)           +0.0889 ns (fast)
+slew, load                          0.4396 ns, 295.5 fF         0.4871 ns, 288.7 fF
+clock-pin slew, typical             112.43 ps                   111.16 ps
+routing, LVS, parasitics            0 opens; 13 of 13; 0        0 opens; 13 of 13; 0
+IR, peak                            0.32133% VDD, 0.47708% VSS  0.32175% VDD, 0.47792% VSS
+power                               48.919 mW                   48.995 mW
+wire length                         5,633,733 um                5,668,103 um
+cell area                           1,292,814 um2               1,317,278 um2
+==================================  ==========================  ==========================
+
+The slew limits are 0.5952 ns and the load limit 300 fF at the slow
+corner; the worst slew is at A_BIST_DIN[32] of u_intake.u_lb_ram3 and
+the worst load at reset_tree_1_299. The drop under BIST activity
+(``signoff run signoff/hurghada_wid_bist.toml --only ir``,
+signoff_bist.txt) is 0.43825% on VDD and 0.4535% on VSS, against 1.6%.
+
+8 Own scripts
+=============
+
+Every own script passed on the final database and netlist
+(own_scripts.txt): the strict antenna deck (section 6), four-state
+simulation of the RTL and the netlist, scan shift through the eight
+chains (1,471 to 1,472 and 360 flip-flops), insertion (2.717 ns without
+the derates, macro lead 1.260 ns), EM (66.2% of the derated limit at
+most, a 0.26 um Metal1 piece at a supply via), TopMetal2 spacing
+(7.92 um), the read-enable mutant, the trunk script (972 of 972 nets at
+twice the minimum width, 15.1% of the current limit), the cell report
+(81,720 cells, 21,060 added by the flow), the tap report (40.83 mA on
+each supply) and BIST with a planted fault on the final netlist.
+``make restart``, ``ports`` and ``packer`` passed on the RTL of d103ae3.
+The own scripts ran as the targets of ``make own`` one by one, with
+``make antenna-strict`` first, from the build folder of this run, and
+not as one ``make signoff`` from a clean checkout.
+
+The power-levers report and the drop with every gate open
+(power_levers.txt) bound the draw at 142.904 mW with every gate open
+and the logic estimate, 2.92 times the sign-off draw, and scale the
+sign-off drop to 1.063% on VDD and 1.124% on VSS; this is the project's
+own estimate, outside sign-off.
+
+9 Not run
 =========
 
-The whole sign-off run, the drop under BIST activity and the other own
-scripts have not yet been run on r16's final database. The synthetic
-fault of ``make own-fault-antenna-strict`` (one gate under a Metal2
-plate, ratio 900) is the only input on which the strict check has been
-seen to fail; the project has not run it on run r15's GDS, which no
-longer exists in the build folder.
+``make signoff`` has not been run from a clean checkout on this run, and
+the kit's extra DRC rules (``make extra-drc``) and the power estimate
+after the ECO have not been run on it. The
+synthetic fault of ``make own-fault-antenna-strict`` (one gate under a
+Metal2 plate, ratio 900) is the only input on which the strict check has
+been seen to fail; the project has not run it on run r15's GDS, which
+no longer exists in the build folder.

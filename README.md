@@ -9,16 +9,16 @@ each region with a seed. It is one flat block, `hurghada_wid`, in IHP SG13G2
 with twelve SRAM macros, full scan, clock gating and memory BIST, configured
 over a register ring.
 
-![Routed layout, run r15](runs/r15_ports/6_final.png)
+![Routed layout, run r16](runs/r16_diodes/6_final.png)
 
-Final GDS of run r15: the macros stand in an L along the top and left
+Final GDS of run r16: the macros stand in an L along the top and left
 edges, the logic fills the band inside the L, and the lower-right notch is
 left for the sensor interface block.
 
 ## Targets
 
-Main: the RTL of d103ae3 laid out by the flow of b038802 (run r15,
-[record](runs/r15_ports/record.rst)) with the views of 0d14534; the
+Main: the RTL of d103ae3 laid out by the flow of ab3610c (run r16,
+[record](runs/r16_diodes/record.rst)) with the views of 8d1ebc5; the
 figures are from the whole `signoff` run on that build unless a command
 is named.
 
@@ -31,30 +31,30 @@ is named.
 | Line, branch coverage | 90% each | 99.43%, 97.34% | closed |
 | Final vs synthesized netlist | equivalent | 6 of 6 | closed |
 | Final netlist vs RTL | equivalent | 6 of 6, 10,887 registers | closed |
-| Setup, slow, 5% OCV, 0.26 ns | WNS >= 0 | +0.108 ns | closed |
-| Hold, all corners and modes | >= 0 | +0.090 ns (fast) | closed |
+| Setup, slow, 5% OCV, 0.26 ns | WNS >= 0 | +0.110 ns | closed |
+| Hold, all corners and modes | >= 0 | +0.089 ns (fast) | closed |
 | Port budgets 3.0, 4.3, 22.5 ns; test 25% | in the SDC | 30 of 30 | closed |
-| Clock insertion, slow | <= 3.0 ns | 2.684 ns (`make insertion`) | closed |
-| Clock-pin slew, typical | 150 ps | 112.4 ps | closed |
-| Macro clock lead | >= 1.1 ns | 1.328 ns (`make insertion`) | closed |
+| Clock insertion, slow | <= 3.0 ns | 2.717 ns (`make insertion`) | closed |
+| Clock-pin slew, typical | 150 ps | 111.2 ps | closed |
+| Macro clock lead | >= 1.1 ns | 1.260 ns (`make insertion`) | closed |
 | Die outline | <= 5,316,000 um2 | 5,315,916 um2 | closed |
-| Synthesized cells | <= 1.5 x 64,000 | 60,660; 77,435 placed | closed |
+| Synthesized cells | <= 1.5 x 64,000 | 60,660; 81,720 placed | closed |
 | Routing | no marker, no open | 6 of 6 | closed |
 | LVS | every pin on its net | 13 of 13 | closed |
 | Parasitics | every loaded net | 3 of 3 | closed |
 | Antennas | none | passes | closed |
-| Antennas, drivers joined low only (`make antenna-strict`) | 200, up to 220 may stand | 241 on Metal4, gate at A_ADDR[1] of u_grower.u_region_ram0 | missed |
+| Antennas, drivers joined low only (`make antenna-strict`) | 200, up to 220 may stand | no gate at 200 or over | closed |
 | Crossings, structure, placement, macros, grid, power, corners, gate sim | pass | pass | closed |
-| Slew, load, fanout | Liberty limits | 0.440 ns (0.595), 295.5 fF (300) | closed |
+| Slew, load, fanout | Liberty limits | 0.487 ns (0.595), 288.7 fF (300) | closed |
 | Scan chains | within 10%, 7 on ring_clk | 1,471-1,472 and 360; shift passes | closed |
-| IR drop, peak 48.92 mW | 1.6% | 0.32% VDD, 0.48% VSS | closed |
-| IR drop, BIST | 1.6% | 0.42% VDD, 0.45% VSS (`hurghada_wid_bist.toml`) | closed |
-| Supply EM | 70% of derated | 67.4% (`make em`) | closed |
+| IR drop, peak 48.99 mW | 1.6% | 0.32% VDD, 0.48% VSS | closed |
+| IR drop, BIST | 1.6% | 0.44% VDD, 0.45% VSS (`hurghada_wid_bist.toml`) | closed |
+| Supply EM | 70% of derated | 66.2% (`make em`) | closed |
 | Clock trunk | 2x min width, derated current | 972 of 972 nets at 2x; current 15.1% (`make trunk`) | closed |
 | TopMetal2 spacing | 5 um | 7.92 um (`make tm2-spacing`) | closed |
 | Four-state reset | no unknown output | RTL and netlist pass (`make xprop`) | closed |
 | BIST, planted fault | found alone | passes on netlist (`run_bist_fault.sh -n`) | closed |
-| DRC | no violation | 3 of 3; extra rules not run on r15 | closed |
+| DRC | no violation | 3 of 3; extra rules not run on r16 | closed |
 | Hand-off views | equal rebuilt | 3 of 3 | closed |
 
 ## Design state
@@ -66,47 +66,41 @@ label in the grower (`make restart`), two idle edges in the record stream
 after a stall (`make ports`, record_gap), random status after power-up
 (status_powerup) and an update accepted during a pixel-domain reset and
 then dropped (update_in_reset). `make packer` catches the two packer
-mutants that the locked bench misses.
+mutants that the locked bench misses, and `make union-valid`, which
+`make ci` runs, catches a grower mutant on union_valid that the locked
+bench misses.
 
-Run r15 lays this RTL out from synthesis with release 1.4's floorplan,
-grid and trunk. Its ECO, reroute and timing stages were mended where they
-stopped on it, and a new stub stage routes the 14 nets that the timing
-stage's antenna round left without a wire and the last three trunk nets
-with tapered stubs (record, sections 4 to 9). Its final database passed
-the whole sign-off run (SIGNOFF PASS, 30 checks, the lock applying), with the bench's `ring` run and the gate-level runs of
-the renewed bench in, and every own script and BIST on its final netlist
-passed ([record](runs/r15_ports/record.rst), sections 10 and 11). The
-integration notes give its figures.
+Run r16 lays this RTL out from synthesis with release 1.4's floorplan,
+grid and trunk, and with a diode beside every SRAM input pin and every
+gate that an SRAM drives ([implementation](doc/implementation.rst) 7.4),
+placed in the global-route stage. Its final database passed the whole
+sign-off run (SIGNOFF PASS, 30 checks, the lock applying), with the
+bench's `ring` run and the gate-level runs of the renewed bench in, and
+every own script and BIST on its final netlist passed
+([record](runs/r16_diodes/record.rst), sections 6 to 8). `make
+antenna-strict`, which runs the kit's antenna deck on the final GDS with
+each diode and driver counted only from the metal that joins it, found no
+gate at 200 or over; run r15's final GDS, without these diodes, had one
+gate at 241 on Metal4, on A_ADDR[1] of u_grower.u_region_ram0.
 
 ## Status
 
-The flow now puts a diode beside every SRAM input pin and every gate that
-an SRAM drives ([implementation](doc/implementation.rst) 7.4), and
-`make antenna-strict` runs the kit's antenna deck on the final GDS with
-each diode and driver counted only from the metal that joins it. Run r16
-lays out the same RTL with these diodes. Its routed database passed the
-strict deck with no gate at 200 or over ([record](runs/r16_diodes/record.rst),
-section 3). Its reroute stage, after the ECO, ended with no marker and setup at
-+0.084 ns (section 4), but its timing, stub and final stages, its whole
-sign-off run and its own scripts have not been run. The figures above are therefore r15's,
-whose final GDS misses the strict antenna target: one gate at 241 on Metal4
-against 200, on address input A_ADDR[1] of the region-table SRAM
-u_grower.u_region_ram0. `make ci` runs the union_valid test
-([verification](doc/verification.rst) 5.4), which catches a grower
-mutant that the locked testbench misses.
-
-Run r15 was signed off: the whole `signoff` run ended SIGNOFF PASS
-(runs/r15_ports/signoff_record.txt), the static drop under BIST passed,
+Run r16 is signed off: the whole `signoff` run ended SIGNOFF PASS
+(runs/r16_diodes/signoff_record.txt), the static drop under BIST passed,
 and every own script passed on its final database and netlist (the
-four-state, scan shift, insertion, EM, trunk, TopMetal2 spacing, tap,
-cell, read-enable mutant and BIST fault scripts, and `make restart`,
-`ports` and `packer` on its RTL). These runs were made one by one, as
-`make signoff` runs them, from a build folder that had reached the timing
-stage; `make signoff` has not been run from a clean checkout at this
-commit. The kit's extra DRC rules (`make extra-drc`) have not been run on
-r15. Open: the strict antenna target (241 on Metal4 against 200, above),
-the placed-cell aim (75,000, missed by 2,435), EM with every
-gate open, and mutant 111 (`make scan-reopen` catches it outside `tb/`).
+strict antenna deck, four-state, scan shift, insertion, EM, trunk,
+TopMetal2 spacing, tap, cell, read-enable mutant and BIST fault scripts,
+and `make restart`, `ports` and `packer` on its RTL). These runs were
+made one by one, as `make signoff` runs them, from a build folder that
+had reached the reroute stage; `make signoff` has not been run from a
+clean checkout at this commit. The kit's extra DRC rules (`make
+extra-drc`) and the power estimate after the ECO have not been run on
+r16. The drop with every gate open (`make power-levers`,
+`open-gates-drop`), an estimate outside sign-off, is 1.06% on VDD and
+1.12% on VSS at 142.9 mW ([integration notes](doc/integration.rst) 4).
+Open: the placed-cell aim (75,000, missed by
+6,720, of which 4,124 are the SRAM diodes), EM with every gate open, and
+mutant 111 (`make scan-reopen` catches it outside `tb/`).
 
 Release 1.4 (commit f7196bb) is signed off: `signoff run --release` and
 a clean `make signoff` ([releases](doc/releases.rst) 2.1) ended SIGNOFF
