@@ -708,7 +708,9 @@ moved onto new nets; the median diode then lay 10.0 um from its pin or
 gate and the farthest 77.4 um.
 
 ``make antenna-strict`` runs the kit's deck on the final GDS with each diode
-and driver counted only from the metal that joins it.
+and driver counted only from the metal that joins it. On run r16's final
+GDS it found no gate at 200 or over (runs/r16_diodes/record.rst,
+section 6).
 
 8 Power
 =======
